@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by
+working concrete cases through it. Each finding below was fixed in the plan or
+the specification, and each names the test or run that covers it. Bench runs are
+the ``+test=NAME`` entries of ``design.json``. A second set of cases (S1 to S5)
+came from a later reading of the plan. Where a test or run does not exist yet,
+the cell says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 4,000 Hz tone mapped to bin 10.5 came out as two tones (2,500 and
+       2,750 Hz), because every target bin advanced at its centre frequency.
+       Two bins of one splat with equal phase cancelled.
+     - serious
+     - 64 x 16-bit target-frequency register written by each splat, a pair
+       flag, the upper bin of a pair locked half a turn from the lower
+     - model check of the output tone frequency; bench ``workload`` streams
+       with bin 16 mapped to 10.5 and 10.3, compared with the model
+   * - R2
+     - A 1,156 Hz tone read table index 18 through an identity table and left
+       at 1,125 Hz, half a semitone flat.
+     - serious
+     - even and odd entry groups in two table memories read in one cycle,
+       linear interpolation with the index residual
+     - model identity-table check; bench ``workload`` identity stream
+   * - R3
+     - A core soft reset cleared the seen toggles, so two ring writes were
+       lost silently, and a TDM soft reset started a false frame event.
+     - serious
+     - ready levels per domain; toggles copied into the seen register while the
+       partner is not ready; ``NOT_READY`` answers
+     - bench ``core_reset`` and ``tdm_reset``
+   * - R4
+     - In shift mode the soft-reset bits, which are scan flops, reset whole
+       domains mid-shift.
+     - serious
+     - in test mode every domain's reset comes from ``rst_n`` alone
+     - scan shift simulation with 1s in the soft-reset bits (not built yet)
+   * - R5
+     - At a phase wrap bin 0 of a 100 Hz tone estimated -8 bins and read table
+       entry 224 (14 kHz); bins 56 to 63 wrapped the same way.
+     - serious
+     - table index saturated to 0 to 255, bin 0 reads index 0, in RTL and
+       model
+     - bench ``workload`` streams with 100 Hz and 15.9 kHz tones
+   * - R6
+     - Samples read at a frame event could not leave in the next frame,
+       because the return crossing takes longer than one bit period.
+     - minor
+     - samples read at event F leave in frame F + 2; latency 130 frames
+     - bench ``workload`` checks every slot at that latency
+   * - R7
+     - Chained parts need 110 ns in a 100 ns ring period with a 50 ns output
+       and 40 ns input budget.
+     - minor
+     - ``ring_dout`` signed off at a 60 ns output delay
+     - sign-off timing in ``func`` and ``bist`` at both corners (not run yet)
+   * - R8
+     - The TDM output delay written against the falling edge allowed 184 ns
+       instead of 62 ns.
+     - minor
+     - launch on the falling edge, output delay against the rising edge
+     - sign-off ``sdc`` and timing (early check in CI)
+   * - R9
+     - SRAM input hold at slow needs about 1.0 ns against 0.47 ns from a scan
+       flop, and the read margin is about 0.95 ns.
+     - minor
+     - SRAM clock pins planned about 0.5 ns ahead of their registers
+     - slow and fast timing with the clock-offset report (not run yet)
+   * - R10
+     - March C- zeroed the tables while the scheduler ran, and ring writes
+       during BIST reported success.
+     - minor
+     - BIST clears stream enables and idles the scheduler; table accesses
+       answer ``ERROR``; working memories cleared after BIST; tables reloaded
+     - bench ``bist``
+   * - R11
+     - A separate BIST clock branch would leave the BIST read untimed, because
+       DOUT has arcs from ``A_CLK`` only.
+     - minor
+     - ``A_CLK`` and ``A_BIST_CLK`` (and the B pair) on one net in the wrapper
+     - ``bist`` mode timing (not run yet)
+   * - R12
+     - The split and merge passes wrote word 32 from both ports, and a 6-bit
+       64 - k wrapped to 0.
+     - minor
+     - bins 0 and 32 written through one port; wrapper assertion
+     - the assertion is live in every bench run
+   * - R13
+     - 20-bit addends with fraction bits wrapped after two full-scale
+       contributions.
+     - minor
+     - 16-bit integer addends, four guard bits, saturating sums
+     - bench ``workload`` many-to-one full-scale stream; model check
+   * - R14
+     - The 4 mA output pad gives 8.7 ns and a 14.2 ns edge at 10 pF.
+     - minor
+     - ``sg13g2_IOPadOut16mA`` on every output, listed under
+       ``[[timing.macro_pin]]``
+     - sign-off ``electrical`` and timing (not run yet)
+   * - R15
+     - Two strips and a 252 um spine need 1,821 um, so the utilization rule
+       and the spine were loose.
+     - minor
+     - utilization as sign-off counts it; spine = core width less two strips
+     - floorplan check in CI
+   * - R16
+     - A host that clocks the ring only for transfers never sees ``irq`` or
+       ``bist_pass``.
+     - minor
+     - the specification requires ``ring_clk`` to run while they are watched
+     - specification text
+   * - S1
+     - Silent or weak source bins wrote their frequency into target bins of a
+       strong tone, so a 4,075 Hz tone was resynthesized at 4,000 Hz.
+     - serious
+     - a target bin's frequency and pair flag are written only when the new
+       addend exceeds the sum that bin already holds
+     - model check; bench ``workload`` stream with a 300 LSB tone at bin 16.3
+   * - S2
+     - A core reset alone after an odd number of ring commands replayed the
+       last command, and an odd frame toggle started a false frame.
+     - serious
+     - each domain copies its partners' toggles during its own reset and until
+       its synchronizers settle; ready rises after that
+     - bench ``core_reset`` with an odd command count
+   * - S3
+     - Toggle and ready of a resetting sender cross separately, so the toggle
+       could fall one cycle before ready and create an event.
+     - serious
+     - each toggle passes two more flops than its ready level
+     - bench ``tdm_reset`` sweep; random synchronizer delay is not simulated
+   * - S4
+     - An asynchronous core reset during a table read could break the address
+       hold of the SRAM and disturb the kept tables.
+     - serious
+     - core soft reset asserted synchronously, SRAM enables dropped one cycle
+       earlier; tables reloaded after ``rst_n``
+     - bench ``core_reset`` reads the tables back
+   * - S5
+     - Interpolation at index 255 used an entry that does not exist, which put
+       16 kHz energy at 4 kHz.
+     - serious
+     - the residual saturates with the index at 255
+     - model check; bench ``workload`` stream with an estimate above 63.75
+       bins

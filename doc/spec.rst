@@ -1,0 +1,484 @@
+Lowick-NFC specification
+========================
+
+Lowick-NFC is a 16-stream nonlinear frequency-compression processor for
+hearing-aid streamers. Each stream's spectrum is analysed every 8 samples,
+its components are moved to the frequencies that the listener's table gives,
+and the stream is resynthesized by overlap-add. Audio enters and leaves on TDM
+serial ports and configuration arrives on a daisy-chained register ring. The
+chip is built in IHP SG13G2 with a 52-pad ring, nine SRAMs and about 32,000
+standard cells, clocked at 120 MHz.
+
+This document is the specification that the RTL, the reference model in ``model/`` and the
+testbench are written from. Ports and registers are tabulated in the interface
+document (``doc/interface.rst``).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Rate
+     - Clocks
+   * - ``clk``
+     - 120 MHz (8.333 ns)
+     - the whole datapath, the scheduler, the configuration registers and BIST
+   * - ``tdm_bclk``
+     - 4.096 MHz (244.14 ns)
+     - ``tdm_rx`` (rising edge) and ``tdm_tx`` (falling edge)
+   * - ``ring_clk``
+     - 10 MHz (100 ns)
+     - ``ring_if`` (rising edge)
+
+The three clocks are asynchronous to each other. Every crossing is a two-flop
+synchronizer on a toggle or a level. Data crosses in a register that is held
+stable while the synchronized toggle announces it. Crossing paths are bounded
+at 8.0 ns, one core period less margin.
+
+Resets
+~~~~~~
+
+``rst_n`` asserts asynchronously in all three domains and is released through
+a synchronizer in each domain. Its minimum low time is 1 us, which covers four
+``tdm_bclk`` periods, ten ``ring_clk`` periods and the two-stage release in
+every domain.
+
+Two soft resets sit in the ring domain's control register (``CONTROL``, see the
+interface document):
+
+* ``CORE_RESET`` resets the core domain alone. The request is synchronized to
+  ``clk`` in both directions. One cycle after the synchronized request, every
+  SRAM enable is low, and the core registers enter reset in the following cycle,
+  so an access in flight is never cut by an asynchronous clear. While the core
+  is in reset, and until its memory clear has finished, the ring answers every
+  core command with status ``NOT_READY``. The tables are kept.
+* ``TDM_RESET`` resets ``tdm_rx`` and ``tdm_tx`` alone. Their shift registers,
+  bit counters and sync-error state are cleared and the outputs drive 0 until
+  the next frame sync.
+
+A soft reset lasts as long as its bit is 1. The host must hold it for at least
+two ``ring_clk`` frames' worth of edges (in practice one ring command sets it
+and a later one clears it, which is always longer). The minimum length is set
+by the core's release path: 4 ``clk`` cycles for the request synchronizer and
+quiesce cycle, then the core's ready level rises only after its memory clear.
+
+Because ``rst_n`` clears the core asynchronously, an SRAM access in flight can
+be cut. After ``rst_n`` the host must therefore reload the tables. After
+``CORE_RESET`` alone it need not.
+
+Ready levels and toggle crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each domain sends a ready level to its partners. A domain is ready when it is out
+of reset and its synchronizers have settled. The core is ready only after its
+memory clear. A receiver takes an event only while the sender's synchronized
+ready is 1. While it is 0, and during the receiver's own reset and for four
+cycles after it, the receiver copies the sender's synchronized toggle into its
+own seen register. Each toggle is synchronized through two more flops than the
+ready level that masks it, so a sender's reset always drops the ready level at
+the receiver before the cleared toggle arrives. A reset of one domain alone
+therefore never creates or loses a transfer. Transfers caught by a reset are
+dropped as a whole: a ring command is answered ``NOT_READY`` and a frame is not
+taken.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - Clocks
+     - Notes
+   * - ``func``
+     - 0
+     - all three at their rates
+     - normal operation
+   * - ``shift``
+     - 1
+     - ``clk`` at 25 MHz clocks every flop
+     - ``scan_en`` live; clock muxes replace ``tdm_bclk`` and ``ring_clk`` by
+       ``clk``; reset synchronizers bypassed; clock gates forced on
+   * - ``bist``
+     - 0
+     - as ``func``
+     - BIST select held at 1; every SRAM runs from its BIST port at 120 MHz
+
+In test mode every domain's reset comes from ``rst_n`` alone and the soft-reset
+bits are held inactive, so shifting a 1 through them resets nothing.
+
+TDM serial ports
+----------------
+
+Each direction has four data lanes. A frame is 128 bit periods long and carries
+four 32-bit slots on each lane. Slot ``k`` of lane ``L`` carries stream
+``4L + k``. Data is launched on the falling edge of ``tdm_bclk`` and sampled on
+the rising edge, at both ends. ``tdm_fsync`` is high for one bit period and is
+sampled high at the rising edge that samples bit 31 of slot 0 (the first bit of
+the frame). Bits go most significant first.
+
+Samples are the top 16 bits of each 32-bit slot, in two's complement. Input
+bits 15 to 0 are ignored and output bits 15 to 0 are 0.
+
+``tdm_rx`` checks that each frame sync arrives exactly 128 bit periods after
+the previous one. A frame sync at another position, or a missing one, is a sync
+error: the error is counted, ``SYNC_ERROR`` is set in ``IRQ_STATUS``, the
+partial frame is dropped and the receiver realigns to the next frame sync.
+After a reset the receiver waits for a frame sync. Each complete frame is
+copied into the sample holding register at the rising edge that samples its
+last bit, and the frame toggle changes.
+
+``tdm_tx`` launches bit ``j`` of a frame on the falling edge just before the
+rising edge ``j`` at which the receiver samples it. At the falling edge that
+launches bit 0 it copies all 16 samples of the output holding register into
+its shift registers and changes its copy toggle. Before its first frame sync,
+and after a sync error until the next frame sync, it drives 0.
+
+Frame events and latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame event is the core's view of one received frame. Frame events are
+numbered ``F = 0, 1, 2, ...`` from the first frame event after the core became
+ready. At frame event ``F`` the core, in this order:
+
+1. reads and clears the 16 output samples of overlap-add position ``F mod 128``
+   and writes them into the output holding register, once ``tdm_tx`` has copied
+   the previous contents;
+2. writes the 16 new samples ``x_s[F]`` into the history at position
+   ``F mod 128``;
+3. processes streams ``2f`` and ``2f + 1``, with ``f = F mod 8``, if they are
+   enabled.
+
+Samples read at frame event ``F`` leave in the second frame after the frame
+that carried ``x[F]``. The output sample of time ``t`` is complete at frame
+event ``t + 128``. An input sample in frame ``F`` therefore reaches the output
+in frame ``F + 130``, in the same slot and lane. Frames that arrive while the
+core is not ready are received and dropped, and output frames then carry 0.
+
+Register ring
+-------------
+
+The ring carries one 48-bit frame per part from ``ring_din`` to ``ring_dout``.
+At each rising edge of ``ring_clk`` with ``ring_frame`` low, the 48-bit stage
+shifts by one bit: ``ring_din`` enters at bit 0 and ``ring_dout`` is bit 47.
+At a rising edge with ``ring_frame`` high the stage does not shift. Its contents
+are taken as a command, and the stage is loaded with the response to the
+previous command. For a chain of ``P`` parts the host shifts ``48 P`` bits,
+first the frame for the last part, and then raises ``ring_frame`` for one edge.
+
+.. list-table:: Frame
+   :header-rows: 1
+
+   * - Bits
+     - Command
+     - Response
+   * - 47:46
+     - operation: 0 no operation, 1 write, 2 read, 3 segment fill
+     - status: 0 ``OK``, 1 ``NOT_READY``, 2 ``ERROR``, 3 ``BUSY``
+   * - 45:32
+     - address
+     - address of the command answered
+   * - 31:0
+     - data
+     - read data, else the data of the command answered
+
+A command is executed after the frame edge that takes it. Its response is the
+one loaded at the next frame edge. A command whose execution has not ended by
+then is answered ``BUSY`` and still completes. The host must allow 49 edges
+between frame edges, so a table write or read, which takes at most 200 core
+cycles, always completes. A segment fill of 256 entries takes at most 600 core
+cycles and may need a no-operation frame between it and the next command. A
+command to an address that does not exist, a write to a read-only register and
+a table access while BIST runs are answered ``ERROR`` and change nothing. The
+response to a no-operation is status ``OK`` with zero address and data.
+
+Addresses 0x0000 to 0x0FFF are table entries: bits 11:8 select the stream and
+bits 7:0 the entry. Addresses 0x2000 and up are registers (interface document).
+``CONTROL`` and ``ID`` are answered by the ring domain itself, even while the
+core is in reset. Every other address goes to the core.
+
+A segment fill writes ``FILL_COUNT`` entries (1 to 256) from the addressed
+entry upwards, stopping after entry 255 of that stream. Entry ``i`` of the run
+(``i = 0`` at the address) receives ``start + i * step`` saturated to 0 to
+65535, where ``start`` is data bits 31:16 (unsigned) and ``step`` is data bits
+15:0 (signed), both in 1/1024 bin.
+
+Table accesses and remap reads meet on the table memories. The core gives the
+remap unit priority. A table write waits for a cycle in which remap does not
+read the tables, and at most 120 cycles pass before it is written. A table write
+therefore takes effect for the next stream frame that starts after it completes;
+a stream frame that is in progress when it is written may read either value.
+
+Signal processing
+-----------------
+
+All arithmetic is in two's complement integers. ``>>`` is an arithmetic shift
+right (floor). ``sat16(v)`` clamps to -32768 to 32767 and ``satu16(v)`` to 0 to
+65535. ``round15(v)`` is ``(v + 16384) >> 15``. Phases are 16 bits of a turn
+(0x4000 is 90 degrees) and wrap modulo 65536. Constants come from the package
+``rtl/nfc_constants_pkg.sv``, which ``model/gen_constants.py`` writes.
+
+Constants
+~~~~~~~~~
+
+* Analysis window ``WA[n] = round(32767 * h[n])`` and synthesis window
+  ``WS[n] = round(32767 * h[n] / 3)``, ``n = 0..127``, with the periodic Hann
+  window ``h[n] = 0.5 - 0.5 cos(2 pi n / 128)``. With a hop of 8 the sum of
+  ``h^2`` over the 16 overlapping frames is 6, and the synthesis path has a
+  gain of 1/2 (below), so the overall gain is 1.
+* FFT twiddles ``C64[k] = round(32767 cos(2 pi k / 64))`` and
+  ``S64[k] = round(32767 sin(2 pi k / 64))``, ``k = 0..31``.
+* Split and merge twiddles ``C128[k] = round(32767 cos(2 pi k / 128))`` and
+  ``S128[k] = round(32767 sin(2 pi k / 128))``, ``k = 0..63``.
+* CORDIC angles ``ATAN[i] = round(65536 atan(2^-i) / (2 pi))``,
+  ``i = 0..ITERATIONS-1``, and the gain correction ``KINV = 39797``
+  (``round(65536 * 0.6072529350)``).
+
+``round`` is round half away from zero.
+
+Analysis
+~~~~~~~~
+
+1. Window. The frame of stream ``s`` processed at frame event ``F`` holds
+   ``x[n] = x_s[F - 127 + n]``, ``n = 0..127``. History positions not yet
+   written read 0. ``y[n] = round15(x[n] * WA[n])``.
+2. Pack. ``z[m] = y[2m] + j y[2m+1]``, ``m = 0..63``.
+3. FFT. A 64-point radix-2 decimation-in-time FFT on ``z`` in bit-reversed
+   order, 6 stages. Stage ``r = 0..5`` pairs words ``a`` and ``b`` at distance
+   ``2^r`` and uses the twiddle ``W = C64[t] - j S64[t]`` with
+   ``t = (position of a within its group) * 2^(5-r)``. Each butterfly computes
+
+   * ``p_re = round15(b_re * C64[t] + b_im * S64[t])``
+   * ``p_im = round15(b_im * C64[t] - b_re * S64[t])``
+   * ``a' = sat16((a + p) >> 1)`` and ``b' = sat16((a - p) >> 1)``, on the real
+     and imaginary parts separately.
+
+   The output ``Z[k]``, ``k = 0..63``, is in natural order and scaled by 1/64.
+4. Split into bins ``k = 0..63`` with ``m = (64 - k) mod 64``:
+
+   * ``e_re = (Z_re[k] + Z_re[m]) >> 1``, ``e_im = (Z_im[k] - Z_im[m]) >> 1``
+   * ``o_re = (Z_im[k] + Z_im[m]) >> 1``, ``o_im = (Z_re[m] - Z_re[k]) >> 1``
+   * ``t_re = round15(o_re * C128[k] + o_im * S128[k])``,
+     ``t_im = round15(o_im * C128[k] - o_re * S128[k])``
+   * ``X[k] = sat16((e + t) >> 1)``, on real and imaginary parts.
+
+   ``X`` is the 128-point DFT of ``y`` divided by 128. Bin 64 is dropped.
+5. Vectoring CORDIC on each ``X[k]``, internal width 20 bits:
+
+   * if ``X_re < 0``: ``x = -X_re``, ``y = -X_im``, ``z = 0x8000``; else
+     ``x = X_re``, ``y = X_im``, ``z = 0``.
+   * for ``i = 0..ITERATIONS-1``: if ``y >= 0``: ``x, y, z = x + (y >> i),
+     y - (x >> i), z + ATAN[i]``; else ``x, y, z = x - (y >> i),
+     y + (x >> i), z - ATAN[i]``.
+   * magnitude ``A[k] = satu16((x * KINV + 32768) >> 16)``, phase
+     ``P[k] = z mod 65536``.
+
+Frequency estimate
+~~~~~~~~~~~~~~~~~~
+
+For each bin ``k`` of stream ``s``, with ``Q[k]`` the phase that the stream's
+previous frame stored for that bin (0 after the memory clear):
+
+* ``d = wrap16(P[k] - Q[k] - 4096 k)``, where ``wrap16`` maps to -32768 to
+  32767. A bin advances by ``k/16`` of a turn per hop of 8 samples.
+* Frequency in 1/1024 bin: ``fq = 1024 k + (d >> 2)``.
+* Table index in quarter bins: ``idx = fq >> 8`` and residual
+  ``res = fq & 255``. If ``k = 0`` or ``fq < 0``: ``idx = 0, res = 0``. If
+  ``idx >= 255``: ``idx = 255, res = 0``. The residual saturates together with
+  the index, so entry 256, which does not exist, never carries weight.
+* ``Q[k]`` is replaced by ``P[k]``.
+
+Remap and target accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bins are taken in increasing ``k``. For each bin:
+
+* Interpolate the table ``T`` of stream ``s``:
+  ``tgt = T[idx] + (((T[idx+1] - T[idx]) * res + 128) >> 8)`` where
+  ``T[256]`` is taken as ``T[255]``. ``tgt`` is 6 integer and 10 fraction bits
+  of a bin.
+* Target bins ``b0 = tgt >> 10`` and ``b1 = b0 + 1``, fraction
+  ``fr = tgt & 1023``.
+* Addends ``u0 = (A[k] * (1024 - fr)) >> 10`` and ``u1 = (A[k] * fr) >> 10``,
+  16-bit integers.
+* Accumulator ``M[b]`` (20 bits, 0 at the start of each stream frame):
+  ``M[b0] = min(M[b0] + u0, 2^20 - 1)``, and likewise ``b1`` with ``u1``. A
+  target bin of 64 or more is dropped.
+* Target frequency ``TF[b]`` and flags ``V[b]`` (written this frame) and
+  ``L[b]`` (locked upper bin of a pair), all cleared at the start of each stream
+  frame. With ``M`` the value before this bin's add:
+  ``w0 = u0 > M[b0]`` and ``w1 = u1 > M[b1]`` (``w1 = 0`` if ``b1 >= 64``).
+  If ``w0``: ``TF[b0] = tgt``, ``V[b0] = 1``, ``L[b0] = 0``. If ``w1``:
+  ``TF[b1] = tgt``, ``V[b1] = 1``, ``L[b1] = w0``. A source bin whose addend
+  is smaller than what a target bin already holds therefore does not move that
+  bin's frequency, so weak or silent bins never retune a strong tone.
+
+Synthesis
+~~~~~~~~~
+
+For each target bin ``b = 0..63`` in order, with ``R[b]`` the synthesis phase
+that the stream's previous frame stored (0 after the memory clear):
+
+* Frequency ``g = TF[b]`` if ``V[b]``, else ``1024 b``.
+* Phase ``R'[b] = (R[b] + 4 g) mod 65536``, except that if ``L[b]``:
+  ``R'[b] = (R'[b-1] + 0x8000) mod 65536``, half a turn from the lower bin
+  of its pair so that the pair does not cancel. ``R[b]`` is replaced by
+  ``R'[b]``.
+* Rotation CORDIC, internal width 20 bits, with ``m = satu16(M[b])``:
+
+  * quadrant: if ``R'[b]`` is in 0x4000 to 0xBFFF, ``z = R'[b] - 0x8000``
+    and ``neg = 1``, else ``z = R'[b]`` as a signed 16-bit value and ``neg = 0``;
+  * ``x = (m * KINV + 32768) >> 16``, ``y = 0``;
+  * for ``i = 0..ITERATIONS-1``: if ``z >= 0``: ``x, y, z = x - (y >> i),
+    y + (x >> i), z - ATAN[i]``; else ``x, y, z = x + (y >> i),
+    y - (x >> i), z + ATAN[i]``;
+  * ``Y[b] = sat16(x) + j sat16(y)``, negated first if ``neg``.
+
+* Merge, ``k = 0..63``, with ``Y[64] = 0`` and ``m = 64 - k``:
+
+  * ``e_re = (Y_re[k] + Y_re[m]) >> 1``, ``e_im = (Y_im[k] - Y_im[m]) >> 1``
+  * ``d_re = (Y_re[k] - Y_re[m]) >> 1``, ``d_im = (Y_im[k] + Y_im[m]) >> 1``
+  * ``o_re = round15(d_re * C128[k] - d_im * S128[k])``,
+    ``o_im = round15(d_re * S128[k] + d_im * C128[k])``
+  * ``Z'[k] = sat16(e_re - o_im) + j sat16(e_im + o_re)``
+
+* IFFT. The same 64-point decimation-in-time structure as the FFT on ``Z'`` in
+  bit-reversed order, with ``W = C64[t] + j S64[t]`` and no scaling:
+
+  * ``p_re = round15(b_re * C64[t] - b_im * S64[t])``
+  * ``p_im = round15(b_im * C64[t] + b_re * S64[t])``
+  * ``a' = sat16(a + p)`` and ``b' = sat16(a - p)``.
+
+  The output ``z'[m]`` unpacks to ``v[2m] = z'_re[m]`` and
+  ``v[2m+1] = z'_im[m]``, which is half the windowed frame for an unmodified
+  spectrum.
+* Window and overlap-add: ``w[n] = round15(v[n] * WS[n])`` is added into the
+  32-bit overlap-add sum of stream ``s`` at position ``(F + 1 + n) mod 128``,
+  which is sample time ``F - 127 + n``.
+* Read-and-clear: at frame event ``F`` the sum at position ``F mod 128`` is read,
+  ``sat16(sum)`` is the output sample for time ``F - 128``, and the sum is
+  cleared.
+
+A tone keeps its frequency through an identity table (``T[i] = 256 i``, the
+table entry in 1/1024 bin for quarter bin ``i``), because the synthesis phase
+of each target bin advances by the estimated frequency.
+
+Schedule
+--------
+
+A hop is 8 frame events, 30,000 core cycles at 32 kHz. Streams are processed
+one at a time, in the order ``2f`` then ``2f + 1``. A stream's frame must take at
+most 1,024 cycles from its start to its last overlap-add write, so the 16
+streams use at most 16,384 cycles of a hop.
+
+.. list-table:: One stream's frame (plan)
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Cycles
+   * - window 128 samples, pack as 64 complex words
+     - ``fft_engine``
+     - 72
+   * - 64-point FFT, 6 stages of 32 butterflies
+     - ``fft_engine``
+     - 252
+   * - split into bins 0 to 63
+     - ``fft_engine``
+     - 42
+   * - vectoring, frequency estimate, table read, accumulate
+     - ``cordic``, ``freq_est``, ``remap``
+     - 94
+   * - synthesis phase advance, rotation
+     - ``remap``, ``cordic``
+     - 84
+   * - merge into 64 complex words
+     - ``fft_engine``
+     - 42
+   * - 64-point IFFT
+     - ``fft_engine``
+     - 252
+   * - synthesis window and overlap-add
+     - ``ola``
+     - 72
+   * - total
+     -
+     - 910
+
+``FRAME_CYCLES`` holds the longest stream frame and ``HOP_CYCLES`` the
+largest number of busy cycles in any hop (8 consecutive frame events starting
+at ``F mod 8 = 0``) since reset or since they were last written. The workload
+bench reads both and prints them as ``FIGURE frame_cycles`` and
+``FIGURE hop_cycles``.
+
+After a reset of the core, the scheduler clears the history, both phase
+memories and both overlap-add memories (512 cycles) before the core raises its
+ready level. The tables are configuration and are not cleared.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Word layout
+   * - ``hist_mem``
+     - 512x64 single port
+     - address ``32 s + (p >> 2)``, sample at position ``p`` in bits
+       ``16 (p & 3) + 15 : 16 (p & 3)``
+   * - ``fft_buf0``, ``fft_buf1``
+     - 256x32 two-port
+     - 4 areas of 64 complex words, real part in bits 31:16
+   * - ``ana_phase_mem``, ``syn_phase_mem``
+     - 256x64 single port
+     - address ``16 s + (k >> 2)``, phase of bin ``k`` in bits
+       ``16 (k & 3) + 15 : 16 (k & 3)``
+   * - ``table_mem0``, ``table_mem1``
+     - 512x64 single port
+     - entry group ``g = i >> 2`` of stream ``s`` at address
+       ``32 s + (g >> 1)`` of ``table_mem0`` (even ``g``) or ``table_mem1``
+       (odd ``g``), entry in bits ``16 (i & 3) + 15 : 16 (i & 3)``
+   * - ``ola_mem0``, ``ola_mem1``
+     - 512x64 single port
+     - position ``p`` of stream ``s`` in ``ola_mem0`` (even ``p``) or
+       ``ola_mem1`` (odd ``p``), address ``32 s + (p >> 2)``, sum in bits
+       ``32 ((p >> 1) & 1) + 31 : 32 ((p >> 1) & 1)``
+
+Every SRAM output goes straight into a register in its wrapper, and no logic
+follows the SRAM output in that cycle. ``A_DLY`` and ``B_DLY`` are tied high.
+The two-port buffers have no collision handling, so no cycle addresses one
+word from both ports while either writes. The wrapper asserts this in
+simulation. The split and merge passes write bins 0 and 32 through one port.
+
+Memory BIST
+-----------
+
+Writing 1 to ``CONTROL.BIST_START`` starts memory BIST. It clears the stream
+enables and waits until the scheduler is idle, then runs March C- (up w0; up
+r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all nine SRAMs at once
+through their BIST ports at 120 MHz, with all-zero and all-one data words. The
+functional ``MEN`` and ``BIST_MEN`` are held low for one cycle before and after
+``BIST_EN`` changes. While BIST runs, table accesses are answered ``ERROR``
+and frames are dropped. When it ends, ``BIST_RESULT`` holds a fail bit for each
+SRAM, ``BIST_DONE`` and ``BIST_PASS`` are set, ``BIST_DONE`` raises the
+interrupt if enabled, and the scheduler clears the working memories. March C-
+leaves the tables at zero, so the host must load the tables again and enable
+the streams. Streams stay muted until they are enabled.
+
+``bist_pass`` is high while the last completed BIST passed. It is launched on
+``ring_clk``, so the host must keep ``ring_clk`` running while it watches
+``bist_pass`` or ``irq``.
+
+Test
+----
+
+Four scan chains of about equal length run from ``scan_in[3:0]`` to
+``scan_out[3:0]``, stitched by placement. Flops on the falling edge of
+``tdm_bclk`` sit at a chain head or behind a lockup latch. No chain ends on a
+synchronizer's first stage. The scan ports are present in the RTL, with the
+outputs tied low until insertion.
