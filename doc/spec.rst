@@ -153,9 +153,11 @@ ready. At frame event ``F`` the core, in this order:
    enabled.
 
 Samples read at frame event ``F`` leave in the second frame after the frame
-that carried ``x[F]``. The output sample of time ``t`` is complete at frame
-event ``t + 128``. An input sample in frame ``F`` therefore reaches the output
-in frame ``F + 130``, in the same slot and lane. Frames that arrive while the
+that carried ``x[F]``. The overlap-add sum of sample time ``t`` is complete at
+frame event ``t + 128``, so the output sample of time ``t`` leaves in frame
+``t + 130``, in the same slot and lane as its input. The resynthesized phases
+run freely from the memory clear, so an impulse does not show this latency. The
+bench checks it by comparing every slot with the model. Frames that arrive while the
 core is not ready are received and dropped, and output frames then carry 0.
 
 Register ring
@@ -228,7 +230,10 @@ Constants
   ``WS[n] = round(32767 * h[n] / 3)``, ``n = 0..127``, with the periodic Hann
   window ``h[n] = 0.5 - 0.5 cos(2 pi n / 128)``. With a hop of 8 the sum of
   ``h^2`` over the 16 overlapping frames is 6, and the synthesis path has a
-  gain of 1/2 (below), so the overall gain is 1.
+  gain of 1/2 (below), so an unmodified spectrum would be rebuilt with a gain
+  of 1. The phase-vocoder resynthesis spreads a steady tone over two target
+  bins, and the model measures a gain of about 1.2 for tones through an identity
+  table.
 * FFT twiddles ``C64[k] = round(32767 cos(2 pi k / 64))`` and
   ``S64[k] = round(32767 sin(2 pi k / 64))``, ``k = 0..31``.
 * Split and merge twiddles ``C128[k] = round(32767 cos(2 pi k / 128))`` and
@@ -266,15 +271,21 @@ Analysis
    * ``X[k] = sat16((e + t) >> 1)``, on real and imaginary parts.
 
    ``X`` is the 128-point DFT of ``y`` divided by 128. Bin 64 is dropped.
-5. Vectoring CORDIC on each ``X[k]``, internal width 20 bits:
+5. Vectoring CORDIC on each ``X[k]``, internal width 20 bits, with two guard
+   bits (``xr = 4 X_re``, ``xi = 4 X_im``):
 
-   * if ``X_re < 0``: ``x = -X_re``, ``y = -X_im``, ``z = 0x8000``; else
-     ``x = X_re``, ``y = X_im``, ``z = 0``.
+   * if ``xr < 0``: ``x = -xr``, ``y = -xi``, ``z = 0x8000``; else
+     ``x = xr``, ``y = xi``, ``z = 0``.
    * for ``i = 0..ITERATIONS-1``: if ``y >= 0``: ``x, y, z = x + (y >> i),
      y - (x >> i), z + ATAN[i]``; else ``x, y, z = x - (y >> i),
      y + (x >> i), z - ATAN[i]``.
-   * magnitude ``A[k] = satu16((x * KINV + 32768) >> 16)``, phase
+   * magnitude ``A[k] = satu16((x * KINV + 2^17) >> 18)``, phase
      ``P[k] = z mod 65536``.
+
+   Without the guard bits the floor of each shift grows a bin that holds -1
+   LSB of rounding noise to a magnitude of 7 with a fixed phase. Such bins then
+   estimate exact bin frequencies and put spurious tones at 0, 4, 8 and 12 kHz
+   and retune weak parts of real tones.
 
 Frequency estimate
 ~~~~~~~~~~~~~~~~~~
@@ -337,7 +348,9 @@ that the stream's previous frame stored (0 after the memory clear):
     y - (x >> i), z + ATAN[i]``;
   * ``Y[b] = sat16(x) + j sat16(y)``, negated first if ``neg``.
 
-* Merge, ``k = 0..63``, with ``Y[64] = 0`` and ``m = 64 - k``:
+* Merge, ``k = 0..63``, with ``Y[64] = 0``, ``Y_im[0]`` taken as 0 and
+  ``m = 64 - k``. Bin 0 of a real signal is real, and its imaginary part would
+  otherwise appear at the Nyquist frequency (16 kHz).
 
   * ``e_re = (Y_re[k] + Y_re[m]) >> 1``, ``e_im = (Y_im[k] - Y_im[m]) >> 1``
   * ``d_re = (Y_re[k] - Y_re[m]) >> 1``, ``d_im = (Y_im[k] + Y_im[m]) >> 1``
@@ -482,3 +495,116 @@ Four scan chains of about equal length run from ``scan_in[3:0]`` to
 ``tdm_bclk`` sit at a chain head or behind a lockup latch. No chain ends on a
 synchronizer's first stage. The scan ports are present in the RTL, with the
 outputs tied low until insertion.
+
+Sizes and margins
+-----------------
+
+SRAM area
+  Five 512x64 strips (784.48 x 191.34 um), two two-port 256x32 buffers
+  (702.83 x 136.97 um) and two 256x64 strips (784.48 x 118.78 um) cover
+  1.129 mm2.
+
+Core and die
+  Utilization is counted as sign-off counts it: (standard-cell area + SRAM
+  area) / core area, the keep-out included. The core is square with side
+  ``sqrt((A_cells + 1.129 mm2) / 0.53)``. With 0.60 mm2 of cells that is
+  1,806 um and with 0.50 mm2 1,771 um. Each side of the die adds the seal ring
+  offset (70 um), the bond pad (70 um), the I/O cell (180 um) and about 60 um
+  for the core ring, so the die is about 2,570 um square. The outline is set from
+  the measured cell area of the first synthesis and fixed at RTL freeze.
+
+Macro rows
+  Row heights add to 902.33 um (four rows of 191.34 um and one of 136.97 um),
+  which leaves about 870 to 900 um for the four channels. The spine between the
+  west and east slots is the core width less 2 x 784.48 um, about 200 to 240 um.
+
+SRAM read margin
+  At the slow corner the 512x64 gives its output 6.4 to 6.5 ns after the clock.
+  Of 8.333 ns, 0.25 ns of uncertainty, 5% derate on the clock-to-output and the
+  setup of a scan flop leave about 1.0 ns, so no logic follows an SRAM output in
+  the cycle that reads it. Clocking each SRAM about 0.5 ns before its registers
+  adds that much to the read margin.
+
+SRAM hold
+  At the slow corner the 512x64 needs about 1.0 ns of hold on DIN and BM and
+  0.8 ns on ADDR, against 0.47 ns of clock-to-output from a scan flop. The early
+  SRAM clock leaves about 0.1 ns to repair on each input pin.
+
+Accumulator loop
+  The target accumulator reads a pair of entries through a 64-way selection of
+  40 bits, adds two 16-bit addends into 20-bit sums, saturates, compares and
+  writes back in one cycle. With a registered one-hot select the estimate is
+  about 6.2 ns at the slow corner with derates, inside the 8.083 ns that
+  remain after uncertainty.
+
+Cycle budget
+  A stream frame is planned at 910 cycles against a limit of 1,024. Two streams
+  per frame event take at most 2,048 of the 3,750 cycles between events, and
+  16 streams at most 16,384 of the 30,000 cycles of a hop.
+
+Pad ring
+  Each side carries 13 pads of 80 um and two 180 um corners, 1,400 um in all,
+  so about 1,100 um of each side is pad filler on a 2,570 um die.
+
+Floorplan
+---------
+
+The macros are horizontal strips in five rows, placed N (pins on the lower
+edge) or FS (pins on the upper edge) and never rotated, so that the Metal5
+straps cross their vertical Metal4 supply pins. Each row has a west slot on the
+core's west edge and an east slot on its east edge. Logic lies in the channels
+between the rows, each faced by the pins of its memories, and in the spine
+between the slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row (from south)
+     - West slot
+     - East slot
+     - Channel above holds
+   * - 1 (south edge)
+     - ``hist_mem`` FS
+     - ``ola_mem0`` FS
+     - TDM units in the spine, history writer, ``ola``
+   * - 2
+     - ``fft_buf0`` FS
+     - ``ola_mem1`` N
+     - ``fft_engine``, ``cordic``, ``freq_est``
+   * - 3
+     - ``fft_buf1`` N
+     - ``ana_phase_mem`` N
+     - ``remap`` and its accumulator, ``cfg_regs``, ``hop_sched``, ``mbist``,
+       ``ring_if`` at the west end
+   * - 4
+     - ``table_mem0`` N
+     - ``syn_phase_mem`` N
+     - ``table_mem1`` interface registers
+   * - 5 (north edge)
+     - ``table_mem1`` N
+     - keep-out and free logic
+     -
+
+The north-east corner of the core, 250 x 250 um, stays empty on every layer,
+fill and supply metal included, for the process monitor. The TDM pads feed the
+spine from the south, the ring enters channel 3 from the west and leaves it to
+the east, and the clock enters from the west with its root in the spine at
+channel 2.
+
+Signals are routed on Metal1 to Metal5. A core ring on TopMetal1 (vertical)
+and TopMetal2 (horizontal) is fed from the 16 core supply pads, TopMetal1 and
+TopMetal2 straps cover the core, Metal1 rails feed the cells, and Metal5
+horizontal straps over each SRAM cross its ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+pins. The static drop limit is 3% of 1.2 V (36 mV) per rail at the typical
+corner with the workload's activity.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge and is buffered from a root in the spine at
+channel 2, with at most 8 loads per buffer. Each SRAM's clock pins are planned
+about 0.5 ns ahead of the registers that drive and capture them. The FFT,
+CORDIC and remap clocks are gated by the scheduler through ``clock_gate``
+cells, because the datapath is busy only 16,384 of 30,000 cycles per hop.
+``tdm_bclk`` and ``ring_clk`` each have a small tree of their own, muxed to
+``clk`` in test mode.

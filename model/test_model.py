@@ -1,0 +1,286 @@
+import cmath
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import nfc_model as model
+
+# Checks that the specified arithmetic fails. Each stays here, with its
+# failing case, until the specification is changed.
+EXPECTED_MISSES = {
+    "test_floor_makes_no_tones": (
+        "a 1,156 Hz tone at amplitude 8000 (output 9,616) also gives tones of "
+        "amplitude 16 to 19 at 0, 4, 8 and 12 kHz, about 54 dB down, because "
+        "quiet bins still hold a fixed-phase magnitude of 1 to 2 LSB after the "
+        "vectoring guard bits"
+    ),
+}
+
+IDENTITY = [256 * i for i in range(256)]
+SETTLED = 288
+WINDOW = 512
+
+
+# HELPERS
+
+def tone(bins, amplitude, count, phase=0.0):
+    return [int(round(amplitude * math.sin(2 * math.pi * bins * t / 128 + phase)))
+            for t in range(count)]
+
+
+def run_stream(samples, table, stream=0):
+    chip = model.Chip()
+    chip.enables = 1 << stream
+    chip.tables[stream] = list(table)
+    outputs = []
+    records = []
+    for x in samples:
+        frame = [0] * model.STREAMS
+        frame[stream] = x
+        outputs.append(chip.frame_event(frame)[stream])
+        if (chip.frame - 1) % model.HOP == stream // 2:
+            records.append(chip.last[stream])
+    return outputs, records
+
+
+def amplitude_at(samples, bins):
+    """Amplitude of a sinusoid at a frequency given in bins of 128 samples."""
+    count = len(samples)
+    total = 0
+    for n, value in enumerate(samples):
+        weight = 0.5 - 0.5 * math.cos(2 * math.pi * n / count)
+        total += value * weight * cmath.exp(-2j * math.pi * bins * n / 128)
+    return abs(total) * 4 / count
+
+
+def peak_frequency(samples, low=0.0, high=64.0):
+    grid = [low + i / 8 for i in range(int((high - low) * 8) + 1)]
+    best = max(grid, key=lambda f: amplitude_at(samples, f))
+    low, high = best - 0.125, best + 0.125
+    for _ in range(24):
+        a = low + 0.382 * (high - low)
+        b = low + 0.618 * (high - low)
+        if amplitude_at(samples, a) > amplitude_at(samples, b):
+            high = b
+        else:
+            low = a
+    return (low + high) / 2
+
+
+def settled(outputs):
+    return outputs[SETTLED:SETTLED + WINDOW]
+
+
+def compressing_table(target_of_bin16, knee=8):
+    """Identity up to the knee, then a straight line through bin 16 at the target."""
+    table = []
+    slope = (target_of_bin16 - knee) / (16 - knee)
+    for i in range(256):
+        bins = i / 4
+        if bins > knee:
+            bins = knee + (bins - knee) * slope
+        table.append(int(round(bins * 1024)))
+    return table
+
+
+# IDENTITY TABLE
+
+def test_identity_keeps_tone():
+    for bins in (4.624, 16.3):
+        outputs, _ = run_stream(tone(bins, 8000, SETTLED + WINDOW), IDENTITY)
+        measured = peak_frequency(settled(outputs), bins - 2, bins + 2)
+        assert abs(measured - bins) < 0.01, (bins, measured)
+
+
+def test_weak_bins_keep_tone():
+    outputs, _ = run_stream(tone(16.3, 300, SETTLED + WINDOW), IDENTITY)
+    measured = peak_frequency(settled(outputs), 14.3, 18.3)
+    assert abs(measured - 16.3) < 0.01, measured
+
+
+def test_floor_makes_no_tones():
+    outputs, _ = run_stream(tone(4.624, 8000, SETTLED + WINDOW), IDENTITY)
+    samples = settled(outputs)
+    spurious = max(amplitude_at(samples, bins) for bins in (0, 16, 32, 48))
+    assert spurious < 8, spurious
+
+
+# FRACTIONAL TARGET
+
+def test_fractional_target_is_one_tone():
+    for target in (10.5, 10.3):
+        outputs, _ = run_stream(tone(16.0, 8000, SETTLED + WINDOW), compressing_table(target))
+        samples = settled(outputs)
+        measured = peak_frequency(samples, 8, 13)
+        assert abs(measured - target) < 0.02, (target, measured)
+
+        # a pair advancing at centre frequencies would leave two peaks
+        wanted = amplitude_at(samples, measured)
+        for other in (10.0, 11.0):
+            if abs(other - target) > 0.4:
+                assert amplitude_at(samples, other) < 0.5 * wanted, (target, other)
+
+
+# INDEX SATURATION
+
+def test_band_edges_stay_local():
+    cases = (
+        (100 / 250, range(0, 3), 0.0, 4.0, (52, 56, 60)),
+        (15900 / 250, range(61, 64), 59.0, 64.0, (1, 4, 8, 12)),
+    )
+    for bins, sources, low, high, far in cases:
+        outputs, records = run_stream(tone(bins, 8000, SETTLED + WINDOW), IDENTITY)
+        for record in records[20:]:
+            for k in sources:
+                target = model.interpolate(IDENTITY, record["idx"][k], record["res"][k]) / 1024
+                assert low <= target <= high, (bins, k, target)
+
+        # an index taken modulo 256 would put the tone near bin 56 or below bin 8
+        samples = settled(outputs)
+        reference = amplitude_at(samples, bins)
+        for bins_far in far:
+            assert amplitude_at(samples, bins_far) < 0.01 * reference, (bins, bins_far)
+
+
+def test_low_tone_makes_no_nyquist():
+    outputs, _ = run_stream(tone(0.4, 8000, SETTLED + WINDOW), IDENTITY)
+    samples = settled(outputs)
+    nyquist = amplitude_at(samples, 63.75)
+    assert nyquist < 0.01 * amplitude_at(samples, 0.4), nyquist
+
+
+def test_estimate_above_last_entry():
+    assert model.freq_estimate(63, 63 * 4096 + 4000, 0) == (255, 0, 63 * 1024 + 1000)
+    assert model.freq_estimate(63, 63 * 4096 + 3000, 0) == (254, 238, 63 * 1024 + 750)
+    assert model.freq_estimate(0, 20000, 0) == (0, 0, 5000)
+    assert model.freq_estimate(5, 0, 12288) == (0, 0, -3072)
+    table = list(IDENTITY)
+    table[255] = 40000
+    assert model.interpolate(table, 255, 0) == 40000
+    assert model.interpolate(table, 254, 128) == (65024 + 40000 + 1) // 2
+
+
+# ACCUMULATOR
+
+def test_many_to_one_saturates():
+    rng = random.Random(13)
+    samples = [rng.choice((-32768, 32767)) for _ in range(SETTLED + 256)]
+    table = [20 * 1024] * 256
+    outputs, records = run_stream(samples, table)
+
+    largest = max(max(record["M"]) for record in records)
+    assert largest <= model.ACCUMULATOR_MAX
+    assert all(record["mags"][20] == 65535 for record in records[20:])
+    assert all(max(record["M"][:20] + record["M"][21:]) == 0 for record in records[20:])
+
+    # a wrapped sum would flip the sign of the clipped tone
+    tail = outputs[SETTLED:]
+    assert max(tail) == 32767 and min(tail) == -32768
+    assert abs(peak_frequency(tail, 18, 22) - 20) < 0.02
+
+
+def test_accumulator_clamps():
+    A = [65535] * 64
+    idx = [0] * 64
+    res = [0] * 64
+    M, TF, V, L = model.remap_frame(A, idx, res, [40 * 1024] * 256)
+    assert M[40] == model.ACCUMULATOR_MAX
+    assert sum(M) == model.ACCUMULATOR_MAX and V[40] == 1 and TF[40] == 40 * 1024
+
+
+# LATENCY
+
+def test_latency_is_130_frames():
+    chip = model.Chip()
+    chip.tables[0] = IDENTITY
+    rng = random.Random(5)
+    start = 136
+    outputs = []
+    for F in range(start + 200):
+        chip.enables = 1 if F == start else 0
+        outputs.append(chip.frame_event([rng.randint(-9000, 9000)] + [0] * 15)[0])
+    w = chip.last[0]["w"]
+
+    # the frame at event F covers sample times F - 127 to F, and the output of
+    # time t is read at event t + 128, which leaves in TDM frame t + 130
+    for F, value in enumerate(outputs):
+        n = F - start - 1
+        expected = model.sat16(w[n]) if 0 <= n < 128 else 0
+        assert value == expected, (F, value, expected)
+    assert outputs[start + 128] == model.sat16(w[127])
+
+
+# COMMITTED VECTORS
+
+def read_hex(path, signed=False):
+    values = []
+    with open(path) as handle:
+        for line in handle:
+            value = int(line, 16)
+            values.append(model.wrap16(value) if signed else value)
+    return values
+
+
+def test_vectors_match_model():
+    folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    names = sorted(entry[:-len(".cfg.hex")] for entry in os.listdir(folder) if entry.endswith(".cfg.hex"))
+    assert names
+    for name in names:
+        prefix = os.path.join(folder, name)
+        frames, enables, iterations = read_hex(prefix + ".cfg.hex")
+        chip = model.Chip(iterations)
+        chip.enables = enables
+        for word in read_hex(prefix + ".fill.hex"):
+            count = word >> 48
+            if count == 0:
+                break
+            address = (word >> 32) & 0x3FFF
+            start = (word >> 16) & 0xFFFF
+            step = model.wrap16(word & 0xFFFF)
+            chip.segment_fill(address >> 8, address & 0xFF, start, step, count)
+        table = read_hex(prefix + ".table.hex")
+        assert [v for t in chip.tables for v in t] == table, name
+
+        inputs = read_hex(prefix + ".in.hex", signed=True)
+        expected = read_hex(prefix + ".out.hex", signed=True)
+        assert len(inputs) == len(expected) == 16 * frames, name
+        for F in range(frames):
+            out16 = chip.frame_event(inputs[16 * F:16 * F + 16])
+            assert out16 == expected[16 * F:16 * F + 16], (name, F)
+
+
+def run_all():
+    failures = 0
+    names = sorted(name for name in globals() if name.startswith("test_"))
+    for name in names:
+        try:
+            globals()[name]()
+            passed = True
+        except AssertionError:
+            passed = False
+        if name in EXPECTED_MISSES:
+            status = "unexpected pass" if passed else "expected miss"
+            failures += passed
+        else:
+            status = "pass" if passed else "FAIL"
+            failures += not passed
+        print("%-40s %s" % (name, status))
+    return failures
+
+
+# Expected misses must keep failing under pytest too, so they are marked
+# strict when pytest is present.
+try:
+    import pytest
+except ImportError:
+    pytest = None
+
+if pytest is not None:
+    for _name, _reason in EXPECTED_MISSES.items():
+        globals()[_name] = pytest.mark.xfail(strict=True, reason=_reason)(globals()[_name])
+
+if __name__ == "__main__":
+    sys.exit(1 if run_all() else 0)
