@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. Each finding below was fixed in the plan or
 the specification, and each names the test or run that covers it. Bench runs are
 the ``+test=NAME`` entries of ``design.json``. A second set of cases (S1 to S5)
-came from a later reading of the plan. Where a test or run does not exist yet,
+came from a later reading of the plan, and M1 and M2 from the reference
+model's own checks. Where a test or run does not exist yet,
 the cell says so.
 
 .. list-table::
@@ -125,8 +126,12 @@ the cell says so.
        strong tone, so a 4,075 Hz tone was resynthesized at 4,000 Hz.
      - serious
      - a target bin's frequency and pair flag are written only when the new
-       addend exceeds the sum that bin already holds
-     - model check; bench ``workload`` stream with a 300 LSB tone at bin 16.3
+       addend exceeds the sum that bin already holds. The model then showed that
+       floor bins (magnitude 7 each from -1 LSB of FFT noise) still filled bin
+       16 first and left the tone at 16.15 bins, so the vectoring CORDIC got two
+       guard bits, which brought it to 16.30.
+     - model check ``test_weak_bins_keep_tone``; bench ``workload`` with the
+       ``weak_bins`` vectors
    * - S2
      - A core reset alone after an odd number of ring commands replayed the
        last command, and an odd frame toggle started a false frame.
@@ -154,3 +159,19 @@ the cell says so.
      - the residual saturates with the index at 255
      - model check; bench ``workload`` stream with an estimate above 63.75
        bins
+   * - M1
+     - A 100 Hz tone through an identity table gave a 16 kHz component of
+       2,450, larger than the tone, because bin 0 kept a turned synthesis phase
+       and the merge sent the imaginary part of Y[0] to the Nyquist frequency.
+     - serious
+     - the merge takes the imaginary part of bin 0 as 0
+     - model check ``test_low_tone_makes_no_nyquist``; bench ``r5_band_edges``
+       vectors
+   * - M2
+     - A 1,156 Hz tone at amplitude 8,000 also gave tones of 30 to 90 at 0, 4,
+       8 and 12 kHz from fixed-phase floor bins.
+     - minor
+     - guard bits in the vectoring CORDIC reduce them to 16 to 19 (54 dB
+       down); not removed
+     - model check ``test_floor_makes_no_tones``, a listed expected miss
+
