@@ -162,17 +162,20 @@ register.
      - ``FRAME_CYCLES``
      - RW
      - 0
-     - longest stream frame in core cycles; any write clears it
+     - longest stream frame in core cycles, saturating at 65535; a write clears
+       it and ``HOP_CYCLES``
    * - 0x2007
      - ``HOP_CYCLES``
      - RW
      - 0
-     - largest busy cycle count of a hop; any write clears it
+     - largest busy cycle count of a hop; a write clears it and
+       ``FRAME_CYCLES``
    * - 0x2008
      - ``FILL_COUNT``
      - RW
      - 256
-     - entries written by a segment fill, bits 8:0, 1 to 256 (0 reads as 256)
+     - entries written by a segment fill, bits 8:0, 1 to 256; writing 0 or more
+       than 256 stores 256
    * - 0x2009
      - ``SYNC_ERRORS``
      - RW

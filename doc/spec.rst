@@ -74,14 +74,16 @@ Ready levels and toggle crossings
 Each domain sends a ready level to its partners. A domain is ready when it is out
 of reset and its synchronizers have settled. The core is ready only after its
 memory clear. A receiver takes an event only while the sender's synchronized
-ready is 1. While it is 0, and during the receiver's own reset and for four
-cycles after it, the receiver copies the sender's synchronized toggle into its
+ready is 1. While it is 0, and during the receiver's own reset and for seven
+cycles after it (the toggle path is four flops deep), the receiver copies the sender's synchronized toggle into its
 own seen register. Each toggle is synchronized through two more flops than the
 ready level that masks it, so a sender's reset always drops the ready level at
 the receiver before the cleared toggle arrives. A reset of one domain alone
 therefore never creates or loses a transfer. Transfers caught by a reset are
-dropped as a whole: a ring command is answered ``NOT_READY`` and a frame is not
-taken.
+dropped as a whole: a frame is not taken, and a ring command is answered
+``NOT_READY``. Note that a core command whose response is cut by a core reset
+is also answered ``NOT_READY``, although it may have been executed, so the host
+must read back what it wrote when a command that overlapped a reset matters.
 
 Modes
 ~~~~~
@@ -131,11 +133,17 @@ After a reset the receiver waits for a frame sync. Each complete frame is
 copied into the sample holding register at the rising edge that samples its
 last bit, and the frame toggle changes.
 
+A frame sync at the wrong position starts a new frame at that position. A
+missing frame sync unlocks the receiver, and the next frame sync locks it again
+without a second error.
+
 ``tdm_tx`` launches bit ``j`` of a frame on the falling edge just before the
 rising edge ``j`` at which the receiver samples it. At the falling edge that
 launches bit 0 it copies all 16 samples of the output holding register into
-its shift registers and changes its copy toggle. Before its first frame sync,
-and after a sync error until the next frame sync, it drives 0.
+its shift registers, if the core has written them since the last copy, and
+changes its copy toggle. Otherwise the frame carries zeros. The first frame after
+a TDM reset or a sync error carries zeros, and a TDM reset cuts the frame being
+sent.
 
 Frame events and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,9 +201,18 @@ then is answered ``BUSY`` and still completes. The host must allow 49 edges
 between frame edges, so a table write or read, which takes at most 200 core
 cycles, always completes. A segment fill of 256 entries takes at most 600 core
 cycles and may need a no-operation frame between it and the next command. A
-command to an address that does not exist, a write to a read-only register and
-a table access while BIST runs are answered ``ERROR`` and change nothing. The
-response to a no-operation is status ``OK`` with zero address and data.
+command to an address that does not exist, a write to a read-only register, a
+segment fill to a register address and a table access while BIST runs are
+answered ``ERROR`` and change nothing. The response to a no-operation is status
+``OK`` with zero address and data. ``NOT_READY``, ``ERROR`` and ``BUSY``
+answers carry the command's own address and data.
+
+A core command is answered ``BUSY`` when its response has not come back by the
+next frame edge. It still completes and its late response is discarded. A core
+command that arrives while the previous one is still executing is not sent and
+is answered ``NOT_READY``. After ``rst_n`` rises the host must wait two
+``ring_clk`` edges before it shifts, because earlier bits are lost in the reset
+synchronizer.
 
 Addresses 0x0000 to 0x0FFF are table entries: bits 11:8 select the stream and
 bits 7:0 the entry. Addresses 0x2000 and up are registers (interface document).
