@@ -59,7 +59,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=tdm_reset",
+      "+test=chip_reset",
+      "+test=sync_errors",
+      "+test=bist"
     ]
   },
   "spec": "doc/spec.rst",

@@ -13,7 +13,7 @@ STREAMS = 16
 FRAME = 128
 BINS = 64
 HOP = 8
-ITERATIONS = 12
+ITERATIONS = 10
 ACCUMULATOR_MAX = (1 << 20) - 1
 
 BIT_REVERSE = [int(format(i, "06b")[::-1], 2) for i in range(64)]

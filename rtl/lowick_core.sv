@@ -511,7 +511,7 @@ module lowick_core (
 
   // CORDIC
   cordic #(
-    .ITERATIONS (12)
+    .ITERATIONS (10)
   ) u_cordic (
     .clk           (cordic_clock),
     .rst_n         (core_rst_n),

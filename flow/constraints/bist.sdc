@@ -1,0 +1,2 @@
+set constraint_mode bist
+source flow/constraints/lowick_chip.sdc

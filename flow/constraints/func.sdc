@@ -1,0 +1,2 @@
+set constraint_mode func
+source flow/constraints/lowick_chip.sdc

@@ -1,0 +1,2 @@
+set constraint_mode shift
+source flow/constraints/lowick_chip.sdc

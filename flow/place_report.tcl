@@ -1,0 +1,26 @@
+# PLACED TIMING
+# Slow corner alone, with the func constraints, placement parasitics and the flow's layer resistances.
+set results build/flow/results/ihp-sg13g2/lowick_chip/base
+set reports build/flow/reports/ihp-sg13g2/lowick_chip/base
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_liberty $sram_lib/${master}_slow_1p08V_125C.lib
+}
+read_db $results/3_place.odb
+read_sdc $::env(LOWICK_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set report [open $reports/lowick_place_timing.rpt w]
+puts $report [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns (ideal clocks)" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+close $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $reports/lowick_place_timing.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 >> $reports/lowick_place_timing.rpt
+puts [exec head -1 $reports/lowick_place_timing.rpt]
+puts "written $reports/lowick_place_timing.rpt"

@@ -1,0 +1,22 @@
+# FLOORPLAN TARGETS
+set plan_utilization 0.53
+set plan_keepout 250.0                   ;# north-east core corner, empty on every layer
+set plan_slot_width 784.48               ;# the 512x64 and 256x64 strips
+set plan_macro_halo 6.0
+
+# MACRO ROWS
+# From the south edge: west slot and east slot, each a wrapper instance and its orientation. N faces the pins down,
+# FS up, so that every SRAM faces the channel where its logic lies.
+set plan_rows {
+  {hist_mem FS ola_mem0 FS}
+  {fft_buf0 FS ola_mem1 N}
+  {fft_buf1 N ana_phase_mem N}
+  {table_mem0 N syn_phase_mem N}
+  {table_mem1 N}
+}
+
+# Channels above rows 1 to 4 share the height left by the rows in these proportions.
+set plan_channel_weights {240 260 290 80}
+
+# ROUTING
+set plan_signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -1,0 +1,80 @@
+include = "signoff/lowick_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/lowick_chip/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/lowick_chip/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/lowick_chip/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/constraints/bist.sdc"]
+
+# CORNERS
+# The pad cells' own Liberty at each core supply, with the I/O supply at its matching corner.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# SRAMS
+# The kit characterizes its SRAMs fast at -55 C only, which stands in for the fast corner.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# PORT BUDGETS
+# In shift the tester drives and strobes every pin 16 ns into the 40 ns period, as it does the scan ports.
+[[timing.port]]
+name = ["tdm_bclk", "tdm_din*", "tdm_fsync", "ring_clk", "ring_din", "ring_frame"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["tdm_dout*", "ring_dout", "irq", "bist_pass"]
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+# Outside shift the scan ports carry nothing and have a zero budget.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.0]
+
+# OUTPUT PADS
+[[timing.macro_pin]]
+name = ["u_pad_tdm_dout0/pad", "u_pad_tdm_dout1/pad", "u_pad_tdm_dout2/pad", "u_pad_tdm_dout3/pad", "u_pad_scan_out0/pad", "u_pad_scan_out1/pad", "u_pad_scan_out2/pad", "u_pad_scan_out3/pad", "u_pad_irq/pad", "u_pad_bist_pass/pad", "u_pad_ring_dout/pad"]
+reason = "The 10 pF board load is above the max_capacitance of sg13g2_IOPadOut16mA (2.1 pF slow, 4.2 pF typical, 6.5 pF fast) but inside its delay and slew tables, which reach 15 pF. At the slow corner the pad gives 4.4 ns and a 3.8 ns edge into 10 pF."
+
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
