@@ -500,7 +500,9 @@ interrupt if enabled, and the scheduler clears the working memories. March C-
 leaves the tables at zero, so the host must load the tables again and enable
 the streams. Streams stay muted until they are enabled.
 
-``bist_pass`` is high while the last completed BIST passed. It is launched on
+A reset of the core (``rst_n`` or ``CORE_RESET``) clears ``BIST_RESULT`` and
+``bist_pass`` with the rest of the core state. ``bist_pass`` is high while the
+last BIST completed since that reset passed. It is launched on
 ``ring_clk``, so the host must keep ``ring_clk`` running while it watches
 ``bist_pass`` or ``irq``.
 

@@ -92,7 +92,12 @@ module freq_est (
     if (mem_clear) begin
       new_word_reg <= '0;
     end else if (vec_out_valid) begin
-      new_word_reg[16*vec_out_tag[1:0] +: 16] <= vec_out_phase;
+      // Yosys drops a write through a part-select whose offset is computed, so each lane is written by its own compare.
+      for (int lane = 0; lane < 4; lane++) begin
+        if (vec_out_tag[1:0] == lane[1:0]) begin
+          new_word_reg[16*lane +: 16] <= vec_out_phase;
+        end
+      end
     end
   end
 
