@@ -335,11 +335,12 @@ module remap (
 
   // SYNTHESIS PASS SEQUENCE
   // Step 0 is the cycle after bin 63 arrives. Its accumulation ends in step 7, so bin b is read
-  // in step 8 + b. The phase word of group g is read in step 4 g + 5 and written in step 4 g + 12,
-  // which keeps reads and writes of the phase memory in different cycles.
+  // from the accumulator in step 8 + b and its phase is advanced in step 9 + b. The phase word of
+  // group g is read in step 4 g + 6 and written in step 4 g + 13, which keeps reads and writes of
+  // the phase memory in different cycles.
   localparam logic [6:0] FIRST_STEP = 7'd8;
   localparam logic [6:0] LAST_STEP = FIRST_STEP + 7'd63;
-  localparam logic [6:0] FIRST_READ = FIRST_STEP - 7'd4;
+  localparam logic [6:0] FIRST_READ = FIRST_STEP - 7'd3;
   localparam logic [6:0] LAST_READ = FIRST_READ + 7'd60;
 
   logic       pass_active_reg;
@@ -349,6 +350,8 @@ module remap (
   logic [5:0] read_ahead;
   logic       phase_read_issue;
   logic       phase_write_issue;
+  logic       advancing_reg;   // a bin is in the phase advance
+  logic [5:0] advance_bin_reg;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -368,7 +371,7 @@ module remap (
   assign read_ahead = pass_step_reg[5:0] - FIRST_READ[5:0];
   assign phase_read_issue = pass_active_reg & (pass_step_reg >= FIRST_READ) & (pass_step_reg <= LAST_READ)
                           & (read_ahead[1:0] == 2'd0);
-  assign phase_write_issue = computing & (bin[1:0] == 2'd3);
+  assign phase_write_issue = advancing_reg & (advance_bin_reg[1:0] == 2'd3);
 
   // TARGET ACCUMULATOR
   logic [19:0] read_sum;
@@ -394,6 +397,32 @@ module remap (
     .read_valid    (read_valid),
     .read_locked   (read_locked)
   );
+
+  // ACCUMULATOR READ REGISTER
+  // The read multiplexer spans the whole accumulator, so its result is registered before the
+  // phase adder and the rest of the pass follows one step later.
+  logic [19:0] read_sum_reg;
+  logic [9:0]  read_fraction_reg;
+  logic        read_upper_reg;
+  logic        read_valid_reg;
+  logic        read_locked_reg;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advancing_reg <= 1'b0;
+    end else begin
+      advancing_reg <= computing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    advance_bin_reg <= bin;
+    read_sum_reg <= read_sum;
+    read_fraction_reg <= read_fraction;
+    read_upper_reg <= read_upper;
+    read_valid_reg <= read_valid;
+    read_locked_reg <= read_locked;
+  end
 
   // SYNTHESIS PHASE MEMORY
   logic       clearing;
@@ -436,7 +465,7 @@ module remap (
       if (clearing) begin
         phase_addr_reg <= clear_addr_reg;
       end else if (phase_write_issue) begin
-        phase_addr_reg <= {stream_reg, bin[5:2]};
+        phase_addr_reg <= {stream_reg, advance_bin_reg[5:2]};
       end else begin
         phase_addr_reg <= {stream_reg, read_ahead[5:2]};
       end
@@ -465,13 +494,14 @@ module remap (
   logic [15:0] new_phase;
   logic [15:0] last_phase_reg;
 
-  assign frequency = read_valid ? {bin - 6'(read_upper), read_fraction} : {bin, 10'd0};
-  assign old_phase = old_phase_word_reg[16*bin[1:0] +: 16];
+  assign frequency = read_valid_reg ? {advance_bin_reg - 6'(read_upper_reg), read_fraction_reg}
+                                    : {advance_bin_reg, 10'd0};
+  assign old_phase = old_phase_word_reg[16*advance_bin_reg[1:0] +: 16];
   assign advanced_phase = old_phase + (frequency << 2);
-  assign new_phase = read_locked ? {~last_phase_reg[15], last_phase_reg[14:0]} : advanced_phase;
+  assign new_phase = read_locked_reg ? {~last_phase_reg[15], last_phase_reg[14:0]} : advanced_phase;
 
   always_ff @(posedge clk) begin
-    if (computing) begin
+    if (advancing_reg) begin
       last_phase_reg <= new_phase;
     end
   end
@@ -479,8 +509,13 @@ module remap (
   always_ff @(posedge clk) begin
     if (mem_clear) begin
       new_phase_word_reg <= '0;
-    end else if (computing) begin
-      new_phase_word_reg[16*bin[1:0] +: 16] <= new_phase;
+    end else if (advancing_reg) begin
+      // Yosys drops a write through a part-select whose offset is computed, so each lane is written by its own compare.
+      for (int lane = 0; lane < 4; lane++) begin
+        if (advance_bin_reg[1:0] == lane[1:0]) begin
+          new_phase_word_reg[16*lane +: 16] <= new_phase;
+        end
+      end
     end
   end
 
@@ -494,13 +529,13 @@ module remap (
     if (!rst_n) begin
       rot_valid_reg <= 1'b0;
     end else begin
-      rot_valid_reg <= computing;
+      rot_valid_reg <= advancing_reg;
     end
   end
 
   always_ff @(posedge clk) begin
-    rot_tag_reg <= bin;
-    rot_mag_reg <= (read_sum[19:16] != 4'd0) ? 16'hFFFF : read_sum[15:0];
+    rot_tag_reg <= advance_bin_reg;
+    rot_mag_reg <= (read_sum_reg[19:16] != 4'd0) ? 16'hFFFF : read_sum_reg[15:0];
     rot_phase_reg <= new_phase;
   end
 
