@@ -95,7 +95,8 @@ the cell says so.
      - The split and merge passes wrote word 32 from both ports, and a 6-bit
        64 - k wrapped to 0.
      - minor
-     - bins 0 and 32 written through one port; wrapper assertion
+     - the split writes nothing and the merge writes every word through
+       port A; wrapper assertion
      - the assertion is live in every bench run
    * - R13
      - 20-bit addends with fraction bits wrapped after two full-scale

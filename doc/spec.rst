@@ -404,39 +404,54 @@ one at a time, in the order ``2f`` then ``2f + 1``. A stream's frame must take a
 most 1,024 cycles from its start to its last overlap-add write, so the 16
 streams use at most 16,384 cycles of a hop.
 
-.. list-table:: One stream's frame (plan)
+.. list-table:: One stream's frame
    :header-rows: 1
 
    * - Step
      - Unit
-     - Cycles
+     - Plan
+     - RTL
    * - window 128 samples, pack as 64 complex words
      - ``fft_engine``
      - 72
+     - 39
    * - 64-point FFT, 6 stages of 32 butterflies
      - ``fft_engine``
      - 252
-   * - split into bins 0 to 63
+     - 228
+   * - split into bins 0 to 63, one bin per cycle
      - ``fft_engine``
      - 42
+     - 70
    * - vectoring, frequency estimate, table read, accumulate
      - ``cordic``, ``freq_est``, ``remap``
      - 94
+     - 92
    * - synthesis phase advance, rotation
      - ``remap``, ``cordic``
      - 84
+     - 82
    * - merge into 64 complex words
      - ``fft_engine``
      - 42
-   * - 64-point IFFT
+     - 70
+   * - 64-point IFFT, last stage streamed to ``ola``
      - ``fft_engine``
      - 252
+     - 260
    * - synthesis window and overlap-add
      - ``ola``
      - 72
+     - 4 after the last sample
    * - total
      -
      - 910
+     - 780
+
+The RTL column comes from the unit testbenches and the total from the chip
+testbench's ``FRAME_CYCLES`` reading. The split sends one bin per cycle to the
+CORDIC in increasing order, and the overlap-add follows the IFFT's last stage
+as it is read out, so those passes overlap their neighbours.
 
 ``FRAME_CYCLES`` holds the longest stream frame and ``HOP_CYCLES`` the
 largest number of busy cycles in any hop (8 consecutive frame events starting
@@ -483,7 +498,8 @@ Every SRAM output goes straight into a register in its wrapper, and no logic
 follows the SRAM output in that cycle. ``A_DLY`` and ``B_DLY`` are tied high.
 The two-port buffers have no collision handling, so no cycle addresses one
 word from both ports while either writes. The wrapper asserts this in
-simulation. The split and merge passes write bins 0 and 32 through one port.
+simulation. The split writes nothing and the merge writes every word through
+port A.
 
 Memory BIST
 -----------
