@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command, on the commit
+named. Timing is the slow corner in ``func`` with 5% derates and 250 ps
+uncertainty. Before the clock tree the clocks are ideal, so the hold column
+there only shows what the tree's repair must fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - P1
+     - RTL before d1a7f2e (ITERATIONS 12)
+     - placement
+     - +0.068
+     - 0
+     - -0.762 ideal
+     - not routed
+     - not run
+     - cells 0.778 mm2 without ABC buffers, core 1896.96 x 1897.56 um
+   * - P2
+     - d1a7f2e (ITERATIONS 10)
+     - placement
+     - -0.472
+     - -5.123
+     - -0.764 ideal
+     - not routed
+     - not run
+     - 99,811 cells with buffers after synthesis
+   * - P3
+     - 28f9487 with scan flops in the flow
+     - placement
+     - +0.021
+     - 0
+     - -0.652 ideal
+     - not routed
+     - not run
+     - 51,109 logic cells, core 1892.64 x 1893.78 um, die 2658 um
+   * - B1
+     - 28f9487
+     - bench (7 runs)
+     - frame 780 cycles
+     - hop 13,094 cycles
+     -
+     -
+     -
+     -
+   * - M1
+     - 28f9487
+     - mutants
+     - all 23 of 30 caught
+     - control 11 of 20 caught
+     -
+     -
+     -
+     -
+
+Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
+``bench_yosys_partselect.rst`` (B1 and M1).

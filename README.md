@@ -1,0 +1,65 @@
+# Lowick-NFC
+
+Lowick-NFC is a 16-stream nonlinear frequency-compression audio processor for
+classroom and TV streamers. Each stream's spectrum is analysed every 8 samples,
+moved to the listener's own frequency map and resynthesized by overlap-add.
+Audio enters and leaves on 4-lane TDM ports and configuration arrives on a
+daisy-chained register ring. The chip `lowick_chip` is one flat level in IHP
+SG13G2: a QFN-52 pad ring, nine SRAMs and the core, clocked at 120 MHz.
+
+![placed chip](runs/flow_placed.png)
+
+The picture shows the placed chip of run P2 (pad ring, five SRAM rows, the
+empty north-east keep-out). The design is **not signed off**: it has been
+placed, not routed, and the sign-off command has judged only the function,
+the constraints and the lock so far.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | placed WNS RESULT_WNS | P2 |
+| Hold at slow and fast | met | not measured on a routed database | open |
+| Stream frame | at most 1,024 cycles | RESULT_FRAME cycles | B1 |
+| Busiest hop | at most 16,384 cycles | RESULT_HOP cycles | B1 |
+| Output against model | bit-exact | bit-exact on every slot of 200 frames, 16 streams | B1 |
+| Starting utilization | 53% | RESULT_UTIL at the floorplan | P2 |
+| Die and core | square, core-limited | RESULT_DIE | P2 |
+| North-east keep-out | 250 x 250 um empty on every layer | empty after placement | P2 |
+| Pads | 52, TDM south, ring in west and out east | 52 in pin order, checked | P2 |
+| Standard cells | about 32,000 (estimate) | RESULT_CELLS | S2 |
+| Static IR drop | 3% per rail | not run | open |
+| DRC, LVS, GDS with seal ring and fill | clean | not run | open |
+
+Runs are listed in `runs/README.rst`, each with its commit.
+
+## Building
+
+The project needs the tools installed on the IHP SG13G2 development machine:
+Yosys with its built-in `read_slang`, OpenROAD and OpenROAD-flow-scripts
+(`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout, Python 3 and the `signoff`
+command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model checks, `signoff run ... --only lock,design,bench,mutants`, the flow through placement with its floorplan check, and `signoff run --early` on the placed database |
+| `make model-check` | the reference model's own checks |
+| `make vectors`, `make constants` | rebuild the bench vectors and the constants package from the model |
+| `make bench` | the testbench through the sign-off command |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `gds` | flow stages, each saving its database in `build/flow` |
+| `make check-floorplan` | holds the placed database to the floorplan targets |
+| `make early` | `signoff run --early` on the placed database |
+
+`build/` is best made a link to a cache folder before the first run.
+
+## What is closed and what is open
+
+Closed: the specification and its review table, the bit-exact reference model,
+the full RTL, the self-checking testbench (seven runs, all passing), the
+constraints for the three modes, and a placed chip on the planned floorplan
+that passes the floorplan check and the early sign-off of its constraints.
+
+Open: scan insertion, the clock tree with the early SRAM clocks, routing, GDS
+with seal ring and fill, the full sign-off run, IR drop, the pin map document
+and the project's own scripts for scan shift, four-state reset simulation,
+clock offsets, keep-out in the GDS, current density and pad order.
