@@ -9,7 +9,7 @@ SG13G2: a QFN-52 pad ring, nine SRAMs and the core, clocked at 120 MHz.
 
 ![placed chip](runs/flow_placed.png)
 
-The picture shows the placed chip of run P2 (pad ring, five SRAM rows, the
+The picture shows the placed chip of run P3 (pad ring, five SRAM rows, the
 empty north-east keep-out). The design is **not signed off**: it has been
 placed, not routed, and the sign-off command has judged only the function,
 the constraints and the lock so far.
@@ -18,16 +18,16 @@ the constraints and the lock so far.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | placed WNS RESULT_WNS | P2 |
+| Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | +0.021 ns WNS after placement, ideal clocks; not yet after the tree or routing | P2 |
 | Hold at slow and fast | met | not measured on a routed database | open |
-| Stream frame | at most 1,024 cycles | RESULT_FRAME cycles | B1 |
-| Busiest hop | at most 16,384 cycles | RESULT_HOP cycles | B1 |
+| Stream frame | at most 1,024 cycles | 780 cycles | B1 |
+| Busiest hop | at most 16,384 cycles | 13,094 cycles | B1 |
 | Output against model | bit-exact | bit-exact on every slot of 200 frames, 16 streams | B1 |
-| Starting utilization | 53% | RESULT_UTIL at the floorplan | P2 |
-| Die and core | square, core-limited | RESULT_DIE | P2 |
+| Starting utilization | 53% | 53% as sized from synthesis; 58.4% placed, after the scan flop swap | P2 |
+| Die and core | square, core-limited | core 1892.6 x 1893.8 um, die 2658 um square | P2 |
 | North-east keep-out | 250 x 250 um empty on every layer | empty after placement | P2 |
 | Pads | 52, TDM south, ring in west and out east | 52 in pin order, checked | P2 |
-| Standard cells | about 32,000 (estimate) | RESULT_CELLS | S2 |
+| Standard cells | about 32,000 (estimate) | 51,109 logic cells with `ITERATIONS` = 10 (100,159 with ABC buffers) | S2 |
 | Static IR drop | 3% per rail | not run | open |
 | DRC, LVS, GDS with seal ring and fill | clean | not run | open |
 
