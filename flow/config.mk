@@ -10,7 +10,8 @@ DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
 export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
-export LOWICK_SDC = $(SDC_FILE)
+export LOWICK_SDC = $(FLOW_DIR)/constraints/flow.sdc
+export LOWICK_SHIFT_SDC = $(FLOW_DIR)/constraints/shift.sdc
 
 # SRAMS
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -39,6 +40,8 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+# Flops become scan flops before the grid is built and are stitched once global placement has placed them.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export LOWICK_PADS = $(FLOW_DIR)/pads.csv
 export LOWICK_PLAN = $(FLOW_DIR)/plan.tcl
 -include $(WORK_HOME)/lowick_chip_size.mk
@@ -47,13 +50,14 @@ export LOWICK_PLAN = $(FLOW_DIR)/plan.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 
 # ROUTING
@@ -61,5 +65,10 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Repair at global route is slow at this size and reads setup about 0.6 ns pessimistic, so the tree's repair has to
+# close timing. Antennas are repaired once after global route with a ratio margin.
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 export SKIP_REPORT_METRICS = 1

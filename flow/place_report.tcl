@@ -1,7 +1,11 @@
 # PLACED TIMING
 # Slow corner alone, with the func constraints, placement parasitics and the flow's layer resistances.
-set results build/flow/results/ihp-sg13g2/lowick_chip/base
-set reports build/flow/reports/ihp-sg13g2/lowick_chip/base
+set work build/flow
+if {[info exists ::env(FLOW_WORK)]} {
+  set work $::env(FLOW_WORK)
+}
+set results $work/results/ihp-sg13g2/lowick_chip/base
+set reports $work/reports/ihp-sg13g2/lowick_chip/base
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
@@ -14,6 +18,21 @@ read_db $results/3_place.odb
 read_sdc $::env(LOWICK_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
+
+# FLOW GATE
+# The placed database must be legal, every supply connected and every endpoint constrained.
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $reports/lowick_check_setup.rpt
+set setup_file [open $reports/lowick_check_setup.rpt r]
+set setup_text [string trim [read $setup_file]]
+close $setup_file
+if {$setup_text ne ""} {
+  puts $setup_text
+  error "check_setup found unconstrained or unclocked paths"
+}
 
 set report [open $reports/lowick_place_timing.rpt w]
 puts $report [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns (ideal clocks)" \

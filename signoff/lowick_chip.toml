@@ -1,10 +1,14 @@
 include = "signoff/lowick_chip.limits.toml"
 design = "design.json"
 
+# The flow's work folder; make signoff passes its own.
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/lowick_chip/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/lowick_chip/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/lowick_chip/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/lowick_chip/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/lowick_chip/base/6_final.odb"
+gds = "$work/results/ihp-sg13g2/lowick_chip/base/lowick_chip.gds"
 
 # MODES
 [[mode]]
@@ -78,3 +82,15 @@ reason = "The 10 pF board load is above the max_capacitance of sg13g2_IOPadOut16
 [power]
 mode = "func"
 corner = "typ_1p20V_25C"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops, four chains and their lockup latches are inserted by the flow after synthesis. The RTL ties scan_out low and leaves scan_in and scan_en unread."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0", "scan_lockup_1"]
+reason = "Lockup latches (sg13g2_dllrq_1, reset tied high) where chains 0 and 1 pass from the TDM and ring trees to the core tree."

@@ -33,8 +33,11 @@ set_timing_derate -late -net_delay 1.05
 if {$functional} {
   # test_mode low: both clock muxes pass their own clock, reset synchronizers and clock gates work normally.
   set_case_analysis 0 [get_ports test_mode]
-  # scan_en only moves in shift, so the scan multiplexers stay on their functional input.
-  set_case_analysis 0 [get_ports scan_en]
+  # scan_en only moves in shift, so the scan multiplexers stay on their functional input. The flow leaves it free, so
+  # that the shift paths are timed beside the functional ones and get their hold repair.
+  if {![info exists scan_enable_free]} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
   # The timer lets clk through a clock mux input that case analysis deselects, which would clock the TDM and ring
   # domains from clk too. The test clock arc of both muxes is cut outside shift.
   set_disable_timing -from A1 -to X [get_cells {u_core.u_tdm_clock_mux.u_cell u_core.u_ring_clock_mux.u_cell}]

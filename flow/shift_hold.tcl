@@ -1,0 +1,21 @@
+# In shift the TDM and ring trees hang on clk behind their clock muxes, so the paths between them and the core tree
+# have hold checks there that func cuts as crossings. They are repaired against the shift constraints in a session of
+# their own, because OpenSTA cannot drop the func constraints once they are read.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_cts.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(LOWICK_SHIFT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+
+report_worst_slack -min
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_worst_slack -min
+
+detailed_placement
+check_placement
+write_db $::env(RESULTS_DIR)/4_cts.odb
