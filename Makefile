@@ -95,3 +95,8 @@ ci-signoff:
 
 # CONTINUOUS INTEGRATION
 ci: model-check ci-signoff ci-flow early
+
+# PROJECT CHECKS
+.PHONY: reset-xcheck
+reset-xcheck:
+	scripts/reset_xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v
