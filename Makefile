@@ -100,3 +100,10 @@ ci: model-check ci-signoff ci-flow early
 .PHONY: reset-xcheck
 reset-xcheck:
 	scripts/reset_xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v
+
+.PHONY: pinmap check-pinmap
+pinmap:
+	python3 scripts/gen_pinmap.py
+
+check-pinmap:
+	python3 scripts/check_pinmap.py
