@@ -65,7 +65,8 @@
       "+test=tdm_reset",
       "+test=chip_reset",
       "+test=sync_errors",
-      "+test=bist"
+      "+test=bist",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

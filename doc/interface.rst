@@ -225,8 +225,9 @@ Where requests meet
    * - the two ports of an FFT buffer
      - never address one word in a cycle in which either writes (asserted)
    * - ``BIST_CONTROL`` write while streams run
-     - stream enables are cleared at once; BIST starts when the current
-       stream frame has ended
+     - stream enables are cleared and BIST counts as running from the write,
+       so table accesses answer ``ERROR`` at once; the March starts when the
+       current stream frame has ended
    * - table access during BIST
      - answered ``ERROR``, nothing written
    * - any core command while the core is in reset or clearing

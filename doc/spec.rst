@@ -504,17 +504,20 @@ port A.
 Memory BIST
 -----------
 
-Writing 1 to ``CONTROL.BIST_START`` starts memory BIST. It clears the stream
-enables and waits until the scheduler is idle, then runs March C- (up w0; up
-r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all nine SRAMs at once
-through their BIST ports at 120 MHz, with all-zero and all-one data words. The
+Writing 1 to bit 0 of ``BIST_CONTROL`` starts memory BIST. It clears the stream
+enables and waits until the scheduler is idle, then runs March C- (up w0; up r0
+w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all nine SRAMs at once through
+their BIST ports at 120 MHz, with all-zero and all-one data words. The
 functional ``MEN`` and ``BIST_MEN`` are held low for one cycle before and after
-``BIST_EN`` changes. While BIST runs, table accesses are answered ``ERROR``
-and frames are dropped. When it ends, ``BIST_RESULT`` holds a fail bit for each
-SRAM, ``BIST_DONE`` and ``BIST_PASS`` are set, ``BIST_DONE`` raises the
-interrupt if enabled, and the scheduler clears the working memories. March C-
-leaves the tables at zero, so the host must load the tables again and enable
-the streams. Streams stay muted until they are enabled.
+``BIST_EN`` changes. With the scheduler idle, ``BIST_DONE`` is set 5,120 March
+cycles (10 operations on each of 512 addresses) plus at most 16 cycles of entry
+and exit after the core executes the ``BIST_CONTROL`` write. While BIST runs,
+table accesses are answered ``ERROR`` and frames are dropped. When it ends,
+``BIST_RESULT`` holds a fail bit for each SRAM, ``BIST_DONE`` and ``BIST_PASS``
+are set, ``BIST_DONE`` raises the interrupt if enabled, and the scheduler
+clears the working memories. March C- leaves the tables at zero, so the host
+must load the tables again and enable the streams. Streams stay muted until
+they are enabled.
 
 A reset of the core (``rst_n`` or ``CORE_RESET``) clears ``BIST_RESULT`` and
 ``bist_pass`` with the rest of the core state. ``bist_pass`` is high while the

@@ -22,6 +22,7 @@ THIRD_ABOVE_6 = [(0, 0, 256, 24), (24, 6144, 85, 232)]
 EXPAND = [(0, 0, 300, 256)]                           # clips at 65535 from entry 219
 INVERT = [(0, 30000, -200, 256)]                      # clips at 0 from entry 150
 MANY_TO_ONE = [(0, 20480, 0, 256)]
+MANY_TO_PAIR = [(0, 20992, 0, 256)]                   # bins 20 and 21 at half weight
 LAST_ENTRY = [(0, 0, 256, 254), (254, 60000, 0, 1), (255, 50000, 0, 1)]
 
 
@@ -91,7 +92,7 @@ def scenarios():
         (noise(200, 4), THIRD_ABOVE_6),
         (tone(15900, 8000), IDENTITY),
         (tones(tone(100, 8000), tone(2000, 3000)), IDENTITY),
-        (binary_noise(5), MANY_TO_ONE),
+        (binary_noise(5), MANY_TO_PAIR),
     ]
     r1 = [
         (tone(4000, 8000), TO_10_5),

@@ -47,6 +47,9 @@ module lowick_tb;
 
   localparam int FRAME_CYCLES_LIMIT = 1024;
   localparam int HOP_CYCLES_LIMIT   = 16384;
+  localparam int MARCH_CYCLES       = 5120;     // 10 operations on 512 addresses
+  localparam int BIST_CYCLES_LIMIT  = 5136;     // March C- with entry and exit
+  localparam int CROSSING_CYCLES    = 8;        // command toggle and execution, irq level
 
   // CHIP
   logic       clk        = 1'b0;
@@ -154,12 +157,20 @@ module lowick_tb;
   real bclk_period_ns = 244.140625;
   real ring_period_ns = 100.0;
   bit  bclk_running   = 1'b1;
+  bit  ring_running   = 1'b1;
+
+  // The host's ring clock is ring_clk, or clk in test mode, where the chip
+  // clocks its ring from clk. It is set here rather than by a continuous
+  // assignment, which would wake every ring wait on each edge of clk.
+  logic host_ring_clk = 1'b0;
 
   initial begin
     #0.7;
     forever begin
       #(clk_period_ns / 2.0);
       clk = ~clk;
+      if (test_mode)
+        host_ring_clk = clk;
     end
   end
 
@@ -176,7 +187,10 @@ module lowick_tb;
     #21.3;
     forever begin
       #(ring_period_ns / 2.0);
-      ring_clk = ~ring_clk;
+      if (ring_running || ring_clk)
+        ring_clk = ~ring_clk;
+      if (!test_mode)
+        host_ring_clk = ring_clk;
     end
   end
 
@@ -440,7 +454,7 @@ module lowick_tb;
   logic [47:0] ring_capture;
   real         ring_free_time   = -1.0;
 
-  always @(posedge ring_clk) begin
+  always @(posedge host_ring_clk) begin
     if (ring_frame) begin
       automatic int index;
       ring_frames++;
@@ -458,7 +472,7 @@ module lowick_tb;
     end
   end
 
-  always @(negedge ring_clk) begin
+  always @(negedge host_ring_clk) begin
     if (ring_edges_after < 48) begin
       ring_capture[47 - ring_edges_after] = ring_dout;
       if (ring_edges_after == 47) begin
@@ -518,13 +532,13 @@ module lowick_tb;
                            input bit check, input int pad_edges, output int number);
     logic [47:0] command = {op, address, data};
     if ($realtime != ring_free_time)
-      @(negedge ring_clk);
+      @(negedge host_ring_clk);
 
     // padding first, then the command from bit 47 down
     for (int i = 0; i < pad_edges + 48; i++) begin
       ring_frame = 1'b0;
       ring_din   = (i < pad_edges) ? 1'($urandom) : command[47 + pad_edges - i];
-      @(negedge ring_clk);
+      @(negedge host_ring_clk);
     end
     pending_command = command;
     pending_allowed = allowed;
@@ -533,7 +547,7 @@ module lowick_tb;
     pending_check   = check;
     ring_frame      = 1'b1;
     ring_din        = 1'b0;
-    @(negedge ring_clk);
+    @(negedge host_ring_clk);
     ring_frame     = 1'b0;
     number         = ring_frames;
     ring_free_time = $realtime;
@@ -613,7 +627,7 @@ module lowick_tb;
                               input logic [31:0] data, input logic [3:0] allowed, output int number);
     real start;
     int  pad;
-    @(negedge ring_clk);
+    @(negedge host_ring_clk);
     start = $realtime;
     pad   = int'((target - start - 4850.0) / ring_period_ns);
     if (pad < 0) begin
@@ -723,7 +737,7 @@ module lowick_tb;
   task automatic power_on_reset();
     #(200.0 + ($urandom % 1000) / 10.0);
     chip_reset(1000.0);
-    repeat (4) @(negedge ring_clk);
+    repeat (4) @(negedge host_ring_clk);
   endtask
 
   task automatic clear_schedule(input int first);
@@ -872,8 +886,13 @@ module lowick_tb;
   logic [13:0] unknown_addresses [10] = '{14'h1000, 14'h1ABC, 14'h1FFF, 14'h200D, 14'h200F,
                                           14'h2010, 14'h2100, 14'h2FFF, 14'h3000, 14'h3FFF};
 
+  real irq_rise_time = -1.0;
+
+  always @(posedge irq)
+    irq_rise_time = $realtime;
+
   task automatic expect_irq(input logic level);
-    repeat (4) @(negedge ring_clk);
+    repeat (4) @(negedge host_ring_clk);
     expect_equal("irq", irq, level);
   endtask
 
@@ -1092,6 +1111,27 @@ module lowick_tb;
     ring_drain();
     expect_irq(1'b0);
     ring_command(OP_WRITE, REG_FRAME_COUNT, 32'h0, ERROR);
+    ring_drain();
+
+    // With a core clock of 2.8 us, CORE_RESET reaches the core 5.6 to 8.4 us
+    // after its frame edge. The core command at the next frame edge is still
+    // sent, and the reset cuts it before the frame edge after that.
+    stage = "response cut by CORE_RESET";
+    ring_write(REG_STREAM_ENABLE, 32'h0F0F);
+    ring_drain();
+    clk_period_ns = 2800.0;
+    #3000;
+    ring_write(REG_CONTROL, 32'h1);
+    ring_command(OP_READ, REG_STREAM_ENABLE, 32'h0, NOT_READY);
+    ring_check(REG_CONTROL, 32'h1);
+    ring_drain();
+    clk_period_ns = nominal_clk_ns;
+    #3000;
+    ring_write(REG_CONTROL, 32'h0);
+    fill_count_shadow = 256;
+    wait_core_ready();
+    ring_check(REG_STREAM_ENABLE, 0);
+    check_table_entry(9, 1);
     ring_drain();
   endtask
 
@@ -1314,7 +1354,7 @@ module lowick_tb;
 
     // The first access starts on the first ring edge after rst_n rises.
     // Bits shifted while the ring domain leaves reset fall in the padding.
-    @(negedge ring_clk);
+    @(negedge host_ring_clk);
     ring_free_time = $realtime;
     ring_send(OP_READ, REG_ID, 32'h0, OK, ID_VALUE, 32'hFFFF_FFFF, 1'b1, 3, number);
     ring_check(REG_CONTROL, 0);
@@ -1383,7 +1423,7 @@ module lowick_tb;
           fork
             begin
               do
-                @(posedge ring_clk);
+                @(posedge host_ring_clk);
               while (!ring_frame);
               #((variant - 8) * nominal_clk_ns + 0.5);
               chip_reset(1000.0);
@@ -1521,6 +1561,8 @@ module lowick_tb;
     int          done_frame;
     logic [1:0]  status;
     logic [31:0] value;
+    real         t_start;
+    real         t_done;
 
     watchdog_ns = 14.0e6;
     setup_case("r13_many_to_one");
@@ -1532,25 +1574,21 @@ module lowick_tb;
     for (int p = first + 12; p < MAX_FRAMES; p++)
       expect_kind[p] = EXPECT_NONE;
     host_start();
-    wait_frame_done(first + 11);
-    wait_host_bit(2, 6);
+    wait_frame_done(first + 10);
 
+    // The start lands 1 us after the end of frame first + 11, once that
+    // event's first stream frame has begun, and BIST waits about 6 us for it
+    // to end. The table read in the next ring frame falls in that wait, which
+    // is part of the BIST.
     stage = "BIST running";
-    ring_send(OP_WRITE, REG_BIST_CONTROL, 32'h1, OK, 32'h0, 32'h0, 1'b1, 0, start);
+    ring_send_at(frame_end_time[first + 10] + 128.0 * bclk_period_ns + 1000.0, OP_WRITE, REG_BIST_CONTROL,
+                 32'h1, OK, start);
+    ring_send(OP_READ, table_address(3, 5), 32'h0, ERROR, 32'h0, 32'h0, 1'b1, 0, table_read);
+    ring_send(OP_READ, REG_STATUS, 32'h0, OK, 32'h2, 32'h2, 1'b1, 0, status_before);
     ring_check(REG_STREAM_ENABLE, 0);
-    ring_send(OP_READ, REG_STATUS, 32'h0, OK, 32'h0, 32'h0, 1'b1, 0, status_before);
-    ring_send(OP_READ, table_address(3, 5), 32'h0, OK | ERROR, 32'h0, 32'h0, 1'b1, 0, table_read);
-    ring_send(OP_WRITE, table_address(4, 6), 32'h1234, OK | ERROR, 32'h0, 32'h0, 1'b1, 0, table_written);
-    ring_send(OP_READ, REG_STATUS, 32'h0, OK, 32'h0, 32'h0, 1'b1, 0, status_after);
+    ring_send(OP_WRITE, table_address(4, 6), 32'h1234, ERROR, 32'h0, 32'h0, 1'b1, 0, table_written);
+    ring_send(OP_READ, REG_STATUS, 32'h0, OK, 32'h2, 32'h2, 1'b1, 0, status_after);
     ring_drain();
-    check_count++;
-    if (response_data(status_before)[1] && response_data(status_after)[1]) begin
-      expect_equal("status of a table read during BIST", response_status(table_read), 2);
-      expect_equal("status of a table write during BIST", response_status(table_written), 2);
-    end else begin
-      fail($sformatf("BIST not seen running around the table accesses (STATUS 0x%0h, 0x%0h)",
-                     response_data(status_before), response_data(status_after)));
-    end
 
     stage = "BIST done";
     value = 0;
@@ -1584,6 +1622,28 @@ module lowick_tb;
     wait_frame_done(done_frame + 12);
     ring_check(REG_STREAM_ENABLE, 0);
 
+    // BIST_DONE with the scheduler idle, timed from the frame edge to irq
+    stage = "BIST length";
+    ring_drain();
+    wait_host_bit(20, 40);
+    ring_send(OP_WRITE, REG_BIST_CONTROL, 32'h1, OK, 32'h0, 32'h0, 1'b1, 0, start);
+    t_start = edge_time_log[start % 256];
+    for (int i = 0; i < 100 && irq_rise_time < t_start; i++)
+      #1000;
+    t_done = irq_rise_time;
+    if (t_done < t_start) begin
+      fail("BIST_DONE never raised irq");
+    end else begin
+      $display("BIST from frame edge to irq: %0.1f ns (%0.1f core cycles)", t_done - t_start,
+               (t_done - t_start) / nominal_clk_ns);
+      expect_range("BIST length in ns", longint'(t_done - t_start), longint'(MARCH_CYCLES * nominal_clk_ns),
+                   longint'((BIST_CYCLES_LIMIT + CROSSING_CYCLES) * nominal_clk_ns + 4.0 * ring_period_ns));
+    end
+    ring_check(REG_BIST_RESULT, BIST_RESULT_PASS);
+    ring_write(REG_IRQ_STATUS, 32'h2);
+    ring_drain();
+    expect_irq(1'b0);
+
     stage = "reload";
     forget_tables();
     load_case_tables();
@@ -1591,6 +1651,65 @@ module lowick_tb;
     // a core reset clears the BIST result with the rest of the core
     expect_equal("bist_pass after the restart", bist_pass, 0);
     ring_check(REG_BIST_RESULT, 0);
+    ring_drain();
+  endtask
+
+  // TEST MODE
+  // The shift mode's clocking with scan_en low: clk at 40 ns clocks the ring
+  // and TDM domains, whose own clocks are stopped.
+  task automatic release_in_test_mode();
+    int number;
+    @(negedge clk);
+    #1;
+    chip_reset(1000.0);
+
+    // no bit is lost to a reset synchronizer, so the host shifts at once
+    ring_free_time = $realtime;
+    ring_send(OP_READ, REG_ID, 32'h0, OK, ID_VALUE, 32'hFFFF_FFFF, 1'b1, 0, number);
+    ring_check(REG_ID, ID_VALUE);
+    wait_core_ready();
+  endtask
+
+  task automatic run_test_mode();
+    watchdog_ns = 2.0e6;
+    stage = "reset in test mode";
+    test_mode     = 1'b1;
+    bclk_running  = 1'b0;
+    ring_running  = 1'b0;
+    clk_period_ns = 40.0;
+    #200;
+    release_in_test_mode();
+    ring_check(REG_STATUS, STATUS_READY);
+    ring_check(REG_STREAM_ENABLE, 0);
+    ring_write(REG_STREAM_ENABLE, 32'h5A5A);
+    ring_check(REG_STREAM_ENABLE, 32'h5A5A);
+    ring_drain();
+
+    stage = "soft resets held off";
+    ring_write(REG_CONTROL, 32'h3);
+    ring_check(REG_STATUS, STATUS_READY);
+    ring_check(REG_STREAM_ENABLE, 32'h5A5A);
+    ring_nop();
+    ring_nop();
+    ring_check(REG_STATUS, STATUS_READY);
+    ring_check(REG_STREAM_ENABLE, 32'h5A5A);
+    ring_write(REG_CONTROL, 32'h0);
+    ring_check(REG_STATUS, STATUS_READY);
+    ring_drain();
+
+    // Ones shifted in put a 1 on ring_dout, which rst_n clears without a clock edge.
+    stage = "rst_n in test mode";
+    ring_din = 1'b1;
+    repeat (48) @(negedge clk);
+    ring_din = 1'b0;
+    expect_equal("ring_dout after shifting ones", ring_dout, 1);
+    #7;
+    rst_n = 1'b0;
+    #1;
+    expect_equal("ring_dout just after rst_n falls", ring_dout, 0);
+    release_in_test_mode();
+    ring_check(REG_STATUS, STATUS_READY);
+    ring_check(REG_STREAM_ENABLE, 0);
     ring_drain();
   endtask
 
@@ -1614,6 +1733,7 @@ module lowick_tb;
       "chip_reset":  run_chip_reset();
       "sync_errors": run_sync_errors();
       "bist":        run_bist();
+      "test_mode":   run_test_mode();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
