@@ -36,7 +36,7 @@ place-picture:
 
 cts: place
 	$(ORFS) cts
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_repair
 
 route: cts
 	$(ORFS) route
@@ -94,7 +94,7 @@ ci-signoff:
 	signoff run signoff/lowick_chip.toml --only lock,design,bench,mutants --out build/signoff/ci
 
 # CONTINUOUS INTEGRATION
-ci: model-check ci-signoff ci-flow early
+ci: model-check check-pinmap ci-signoff ci-flow reset-xcheck early
 
 # PROJECT CHECKS
 .PHONY: reset-xcheck
