@@ -64,5 +64,26 @@ there only shows what the tree's repair must fix.
      -
      -
 
+   * - B2
+     - 1299c14
+     - bench (8 runs)
+     - frame 780 cycles
+     - hop 13,094 cycles
+     -
+     -
+     -
+     -
+   * - M2
+     - 1299c14
+     - mutants
+     - all 26 of 30 caught
+     - control 13 of 20 caught
+     -
+     -
+     -
+     -
+
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1).
+``bench_yosys_partselect.rst`` (B1 and M1). B2 and M2 come from a CI run on a
+clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
+length check and the cut-command check were added to the bench.

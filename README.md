@@ -20,9 +20,10 @@ the constraints and the lock so far.
 |---|---|---|---|
 | Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | +0.021 ns WNS after placement, ideal clocks; not yet after the tree or routing | P2 |
 | Hold at slow and fast | met | not measured on a routed database | open |
-| Stream frame | at most 1,024 cycles | 780 cycles | B1 |
-| Busiest hop | at most 16,384 cycles | 13,094 cycles | B1 |
-| Output against model | bit-exact | bit-exact on every slot of 200 frames, 16 streams | B1 |
+| Stream frame | at most 1,024 cycles | 780 cycles | B2 |
+| Busiest hop | at most 16,384 cycles | 13,094 cycles | B2 |
+| Output against model | bit-exact | bit-exact on every slot of 200 frames, 16 streams | B2 |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 26 of 30, 13 of 20 (open) | M2 |
 | Starting utilization | 53% | 53% as sized from synthesis; 58.4% placed, after the scan flop swap | P2 |
 | Die and core | square, core-limited | core 1892.6 x 1893.8 um, die 2658 um square | P2 |
 | North-east keep-out | 250 x 250 um empty on every layer | empty after placement | P2 |
@@ -54,12 +55,31 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 
 ## What is closed and what is open
 
-Closed: the specification and its review table, the bit-exact reference model,
-the full RTL, the self-checking testbench (seven runs, all passing), the
-constraints for the three modes, and a placed chip on the planned floorplan
-that passes the floorplan check and the early sign-off of its constraints.
+Closed:
 
-Open: scan insertion, the clock tree with the early SRAM clocks, routing, GDS
-with seal ring and fill, the full sign-off run, IR drop, the pin map document
-and the project's own scripts for scan shift, four-state reset simulation,
-clock offsets, keep-out in the GDS, current density and pad order.
+- the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
+  review table (`doc/design_review.rst`) and the pin map (`doc/pinmap.rst`);
+- the bit-exact reference model with its own checks and the bench vectors;
+- the full RTL at `ITERATIONS` = 10, bit-exact to the model on every slot of the
+  workload run, also as Yosys reads it;
+- the self-checking testbench, eight runs, all passing (run B2);
+- constraints for `func`, `shift` and `bist`, early sign-off PARTIAL with lock,
+  sdc, constrained and exceptions passing;
+- a placed chip with scan flops on the planned floorplan, WNS +0.021 ns, that
+  passes the floorplan check (run P3);
+- the project's four-state reset check of the synthesized netlist and the pin
+  map check, each shown to fail on a bad input.
+
+Open, each with its figure in `tb/pending`, `signoff/pending` or `runs/`:
+
+- mutants in control logic: 13 of 20 caught against a bar of 14 (run M2); the
+  seven survivors and why no allowed stimulus shows them are listed in
+  `tb/pending`;
+- the clock tree with the early SRAM clocks, routing, GDS with seal ring and
+  fill, the full sign-off run, IR drop and current density, and the scan shift
+  simulation, clock offset and keep-out scripts, all of which need the routed
+  chip;
+- coverage, gate-level simulation and equivalence, which run only in the full
+  sign-off;
+- a listed model miss: tones of 16 to 19 LSB at 0, 4, 8 and 12 kHz from
+  fixed-phase floor bins (`model/test_model.py`).
