@@ -46,7 +46,9 @@ the cell says so.
        domains mid-shift.
      - serious
      - in test mode every domain's reset comes from ``rst_n`` alone
-     - scan shift simulation with 1s in the soft-reset bits (not built yet)
+     - bench ``test_mode`` writes both soft-reset bits in test mode and checks
+       that nothing resets; the scan shift simulation with 1s in those bits
+       needs the stitched netlist and is not built yet
    * - R5
      - At a phase wrap bin 0 of a 100 Hz tone estimated -8 bins and read table
        entry 224 (14 kHz); bins 56 to 63 wrapped the same way.
@@ -158,7 +160,8 @@ the cell says so.
        16 kHz energy at 4 kHz.
      - serious
      - the residual saturates with the index at 255
-     - model check; bench ``workload`` stream with an estimate above 63.75
+     - model check ``test_estimate_above_last_entry``; bench ``sync_errors``
+       compares the ``index_saturation`` vectors, whose estimates pass 63.75
        bins
    * - M1
      - A 100 Hz tone through an identity table gave a 16 kHz component of
