@@ -69,6 +69,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # close timing. Antennas are repaired once after global route with a ratio margin.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -277,6 +277,94 @@ foreach net [$block getNets] {
 }
 result routing_layers [expr {[llength $settings] == 0}] "signals on Metal1 to $top_signal [join $settings {; }]"
 
+# SCAN CHAINS
+# Each chain is followed from its scan_in pad through the scan data pins, across lockup latches, to its scan_out pad.
+# Repair may have put buffers between a flop and the next scan data pin, and a tree into the scan enable.
+proc buffered_source {net} {
+  while {$net ne "NULL"} {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      return $net
+    }
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $net
+}
+
+proc next_scan_cell {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* $master])} {
+        return [$iterm getInst]
+      }
+      if {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set scan_flops {}
+set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set chain_problems {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_df* $master]} {
+    lappend chain_problems "[$inst getName] is no scan flop"
+  } elseif {[string match sg13g2_sdf* $master]} {
+    dict set scan_flops [$inst getName] 0
+    if {[buffered_source [[$inst findITerm SCE] getNet]] ne $scan_enable} {
+      lappend chain_problems "[$inst getName] has no scan enable"
+    }
+  }
+}
+set lengths {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  set net [[[$block findInst u_pad_scan_in$chain] findITerm p2c] getNet]
+  set length 0
+  set last ""
+  while {1} {
+    set next [next_scan_cell $net]
+    if {$next eq ""} {
+      break
+    }
+    if {[string match sg13g2_sdf* [[$next getMaster] getName]]} {
+      dict incr scan_flops [$next getName]
+      incr length
+    }
+    set last [$next getName]
+    set net [[$next findITerm Q] getNet]
+  }
+  if {[buffered_source [[[$block findInst u_pad_scan_out$chain] findITerm c2p] getNet]] ne $net} {
+    lappend chain_problems "chain $chain does not reach scan_out\[$chain\]"
+  }
+  if {[string match *stage1_reg* $last]} {
+    lappend chain_problems "chain $chain ends on the synchronizer stage $last"
+  }
+  lappend lengths $length
+}
+set unchained [llength [lmap {name count} $scan_flops { expr {$count == 1 ? [continue] : $name} }]]
+if {$unchained > 0} {
+  lappend chain_problems "$unchained flops on no chain or on several"
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 0.02 * $longest} {
+  lappend chain_problems "lengths differ by more than 2%"
+}
+result scan_chains [expr {[llength $chain_problems] == 0}] \
+  "[dict size $scan_flops] scan flops on chains of [join $lengths {, }] [join [lrange $chain_problems 0 9] {; }]"
+
 puts "floorplan check: $passed passed, $failed failed"
 if {$failed > 0} {
   exit 1

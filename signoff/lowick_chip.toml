@@ -94,3 +94,54 @@ reason = "Scan flops, four chains and their lockup latches are inserted by the f
 what = "latch"
 names = ["scan_lockup_0", "scan_lockup_1"]
 reason = "Lockup latches (sg13g2_dllrq_1, reset tied high) where chains 0 and 1 pass from the TDM and ring trees to the core tree."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cfg_regs.irq_level", "u_core.u_cfg_regs.rsp_toggle", "u_core.u_hop_sched.core_ready", "u_core.u_hop_sched.out_toggle", "u_core.u_mbist.bist_pass", "u_core.u_ring_if.cmd_toggle", "u_core.u_ring_if.control", "u_core.u_ring_if.ring_ready", "u_core.u_tdm_rx.frame_toggle", "u_core.u_tdm_rx.sync_error_toggle", "u_core.u_tdm_rx.tdm_ready", "u_core.u_tdm_tx.copy_toggle"]
+reason = "Toggles, ready levels and static control bits, each taken by a two-flop synchronizer in the receiving domain."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_hop_sched.out_samples"]
+to = ["u_core.u_tdm_tx.lane_shift", "u_core.u_tdm_tx.tdm_dout"]
+reason = "Output samples are held by the core until tdm_tx has seen the synchronized out_toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cfg_regs.rsp_data", "u_core.u_cfg_regs.rsp_status[1]"]
+to = ["u_core.u_ring_if.answer", "u_core.u_ring_if.stage"]
+reason = "The response is held by the core until ring_if has seen the synchronized rsp_toggle."
+
+# In bist the scheduler is idle, so hist_wr_start never rises and the history writer's enable stays low. Case
+# analysis on the BIST select cuts the frame event from that enable, which then no longer traces to the synchronizer.
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_tdm_rx.samples"]
+to = ["u_core.u_hist_ctrl.reg_sample"]
+modes = ["bist"]
+reason = "The history writer takes no sample while BIST runs, because the idle scheduler never starts a history write."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_tdm_rx.samples"]
+to = ["u_core.u_hist_ctrl.reg_sample"]
+reason = "A received frame is held in the sample register until the core has seen the synchronized frame_toggle."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_if.cmd_op", "u_core.u_ring_if.cmd_data", "u_core.u_ring_if.cmd_addr"]
+to = ["u_core.u_cfg_regs.op", "u_core.u_cfg_regs.data", "u_core.u_cfg_regs.address"]
+reason = "A ring command is held by ring_if until the core has seen the synchronized cmd_toggle."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "rst_n asserts asynchronously and is released through a reset synchronizer in each domain."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "In test mode rst_n drives every reset pin directly, with the synchronizers bypassed, and the tester holds it high through shift and capture."

@@ -1,6 +1,4 @@
-# In shift the TDM and ring trees hang on clk behind their clock muxes, so the paths between them and the core tree
-# have hold checks there that func cuts as crossings. They are repaired against the shift constraints in a session of
-# their own, because OpenSTA cannot drop the func constraints once they are read.
+# The shift constraints are read in a session of their own, because OpenSTA cannot drop the func ones once read.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -12,6 +10,13 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
+# SCAN ENABLE
+# Case analysis holds scan_en in every func stage, so repair_design leaves its 7,700 loads unbuffered until here.
+repair_design -verbose
+
+# SHIFT HOLD
+# In shift the TDM and ring trees hang on clk behind their clock muxes, so the paths between them and the core tree
+# have hold checks that func cuts as crossings.
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_worst_slack -min
