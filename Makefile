@@ -56,7 +56,8 @@ gds: route
 	  -rd size=$(FLOW_WORK)/lowick_chip_size.mk -rd plan=flow/plan.tcl
 
 route-picture:
-	openroad -python -exit -no_init flow/snapshot.py $(FLOW_RESULTS)/6_final.odb runs/route_final.png
+	klayout -zz -r flow/gds_picture.py -rd gds=$(FLOW_RESULTS)/lowick_chip.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=runs/route_r1.png
 
 # CHECKS
 ci-flow: place check-floorplan

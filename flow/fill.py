@@ -2,8 +2,9 @@ import re
 
 import pya
 
-# The kit's Activ and GatPoly fill takes far too long on this die, so own tiles go between the core and the pads,
-# where no cell lies. The kit's metal fill runs before this and knows nothing of the keep-out.
+# The kit's Activ and GatPoly fill takes far too long on this die, so own tiles go wherever no cell lies. The tiles
+# are sized for the global minimum densities (Activ 35%, GatPoly 15%). The kit's metal fill runs before this and
+# knows nothing of the keep-out.
 
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
@@ -12,8 +13,8 @@ FILL_DATATYPE = 22
 
 TILE_WIDTH = 10.0
 TILE_HEIGHT = 5.0
-ACTIV_BOX = (0.0, 0.0, 3.4, 3.4)
-GATPOLY_BOX = (4.5, 0.0, 8.9, 3.4)  # 1.1 um from the Activ squares on both sides
+ACTIV_BOX = (0.0, 0.0, 3.5, 4.1)
+GATPOLY_BOX = (4.6, 0.0, 8.9, 4.1)  # 1.1 um from the Activ on both sides
 SEAL_CLEARANCE = 5.0
 CELL_CLEARANCE = 1.1
 KEEPOUT_CLEARANCE = 2.0
@@ -48,13 +49,14 @@ for cell in layout.each_cell():
     if layers and all(info.datatype == FILL_DATATYPE for info in layers):
         fill_cells.add(cell.cell_index())
 
-# Pad ring cells, leaving out the seal ring, which encloses the core, and the metal fill.
-ring_cells = pya.Region()
+# Every cell outline, pads and macros included, keeps the tiles out. That leaves the ring between the core and the
+# pads and the few parts of the core without rows.
+cells = pya.Region()
 for inst in top.each_inst():
     box = inst.bbox()
-    if inst.cell_index not in fill_cells and not core_box.contains(box.center()) and not core_box.inside(box):
-        ring_cells.insert(box)
-area = frame - pya.Region(core_box.enlarged(um(2.0), um(2.0))) - ring_cells.sized(um(CELL_CLEARANCE))
+    if inst.cell_index not in fill_cells and not core_box.inside(box):
+        cells.insert(box)
+area = frame - cells.sized(um(CELL_CLEARANCE))
 area -= pya.Region(keepout_box.enlarged(um(KEEPOUT_CLEARANCE), um(KEEPOUT_CLEARANCE)))
 
 # ACTIV AND GATPOLY TILES

@@ -1,6 +1,3 @@
-# Four chains are stitched from scan_in[i] to scan_out[i] in placement order. In test mode every domain runs on clk,
-# but the TDM and ring domains hang behind their clock muxes on trees of their own, so each sits at a chain head
-# and hands over to the core flops through a lockup latch. The falling-edge TDM flops come first in their chain.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -106,8 +103,10 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN PLAN
-# The TDM domain heads chain 0 and the ring domain chain 1. Core flops fill every chain to an equal length, taken
-# from the snake in four consecutive pieces, the northern one for chain 3.
+# In test mode every domain runs on clk, but the TDM and ring domains hang behind their clock muxes on trees of their
+# own. The TDM domain therefore heads chain 0, its falling-edge flops first, and the ring domain heads chain 1, each
+# handing over to the core flops through a lockup latch. Core flops fill every chain to an equal length, taken from
+# the snake in four consecutive pieces, the northern one for chain 3.
 set band [expr {30 * $dbu}]
 set heads [list \
   [concat [snake_order [dict get $domains tdm_fall] $band] [settle_tail [snake_order [dict get $domains tdm_rise] $band]]] \

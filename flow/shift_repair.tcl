@@ -14,6 +14,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Case analysis holds scan_en in every func stage, so repair_design leaves its 7,700 loads unbuffered until here.
 repair_design -verbose
 
+# SHIFT SETUP
+# In shift rst_n reaches every reset tree directly against its 8 ns bound, and scan_en reaches the falling-edge TDM
+# flops 4 ns after its 16 ns budget ends.
+repair_timing -setup -setup_margin 0.05 -verbose
+
 # SHIFT HOLD
 # In shift the TDM and ring trees hang on clk behind their clock muxes, so the paths between them and the core tree
 # have hold checks that func cuts as crossings.

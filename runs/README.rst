@@ -82,8 +82,17 @@ there only shows what the tree's repair must fix.
      -
      -
      -
+   * - R1
+     - 28f9487 with scan, clock tree and routing scripts
+     - sign-off (full)
+     - -3.433
+     - -349.2
+     - -0.224
+     - 0
+     - 0 from the router; AFil.g and GFil.g density
+     - 62.0% final, cells 1.094 mm2, die 2658 um
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

@@ -145,3 +145,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "In test mode rst_n drives every reset pin directly, with the synchronizers bypassed, and the tester holds it high through shift and capture."
+
+# DECKS
+# The kit's extra rules take over an hour on this die and are left out at a release of this size as well.
+[decks]
+extra_rules = false
