@@ -72,11 +72,11 @@ Closed:
 - the project's four-state reset check of the synthesized netlist and the pin
   map check, each shown to fail on a bad input.
 
-Open, each with its figure in `tb/pending`, `signoff/pending` or `runs/`:
+Open, each with its figure in `signoff/pending` or `runs/`:
 
 - mutants in control logic: 13 of 20 caught against a bar of 14 (run M2); the
   seven survivors and why no allowed stimulus shows them are listed in
-  `tb/pending`;
+  `signoff/pending`;
 - routed timing (R1): setup -3.433 ns in the FFT multiplier, whose nets cross
   the `fft_buf0` row, hold -0.224 ns at one SRAM port, shift-mode recovery and
   `tdm_dout`, slew and clock slew, port budgets read at the pad edge; the cause
