@@ -89,7 +89,7 @@ there only shows what the tree's repair must fix.
      - -349.2
      - -0.224
      - 0
-     - 0 from the router; AFil.g and GFil.g density
+     - router 0, deck 0 but density (AFil.g, GFil.g, M2Fil.h to M5Fil.h)
      - 62.0% final, cells 1.094 mm2, die 2658 um
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),

@@ -14,14 +14,14 @@ built, and the chains are stitched after global placement in a snake over 30 um 
 its 270 falling-edge flops first, and the ring domain heads chain 1. Each hands over to the core flops through a
 lockup latch clocked by its own tree.
 
-=====  ======  ==========================================  =========================
-Chain  Flops   Head                                        Lockup
-=====  ======  ==========================================  =========================
-0      1,933   ``u_tdm_tx.settle_count[1]`` (falling edge)  ``scan_lockup_0`` (TDM)
-1      1,933   ``u_ring_if.cmd_toggle``                     ``scan_lockup_1`` (ring)
-2      1,933   ``u_accumulator.odd_sum_reg[122]``           none
-3      1,932   ``u_accumulator.even_fraction_reg[0][38]``   none
-=====  ======  ==========================================  =========================
+=====  =====  ===========================================  ========================
+Chain  Flops  Head                                         Lockup
+=====  =====  ===========================================  ========================
+0      1,933  ``u_tdm_tx.settle_count[1]`` (falling edge)  ``scan_lockup_0`` (TDM)
+1      1,933  ``u_ring_if.cmd_toggle``                     ``scan_lockup_1`` (ring)
+2      1,933  ``u_accumulator.odd_sum_reg[122]``           none
+3      1,932  ``u_accumulator.even_fraction_reg[0][38]``   none
+=====  =====  ===========================================  ========================
 
 The floorplan check now follows each chain from its ``scan_in`` pad to its ``scan_out`` pad and passes (10 of 10).
 
@@ -101,7 +101,10 @@ Sign-off
 
 The full run (``signoff run signoff/lowick_chip.toml -D work=build/pd``) passed lock, design, size, structure,
 bench, equiv, antenna, placement, coverage, crossings, parasitics, corners, grid, constrained, exceptions,
-gatesim, macros, power and ir. What failed is listed in ``signoff/pending``. The causes:
+gatesim, macros, power, ir (0.30% on VDD, 0.24% on VSS) and lvs (26 of 26). The DRC step was still running the
+kit's extra rules when this record was written, so the run has no verdict line. The kit's front-end, back-end and well rules found nothing but the Pad.fR markers
+of the bond pads, which sign-off notes and does not count. What failed is listed in ``signoff/pending``. The
+causes:
 
 - The worst setup paths run in the FFT multiplier, whose cells were placed on both sides of the ``fft_buf0`` row.
   The nets between them route around the macro, so a 162 um net carries 136 fF and a ``sg13g2_nand2_1`` takes
@@ -126,18 +129,18 @@ R2 took R1's database after the tree into ``build/pd2``. ``flow/shift_repair.tcl
 the shift constraints, and global route ran with ``SKIP_INCREMENTAL_REPAIR = 0`` on 4 threads. R2 stopped at
 global route for want of time, so its figures are the router's estimates, not sign-off's.
 
-=====================================  ======================  ======================
-Figure                                 Before repair           After repair
-=====================================  ======================  ======================
-Shift setup, placement parasitics      3,241 endpoints miss    2,330 miss, -2.576 ns
-                                                               (``tdm_dout[3]``)
-Func setup WNS, global route           -2.211 ns               -1.258 ns
-Func setup TNS, global route           -94.4 ns, 1,153 ends    -29.9 ns, 40 ends
-Func hold WNS, global route            -0.540 ns, 351 ends     not finished
-=====================================  ======================  ======================
+=================================  ====================  ====================================
+Figure                             Before repair         After repair
+=================================  ====================  ====================================
+Shift setup, placement parasitics  3,241 endpoints miss  2,330 miss, -2.576 ns at tdm_dout[3]
+Func setup WNS, global route       -2.211 ns             -1.258 ns
+Func setup TNS, global route       -94.4 ns, 1,153 ends  -29.9 ns, 40 ends
+Func hold WNS, global route        -0.540 ns, 351 ends   -0.107 ns after 50 passes (stopped)
+=================================  ====================  ====================================
 
-The setup repair at global route stalled on ``u_ola.gen_engine[1].carry[28]`` and the hold misses lie on the
-SRAM inputs again (``fft_buf1`` ``A_BIST_ADDR[3]`` worst). Repair after routing alone will not close this chip.
+The setup repair at global route stalled on ``u_ola.gen_engine[1].carry[28]``, and the hold misses lay on the SRAM
+inputs again (``fft_buf1`` ``A_BIST_ADDR[3]`` worst). The hold repair was stopped after 50 passes, 25 minutes into
+the stage, to leave the machine to sign-off. Repair after routing alone will not close this chip.
 
 Next
 ----
