@@ -9,8 +9,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) NUM_CORES=$(THREADS)
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
 
-.PHONY: synth size floorplan place place-report place-picture cts route gds route-picture ci-flow check-floorplan early \
-  signoff clean-flow
+.PHONY: synth size floorplan place place-report place-picture cts route eco gds route-picture ci-flow check-floorplan \
+  check-floorplan-final early signoff clean-flow
 
 # FLOW STAGES
 synth:
@@ -41,12 +41,21 @@ cts: place
 route: cts
 	$(ORFS) route
 
+# The repair on extracted wires runs on a copy of the routed database, so that it can be run again.
+eco: route
+	@if [ ! -f $(FLOW_RESULTS)/5_3_route_before_eco.odb ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_3_route_before_eco.odb ]; then \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_before_eco.odb; \
+	else \
+	  cp $(FLOW_RESULTS)/5_3_route_before_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	fi
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
 # The seal ring and the fill go into the GDS alone. The kit's Activ fill is replaced by flow/fill.py.
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 DIE_SIDE = $(shell awk '/DIE_AREA/ {print $$6}' $(FLOW_WORK)/lowick_chip_size.mk)
 
-gds: route
+gds: eco
 	$(ORFS) finish
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
 	  -rd input=$(FLOW_RESULTS)/6_final.gds -rd output=$(FLOW_RESULTS)/6_2_seal.gds
@@ -65,12 +74,16 @@ ci-flow: place check-floorplan
 check-floorplan:
 	FLOORPLAN_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+check-floorplan-final:
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
 early:
 	signoff run signoff/lowick_chip.toml --early $(FLOW_RESULTS)/3_place.odb
 
 # FULL SIGN-OFF
-signoff: gds
-	signoff run signoff/lowick_chip.toml -D work=$(FLOW_WORK) --out $(FLOW_WORK)/signoff_full
+# Every stage from synthesis, the sign-off command and the project's checks, with the time each took.
+signoff:
+	FLOW_WORK=$(FLOW_WORK) THREADS=$(THREADS) scripts/make_signoff.sh
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/lowick_chip_size.mk
@@ -92,7 +105,7 @@ bench:
 	signoff run signoff/lowick_chip.toml --only lock,design,bench --out build/signoff/bench
 
 ci-signoff:
-	signoff run signoff/lowick_chip.toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/lowick_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
 # CONTINUOUS INTEGRATION
 ci: model-check check-pinmap ci-signoff ci-flow reset-xcheck early
@@ -101,6 +114,33 @@ ci: model-check check-pinmap ci-signoff ci-flow reset-xcheck early
 .PHONY: reset-xcheck
 reset-xcheck:
 	scripts/reset_xcheck.sh $(FLOW_RESULTS)/1_2_yosys.v
+
+.PHONY: scan-shift
+scan-shift:
+	scripts/scan_shift.sh $(FLOW_RESULTS)
+
+# LAYOUT CHECKS
+SIGNOFF_OUT = $(FLOW_WORK)/signoff_full
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+.PHONY: check-keepout check-keepout-self-test check-current check-current-case clock-report
+check-keepout:
+	python3 scripts/check_keepout.py $(FLOW_RESULTS)/lowick_chip.gds $(FLOW_WORK)/lowick_chip_size.mk
+
+check-keepout-self-test:
+	python3 scripts/check_keepout.py $(FLOW_RESULTS)/lowick_chip.gds $(FLOW_WORK)/lowick_chip_size.mk \
+	  --self-test $(FLOW_REPORTS)/keepout_self_test
+
+check-current:
+	python3 scripts/check_current_density.py $(SIGNOFF_OUT)/ir $(TECH_LEF) --odb $(SIGNOFF_OUT)/layout/final.odb \
+	  --work $(FLOW_REPORTS)
+
+check-current-case:
+	python3 tests/cases/gen_current_cases.py
+	! python3 scripts/check_current_density.py tests/cases/current_over $(TECH_LEF) --work $(FLOW_REPORTS)
+
+clock-report:
+	FLOW_WORK=$(FLOW_WORK) $(OPENROAD) scripts/clock_report.tcl
 
 .PHONY: pinmap check-pinmap
 pinmap:

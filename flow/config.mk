@@ -65,11 +65,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-# Repair at global route is slow at this size and reads setup about 0.6 ns pessimistic, so the tree's repair has to
-# close timing. Antennas are repaired once after global route with a ratio margin.
+# Repair and antenna repair after global route are in flow/post_grt.tcl, and decap cells go in before detailed
+# routing in flow/pre_drt.tcl.
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_drt.tcl
 
 export SKIP_REPORT_METRICS = 1

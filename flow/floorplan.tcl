@@ -128,10 +128,12 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Rows that reach the keep-out end at its west edge, so no rail or filler lands there.
+# Rows that reach the keep-out, or the row just below it, end a micron short of its west edge. A cell's NWell
+# reaches 0.16 um past its outline, so a row that ended on the edge put well shapes inside the corner.
+set keep_margin [to_dbu 1.0]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMax] <= $keep_x1 || [$box yMax] <= $keep_y1} {
+  if {[$box xMax] <= $keep_x1 - $keep_margin || [$box yMax] <= $keep_y1 - $keep_margin} {
     continue
   }
   lassign [$row getOrigin] row_x row_y
@@ -139,7 +141,7 @@ foreach row [$block getRows] {
   set spacing [$row getSpacing]
   set name [$row getName]
   set orient [$row getOrient]
-  set sites [expr {($keep_x1 - $row_x) / $spacing}]
+  set sites [expr {($keep_x1 - $keep_margin - $row_x) / $spacing}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites $spacing

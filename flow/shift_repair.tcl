@@ -6,6 +6,7 @@ read_db $::env(RESULTS_DIR)/4_cts.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(LOWICK_SHIFT_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)

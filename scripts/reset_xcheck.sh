@@ -1,5 +1,4 @@
 #!/bin/bash
-# Four-state reset check of the synthesized netlist in Icarus, with its own failing case.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 netlist=${1:-build/flow/results/ihp-sg13g2/lowick_chip/base/1_2_yosys.v}

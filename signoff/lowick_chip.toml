@@ -52,16 +52,22 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # PORT BUDGETS
-# In shift the tester drives and strobes every pin 16 ns into the 40 ns period, as it does the scan ports.
+# In shift the tester drives the other pins and strobes most outputs 16 ns into the 40 ns period, as it does the scan ports.
 [[timing.port]]
 name = ["tdm_bclk", "tdm_din*", "tdm_fsync", "ring_clk", "ring_din", "ring_frame"]
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 
 [[timing.port]]
-name = ["tdm_dout*", "ring_dout", "irq", "bist_pass"]
+name = ["ring_dout", "irq", "bist_pass"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
+
+# tdm_tx launches on the falling edge in test mode too, so the tester strobes tdm_dout 32 ns into the period.
+[[timing.port]]
+name = "tdm_dout*"
+modes = ["shift"]
+output_ns = [0.0, 8.0]
 
 # Outside shift the scan ports carry nothing and have a zero budget.
 [[timing.port]]

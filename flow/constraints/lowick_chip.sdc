@@ -65,51 +65,53 @@ set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
-# Port budgets count from the mean clock arrival at the registers.
-source /opt/signoff/sdc.tcl
-
 # RESET
-set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports rst_n]
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 # rst_n asserts asynchronously in every domain and is released through a synchronizer in each, so it is bounded like
 # a crossing and has no hold check.
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN PORTS
+# Board budgets count from the clock's edge at its pin, because the chip is timed with its pads.
 if {$functional} {
   # The scan ports carry nothing outside shift, so they get a zero budget there.
-  set_input_delay {*}[at_mean_arrival clk] 0.0 [get_ports {scan_in[*]}]
-  set_output_delay {*}[at_mean_arrival clk] 0.0 [get_ports {scan_out[*]}]
+  set_input_delay -clock clk 0.0 [get_ports {scan_in[*]}]
+  set_output_delay -clock clk 0.0 [get_ports {scan_out[*]}]
 } else {
   # The tester drives and strobes every pin against the shift clock.
   set test_inputs [get_ports {scan_in[*] scan_en tdm_bclk tdm_din[*] tdm_fsync ring_clk ring_din ring_frame}]
-  set_input_delay {*}[at_mean_arrival clk] -max 16.0 $test_inputs
-  set_input_delay {*}[at_mean_arrival clk] -min 0.0 $test_inputs
-  set_output_delay {*}[at_mean_arrival clk] -max 16.0 [all_outputs]
-  set_output_delay {*}[at_mean_arrival clk] -min 0.0 [all_outputs]
+  set_input_delay -clock clk -max 16.0 $test_inputs
+  set_input_delay -clock clk -min 0.0 $test_inputs
+  set test_outputs [get_ports {scan_out[*] ring_dout irq bist_pass}]
+  set_output_delay -clock clk -max 16.0 $test_outputs
+  set_output_delay -clock clk -min 0.0 $test_outputs
+  # tdm_tx launches on the falling edge in test mode as well, so the tester strobes tdm_dout 32 ns into the period.
+  set_output_delay -clock clk -max 8.0 [get_ports {tdm_dout[*]}]
+  set_output_delay -clock clk -min 0.0 [get_ports {tdm_dout[*]}]
 }
 
 if {$functional} {
   # TDM PORTS
   # Data is launched on the falling edge of tdm_bclk and sampled on the rising edge at both ends.
   set tdm_inputs [get_ports {tdm_din[*] tdm_fsync}]
-  set_input_delay {*}[at_mean_arrival tdm_bclk] -clock_fall -max 55.0 $tdm_inputs
-  set_input_delay {*}[at_mean_arrival tdm_bclk] -clock_fall -min 0.0 $tdm_inputs
-  set_output_delay {*}[at_mean_arrival tdm_bclk] -max 60.0 [get_ports {tdm_dout[*]}]
-  set_output_delay {*}[at_mean_arrival tdm_bclk] -min 0.0 [get_ports {tdm_dout[*]}]
+  set_input_delay -clock tdm_bclk -clock_fall -max 55.0 $tdm_inputs
+  set_input_delay -clock tdm_bclk -clock_fall -min 0.0 $tdm_inputs
+  set_output_delay -clock tdm_bclk -max 60.0 [get_ports {tdm_dout[*]}]
+  set_output_delay -clock tdm_bclk -min 0.0 [get_ports {tdm_dout[*]}]
 
   # RING PORTS
   set ring_inputs [get_ports {ring_din ring_frame}]
-  set_input_delay {*}[at_mean_arrival ring_clk] -max 40.0 $ring_inputs
-  set_input_delay {*}[at_mean_arrival ring_clk] -min 0.0 $ring_inputs
+  set_input_delay -clock ring_clk -max 40.0 $ring_inputs
+  set_input_delay -clock ring_clk -min 0.0 $ring_inputs
   # ring_dout is held to 60 ns so that a chained part, which sees it as ring_din, keeps its 40 ns input budget.
-  set_output_delay {*}[at_mean_arrival ring_clk] -max 60.0 [get_ports ring_dout]
-  set_output_delay {*}[at_mean_arrival ring_clk] -min 0.0 [get_ports ring_dout]
+  set_output_delay -clock ring_clk -max 60.0 [get_ports ring_dout]
+  set_output_delay -clock ring_clk -min 0.0 [get_ports ring_dout]
 
   # STATUS PORTS
   set status_outputs [get_ports {irq bist_pass}]
-  set_output_delay {*}[at_mean_arrival ring_clk] -max 50.0 $status_outputs
-  set_output_delay {*}[at_mean_arrival ring_clk] -min 0.0 $status_outputs
+  set_output_delay -clock ring_clk -max 50.0 $status_outputs
+  set_output_delay -clock ring_clk -min 0.0 $status_outputs
 
   # CROSSINGS
   # Every crossing is a two-flop synchronizer on a toggle or level, with its data held in a register that the
