@@ -85,10 +85,12 @@ module remap_accumulator (
   end
 
   // STATE
+  // The fraction banks are packed so that Yosys reads them as registers, not as a memory. Synthesis widens
+  // such a memory to two rows of 160 bits, and the flop names then point at other bins than in the RTL.
   logic [19:0]      even_sum_reg      [0:PAIRS-1];   // M of bin 2j
   logic [19:0]      odd_sum_reg       [0:PAIRS-1];   // M of bin 2j + 1
-  logic [9:0]       even_fraction_reg [0:PAIRS-1];
-  logic [9:0]       odd_fraction_reg  [0:PAIRS-1];
+  logic [PAIRS-1:0][9:0] even_fraction_reg;
+  logic [PAIRS-1:0][9:0] odd_fraction_reg;
   logic [PAIRS-1:0] even_upper_reg;
   logic [PAIRS-1:0] odd_upper_reg;
   logic [PAIRS-1:0] even_valid_reg;
