@@ -5,8 +5,9 @@ set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 
+# Hook scripts are sourced inside a procedure, so what the procedures below share is global.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set ::dbu [$block getDbUnitsPerMicron]
 
 proc slow_clock_arrival {pin_name} {
   sta::worst_slack_cmd max
