@@ -26,11 +26,31 @@ report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
 # Fillers and decaps come out so that new cells find room. Cells that keep their master are locked while the new
-# and resized ones are legalized, so that only their nets need new wires.
+# and resized ones are legalized. Every net whose pins, cells or cell places differ afterwards loses its old wires
+# and is routed again. Buffer removal, pin swaps and cloning also change unchanged cells' nets, which the net
+# comparison catches.
 remove_fillers
-set before [dict create]
+
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set before [net_signatures $block]
+set masters [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 source $::env(FASTROUTE_TCL)
@@ -39,42 +59,33 @@ repair_design -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -verbose
 repair_timing -hold -hold_margin 0.03 -max_passes 200 -verbose
 
-set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend changed $inst
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "eco: [llength $changed] new or resized cells"
 
-# Every net on a new or resized cell loses its old wires and is routed again.
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set nets [$net getName] $net
-    }
+set after [net_signatures $block]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
   }
-}
-foreach net [dict values $nets] {
-  set wire [$net getWire]
+  set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  incr rerouted
 }
-puts "eco: [dict size $nets] nets routed again"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells more than before, $rerouted nets routed again"
 global_route -end_incremental
 
 # ROUTING

@@ -126,6 +126,7 @@ if {$start != [llength $core_flops]} {
 
 # STITCHING
 set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set test_mode [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 set report [open $::env(REPORTS_DIR)/lowick_scan_chains.rpt w]
 set order [open $::env(RESULTS_DIR)/lowick_scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -162,11 +163,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     puts $order "[$element getName] $chain"
   }
 
-  # The RTL ties scan_out low until insertion, so the tie cell goes and the last flop drives the pad.
+  # The RTL ties scan_out low until insertion, so the tie cell goes. The last flop drives the pad through an AND
+  # gate with test_mode, which keeps the pin low outside test mode, as the RTL has it, and leaves it no timing path
+  # there.
   set pad_input [[$block findInst u_pad_scan_out$chain] findITerm c2p]
   set tie_net [$pad_input getNet]
   $pad_input disconnect
-  $pad_input connect $previous
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode
+  lassign [[lindex [concat $head $piece] end] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $pad_input connect [output_net $gate X]
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
     set tie_inst [[lindex [$tie_net getITerms] 0] getInst]
     if {[string match sg13g2_tie* [[$tie_inst getMaster] getName]]} {

@@ -279,13 +279,22 @@ result routing_layers [expr {[llength $settings] == 0}] "signals on Metal1 to $t
 
 # SCAN CHAINS
 # Each chain is followed from its scan_in pad through the scan data pins, across lockup latches, to its scan_out pad.
-# Repair may have put buffers between a flop and the next scan data pin, and a tree into the scan enable.
+# Repair may have put buffers between a flop and the next scan data pin, and a tree into the scan enable. The last
+# flop reaches its pad through an AND gate with test_mode.
 proc buffered_source {net} {
   while {$net ne "NULL"} {
     set buffer ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]]} {
-        set buffer [$iterm getInst]
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      if {[regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+        set buffer $inst
+      }
+      if {[string match scan_out_gate_* [$inst getName]]
+          && [buffered_source [[$inst findITerm B] getNet]] eq $::test_mode_net} {
+        set buffer $inst
       }
     }
     if {$buffer eq ""} {
@@ -316,6 +325,7 @@ proc next_scan_cell {net} {
 
 set scan_flops {}
 set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set ::test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
 set chain_problems {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
