@@ -34,21 +34,24 @@ place-report:
 place-picture:
 	openroad -python -exit -no_init flow/snapshot.py $(FLOW_RESULTS)/3_place.odb runs/flow_placed.png
 
+# The shift repair rewrites 4_cts.odb once after each new tree; its stamp keeps later stages from running it again.
 cts: place
 	$(ORFS) cts
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_repair
+	@if [ ! -f $(FLOW_RESULTS)/4_2_shift_repair.stamp ] || [ $(FLOW_RESULTS)/4_1_cts.odb -nt $(FLOW_RESULTS)/4_2_shift_repair.stamp ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_repair.tcl RUN_LOG_NAME_STEM=4_2_shift_repair && \
+	  touch $(FLOW_RESULTS)/4_2_shift_repair.stamp; \
+	fi
 
 route: cts
 	$(ORFS) route
 
-# The repair on extracted wires runs on a copy of the routed database, so that it can be run again.
+# The repair on extracted wires runs once on each new routed database, which is kept beside the result.
 eco: route
-	@if [ ! -f $(FLOW_RESULTS)/5_3_route_before_eco.odb ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_3_route_before_eco.odb ]; then \
-	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_before_eco.odb; \
-	else \
-	  cp $(FLOW_RESULTS)/5_3_route_before_eco.odb $(FLOW_RESULTS)/5_route.odb; \
+	@if [ ! -f $(FLOW_RESULTS)/5_4_eco.stamp ] || [ $(FLOW_RESULTS)/5_3_fillcell.odb -nt $(FLOW_RESULTS)/5_4_eco.stamp ]; then \
+	  cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_3_route_before_eco.odb && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  touch $(FLOW_RESULTS)/5_4_eco.stamp; \
 	fi
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # The seal ring and the fill go into the GDS alone. The kit's Activ fill is replaced by flow/fill.py.
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
