@@ -73,10 +73,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# Nets on SRAM and pad pins are routed again too. The router reads its own jogs onto their off-track pins back as
+# non-orthogonal wires and stops (DRT-1010).
 set after [net_signatures $block]
 set rerouted 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![regexp {RM_IHPSG13_|sg13g2_IOPad} $pins]} {
     continue
   }
   set wire [[$block findNet $name] getWire]
