@@ -1551,6 +1551,23 @@ module lowick_tb;
   endtask
 
   // BIST
+  task automatic bist_expect_pass(input string when);
+    logic [1:0]  status;
+    logic [31:0] value;
+
+    ring_write(REG_BIST_CONTROL, 32'h1);
+    value = 0;
+    for (int attempt = 0; attempt < 40 && !value[16]; attempt++)
+      ring_read(REG_BIST_RESULT, OK, status, value);
+    expect_equal({"BIST_RESULT ", when}, value, BIST_RESULT_PASS);
+    ring_check(REG_STATUS, 32'h1D);
+    ring_check(REG_IRQ_STATUS, 32'h2);
+    ring_write(REG_IRQ_STATUS, 32'h2);
+    ring_check(REG_STREAM_ENABLE, 0);
+    ring_drain();
+    expect_equal({"bist_pass ", when}, bist_pass, 1);
+  endtask
+
   task automatic run_bist();
     int          first;
     int          start;
@@ -1565,7 +1582,17 @@ module lowick_tb;
     real         t_done;
 
     watchdog_ns = 14.0e6;
-    setup_case("r13_many_to_one");
+    load_case("r13_many_to_one");
+    stage = "reset";
+    power_on_reset();
+    wait_core_ready();
+
+    // before any stream has run, with the SRAM outputs as power-on left them
+    stage = "BIST after reset";
+    bist_expect_pass("after reset");
+
+    stage = "tables";
+    load_case_tables();
     ring_write(REG_IRQ_ENABLE, 32'h2);
     ring_write(REG_STREAM_ENABLE, 32'(case_enable));
     ring_drain();
@@ -1652,6 +1679,18 @@ module lowick_tb;
     expect_equal("bist_pass after the restart", bist_pass, 0);
     ring_check(REG_BIST_RESULT, 0);
     ring_drain();
+
+    // Noise through identity tables leaves data words, not zeros, on both
+    // ports of the FFT buffers when BIST starts.
+    stage = "BIST after traffic";
+    for (int s = 0; s < STREAMS; s++)
+      table_fill(s, 0, 0, 256, 256);
+    ring_write(REG_STREAM_ENABLE, 32'hFFFF);
+    ring_drain();
+    first = host_frame + 1;
+    schedule_sources(first, MAX_FRAMES - first, SOURCE_RANDOM);
+    wait_frame_done(first + 10);
+    bist_expect_pass("after traffic");
   endtask
 
   // TEST MODE
