@@ -99,6 +99,12 @@ Every port sits on a pad cell. Inputs use ``sg13g2_IOPadIn`` and outputs
      - 16 ns in ``shift``
      - scan chain outputs
 
+Every budget counts from the clock's edge at its pin, as the board sees it, so
+the pad cells and the clock tree are inside the budget. In ``shift`` the tester
+drives every input and strobes every output 16 ns into the 40 ns period, except
+``tdm_dout``, which ``tdm_tx`` launches on the falling edge in test mode too and
+which is strobed 32 ns into the period.
+
 ``ring_dout`` is held to 40 ns from the clock edge, tighter than the 50 ns of
 the board budget, so that a chained part, whose ``ring_din`` it drives, sees its
 40 ns input delay. ``irq`` and ``bist_pass`` are launched on ``ring_clk``, so

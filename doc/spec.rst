@@ -602,18 +602,18 @@ between the slots.
      - East slot
      - Channel above holds
    * - 1 (south edge)
-     - ``hist_mem`` FS
+     - ``ola_mem1`` FS
      - ``ola_mem0`` FS
-     - TDM units in the spine, history writer, ``ola``
+     - ``ola`` and the TDM units in the spine
    * - 2
      - ``fft_buf0`` FS
-     - ``ola_mem1`` N
-     - ``fft_engine``, ``cordic``, ``freq_est``
+     - ``hist_mem`` FS
+     - ``fft_engine``, the history writer, ``cordic``
    * - 3
      - ``fft_buf1`` N
-     - ``ana_phase_mem`` N
-     - ``remap`` and its accumulator, ``cfg_regs``, ``hop_sched``, ``mbist``,
-       ``ring_if`` at the west end
+     - ``ana_phase_mem`` FS
+     - ``freq_est``, ``remap`` and its accumulator, ``cfg_regs``,
+       ``hop_sched``, ``mbist``, ``ring_if`` at the west end
    * - 4
      - ``table_mem0`` N
      - ``syn_phase_mem`` N
@@ -622,6 +622,13 @@ between the slots.
      - ``table_mem1`` N
      - keep-out and free logic
      -
+
+Every unit faces all of its memories across one channel. The FFT engine reads
+the history and both working buffers in channel 2, and the overlap-add engines
+reach both of their memories in channel 1. In the first routed chip the history
+memory and ``ola_mem1`` sat in rows 1 and 2 on the other side of a macro row
+from their logic, and nets that crossed a row routed around it. Those nets set
+the worst setup paths (runs R1 and R3 in ``runs/``).
 
 The north-east corner of the core, 250 x 250 um, stays empty on every layer,
 fill and supply metal included, for the process monitor. The TDM pads feed the
@@ -646,3 +653,16 @@ CORDIC and remap clocks are gated by the scheduler through ``clock_gate``
 cells, because the datapath is busy only 16,384 of 30,000 cycles per hop.
 ``tdm_bclk`` and ``ring_clk`` each have a small tree of their own, muxed to
 ``clk`` in test mode.
+
+The tree builder's result is corrected in three ways before timing repair:
+
+- A leaf net whose registers lie more than 250 um from its driver gets a
+  ``sg13g2_buf_16`` beside the registers. The builder's last branch points can
+  lie across a macro row from their registers, and such nets gave clock edges
+  of over 400 ps at the typical corner against the 150 ps limit.
+- Buffers in front of each SRAM's clock pins set its lead to about 0.7 ns on
+  placement estimates. The routed clock wires to the SRAMs take about 0.2 ns
+  of that back, which leaves the planned 0.5 ns.
+- Registers on ``clk``'s port paths (the scan chain ends) that the tree reaches
+  more than 0.3 ns before the mean get buffers in front of their clock pins,
+  because sign-off holds them to 0.5 ns of the mean.
