@@ -5,8 +5,8 @@ The plan was reviewed against the requirements before the RTL was written, by
 working concrete cases through it. Each finding below was fixed in the plan or
 the specification, and each names the test or run that covers it. Bench runs are
 the ``+test=NAME`` entries of ``design.json``. A second set of cases (S1 to S5)
-came from a later reading of the plan, and M1 and M2 from the reference
-model's own checks. Where a test or run does not exist yet,
+came from a later reading of the plan, M1 and M2 from the reference model's own
+checks, and L1 to L3 from the first routed chips. Where a test or run does not exist yet,
 the cell says so.
 
 .. list-table::
@@ -179,3 +179,26 @@ the cell says so.
        down); not removed
      - model check ``test_floor_makes_no_tones``, a listed expected miss
 
+   * - L1
+     - In the first routed chip the history memory, ``ola_mem1`` and
+       ``ana_phase_mem`` faced a channel other than their logic's, and the FFT
+       multiplier sat on both sides of the ``fft_buf0`` row. Nets around the
+       rows carried up to 218 fF from single-drive cells, for -3.43 ns of setup.
+     - serious
+     - every unit faces all of its memories across one channel; drivers are
+       repaired again on the global route's wires
+     - run R4 against R3 (same flow, old floorplan) at global route
+   * - L2
+     - The tree's last branch points lay up to 1 mm from their registers, which
+       then saw clock edges of 422 ps at the typical corner against 150 ps.
+     - moderate
+     - a buffer beside the registers of every leaf net longer than 250 um
+     - sign-off ``clocks`` check in run R4
+   * - L3
+     - Timed from the clock pin, ``scan_out`` in ``func`` had 8.333 ns for the
+       clock tree, the last flop and the 4.4 ns output pad, and missed by
+       1.81 ns.
+     - moderate
+     - an AND gate with ``test_mode`` in front of each ``scan_out`` pad keeps
+       the pin low outside test mode, as the RTL has it
+     - floorplan check ``scan_chains``, scan shift simulation, sign-off in R4
