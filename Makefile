@@ -67,9 +67,10 @@ gds: eco
 	klayout -zz -r flow/fill.py -rd input=$(FLOW_RESULTS)/6_3_metal_fill.gds -rd output=$(FLOW_RESULTS)/lowick_chip.gds \
 	  -rd size=$(FLOW_WORK)/lowick_chip_size.mk -rd plan=flow/plan.tcl
 
+PICTURE = runs/route_r4.png
 route-picture:
 	klayout -zz -r flow/gds_picture.py -rd gds=$(FLOW_RESULTS)/lowick_chip.gds \
-	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=runs/route_r1.png
+	  -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=$(PICTURE)
 
 # CHECKS
 ci-flow: place check-floorplan
