@@ -34,7 +34,7 @@ remove_fillers
 proc net_signatures {block} {
   set signatures [dict create]
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
       continue
     }
     set pins {}
