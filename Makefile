@@ -79,7 +79,7 @@ check-floorplan:
 	FLOORPLAN_ODB=$(FLOW_RESULTS)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan-final:
-	FLOORPLAN_ODB=$(FLOW_RESULTS)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/6_final.odb FLOORPLAN_FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 early:
 	signoff run signoff/lowick_chip.toml --early $(FLOW_RESULTS)/3_place.odb

@@ -91,8 +91,35 @@ there only shows what the tree's repair must fix.
      - 0
      - router 0, deck 0 but density (AFil.g, GFil.g, M2Fil.h to M5Fil.h)
      - 62.0% final, cells 1.094 mm2, die 2658 um
+   * - R3
+     - ef6183e with 640928b, R1's floorplan
+     - global route (stopped)
+     - -1.81 (``scan_out``), -3.40 before repair
+     - -11.28
+     - -0.31
+     - 0
+     - not run
+     - core 1893.60 x 1893.78 um
+   * - R4
+     - 0cad576 (floorplan) with the later flow commits, ``make signoff``
+     - sign-off (full), ECO failed
+     - -1.135 (-0.12 at global route)
+     - -7.65
+     - -0.055 slow, -0.082 fast
+     - 0
+     - router 0, @@DRC@@
+     - 62% final, 50,893 logic cells, die 2658 um
+   * - M3
+     - ee4baf7
+     - mutants (CI rehearsal and R4)
+     - all 26 of 30 caught
+     - control 14 of 20 caught
+     -
+     -
+     -
+     -
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

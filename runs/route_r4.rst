@@ -57,3 +57,92 @@ Overflow                               0                       0
 =====================================  ======================  ======================
 
 R3 was stopped in detailed routing once R4's global route had these figures.
+
+R4 end to end
+-------------
+
+R4 ran ``scripts/make_signoff.sh`` in a fresh clone of 0cad576, the floorplan change on top of 29861b4. The clone
+took later commits before the stages that use them: the tree script fix (640928b) and the ``scan_out`` gate (0bfdf60)
+before placement, which was started again for the gate, the stage stamps (c327290) and the ECO change (0a52e0e)
+before routing, and the new fill (09ae4dc) before the GDS. At every stage the flow
+files equal those of the landed commit, except ``flow/eco.tcl``, which changed again afterwards (below). The stage
+times are those of ``build/flow/stage_times.txt`` and of the first try for synthesis and floorplan.
+
+================  ======================  ======================
+Figure, slow corner, global route      R3 (R1's floorplan)     R4
+=====================================  ======================  ======================
+Setup WNS before repair                -3.40 ns                -2.66 ns
+Setup TNS before repair                -406.1 ns               -442.7 ns
+Hold WNS before repair                 -0.88 ns                -0.20 ns
+Setup WNS after repair                 -1.81 ns (``scan_out``)  -0.12 ns
+Setup TNS after repair                 -11.28 ns               -0.42 ns
+Hold WNS after repair                  -0.31 ns (200 passes)   +0.05 ns (61 buffers)
+Overflow                               0                       0
+=====================================  ======================  ======================
+
+R3 was stopped in detailed routing once R4's global route had these figures.
+
+R4 end to end
+-------------
+
+R4 ran ``scripts/make_signoff.sh`` in a fresh clone of commit 0cad576 (the floorplan change on top of 640928b). Its
+first try stopped in placement when it was restarted for the ``scan_out`` gate, and fixes to the Makefile's stage
+stamps (c327290), the ECO (0a52e0e) and the fill (``flow/fill.py`` of the commit after ee4baf7) were merged into the
+clone before the stages that use them ran. The flow's layout files at each stage are those of the landed commit,
+except ``flow/eco.tcl``, whose later changes did not help (below).
+
+================  ==========  ===================================================
+Stage             Time        Result
+================  ==========  ===================================================
+synth             152 s       50,893 logic cells, 99,689 with ABC buffers
+floorplan         22 s        core 1893.60 x 1893.78 um, die 2658 um
+place             357 s       setup +0.048 ns on ideal clocks
+cts               535 s       setup +0.180 ns after repair; shift hold +0.10 ns
+route             4,498 s     global route 7.5 min with repair, detailed route 30 min, three antenna rounds
+eco               440 s       failed (DRT-1010), see below
+gds               834 s       seal ring, kit metal fill, ``flow/fill.py``
+signoff           see below   the full run, ``signoff_full``
+================  ==========  ===================================================
+
+Detailed routing went from 18,198 violations after the first pass to 0. The antenna repair added 203 diodes after
+global route and 12 after detailed routing, and each round routed clean again. Utilization at the end is 62%
+(2.234 mm2 of cells and SRAMs, decaps and fillers not counted).
+
+ECO
+---
+
+``flow/eco.tcl`` extracted R4 with OpenRCX and read setup -0.38 ns, TNS -0.80 ns and hold -0.10 ns. Its repair
+reached setup +0.101 ns and hold +0.040 ns with 14 buffers, 3 resized cells and 8 hold buffers. Routing the changed
+nets then failed twice:
+
+- ``[ERROR DRT-1010] Unsupported non-orthogonal wire ... on net clock_leaf_net_4521698``. Clock nets were left out of
+  the comparison of nets before and after repair, so this one kept wires to a moved pin. Fixed in 98e4022.
+- With that fixed, and with decaps removed only within 10 um of new cells, the router reported 117,183 violations
+  after its first pass, as it had on R1's database, and was stopped. The cause is not found.
+
+The sign-off run below is therefore on the routed database without the ECO, and the ECO stays open.
+
+Sign-off
+--------
+
+The full run (``signoff run signoff/lowick_chip.toml -D work=build/flow``) in R4:
+
+@@SIGNOFF@@
+
+=====================================  ======================  ======================
+Figure                                 R1                      R4
+=====================================  ======================  ======================
+Setup WNS, slow, func                  -3.433 ns, 354 ends     -1.135 ns, 22 ends
+Setup TNS, slow, func                  -349.2 ns               -7.65 ns
+Hold WNS, slow / typical / fast        -0.224 / -0.099 / -0.086  -0.055 / -0.026 / -0.082
+Shift setup / recovery / tdm_dout      -1.89 / -2.96 / -3.45 ns  -0.145 ns / met / met
+Port budgets (sdc)                     6 items fail             pass
+Port skew                              0.599 ns against 0.5     pass
+Clock slew at typical                  421.6 ps, 198 pins       269.2 ps, 53 pins
+Slew / capacitance pins over, slow     269 / 9                 256 / 8
+RTL comparison (rtl)                   30 registers differ     pass
+IR drop VDD / VSS                      0.30% / 0.24%           0.40% / 0.24%
+=====================================  ======================  ======================
+
+Not checked: the kit's extra DRC rules (left out in the sign-off configuration, over an hour on this die) and its
+stricter antenna deck.

@@ -72,7 +72,10 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-result utilization [expr {$utilization >= $plan_utilization - 0.01 && $utilization <= $plan_utilization + 0.09}] \
+# The tree, the hold buffers and the diodes add about four points after placement, so the final database may reach
+# 12 points above the plan.
+set utilization_margin [expr {[info exists ::env(FLOORPLAN_FINAL)] ? 0.12 : 0.09}]
+result utilization [expr {$utilization >= $plan_utilization - 0.01 && $utilization <= $plan_utilization + $utilization_margin}] \
   [format "%.1f%% (cells %.0f um2, SRAMs %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
 result spine [expr {$core_width - 2 * $plan_slot_width > 100.0}] \
   [format "%.2f um" [expr {$core_width - 2 * $plan_slot_width}]]
@@ -289,7 +292,7 @@ proc buffered_source {net} {
       if {![$iterm isOutputSignal]} {
         continue
       }
-      if {[regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         set buffer $inst
       }
       if {[string match scan_out_gate_* [$inst getName]]
