@@ -25,11 +25,16 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
-# Fillers and decaps come out so that new cells find room. Cells that keep their master are locked while the new
-# and resized ones are legalized. Every net whose pins, cells or cell places differ afterwards loses its old wires
-# and is routed again. Buffer removal, pin swaps and cloning also change unchanged cells' nets, which the net
-# comparison catches.
-remove_fillers
+# The plain fillers come out, and the decaps only within 10 um of a new or resized cell, so that those cells find
+# room. Decaps placed again everywhere landed on the wires of their neighbours, and routing did not converge.
+# Cells that keep their master are locked while the new and resized ones are legalized. Every net whose pins,
+# cells or cell places differ afterwards loses its old wires and is routed again. Buffer removal, pin swaps and
+# cloning also change unchanged cells' nets, which the net comparison catches.
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 proc net_signatures {block} {
   set signatures [dict create]
@@ -58,6 +63,44 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -verbose
 repair_timing -hold -hold_margin 0.03 -max_passes 200 -verbose
+
+set bucket_size [expr {50 * [$block getDbUnitsPerMicron]}]
+set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+set decaps [dict create]
+set windows {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if {[string match sg13g2_decap_* $master]} {
+    dict lappend decaps "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $inst
+  } elseif {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne $master} {
+    lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+set freed 0
+foreach window $windows {
+  lassign $window x1 y1 x2 y2
+  for {set bx [expr {$x1 / $bucket_size - 1}]} {$bx <= $x2 / $bucket_size} {incr bx} {
+    for {set by [expr {$y1 / $bucket_size - 1}]} {$by <= $y2 / $bucket_size} {incr by} {
+      if {![dict exists $decaps "$bx,$by"]} {
+        continue
+      }
+      set kept {}
+      foreach decap [dict get $decaps "$bx,$by"] {
+        set box [$decap getBBox]
+        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+          odb::dbInst_destroy $decap
+          incr freed
+        } else {
+          lappend kept $decap
+        }
+      }
+      dict set decaps "$bx,$by" $kept
+    }
+  }
+}
+puts "eco: $freed decaps removed around [llength $windows] new or resized cells"
 
 set locked {}
 foreach inst [$block getInsts] {
