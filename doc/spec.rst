@@ -661,8 +661,9 @@ The tree builder's result is corrected in three ways before timing repair:
   lie across a macro row from their registers, and such nets gave clock edges
   of over 400 ps at the typical corner against the 150 ps limit.
 - Buffers in front of each SRAM's clock pins set its lead to about 0.7 ns on
-  placement estimates. The routed clock wires to the SRAMs take about 0.2 ns
-  of that back, which leaves the planned 0.5 ns.
+  placement estimates. The routed clock wires to the SRAMs take up to 0.2 ns
+  of that back. In run R4 the leads after routing were 0.52 to 0.80 ns, three
+  of them above the 0.7 ns that the project's clock report accepts.
 - Registers on ``clk``'s port paths (the scan chain ends) that the tree reaches
   more than 0.3 ns before the mean get buffers in front of their clock pins,
   because sign-off holds them to 0.5 ns of the mean.

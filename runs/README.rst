@@ -107,7 +107,7 @@ there only shows what the tree's repair must fix.
      - -7.65
      - -0.055 slow, -0.082 fast
      - 0
-     - router 0, @@DRC@@
+     - router 0, deck 0 with density, LVS clean
      - 62% final, 50,893 logic cells, die 2658 um
    * - M3
      - ee4baf7

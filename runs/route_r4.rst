@@ -14,7 +14,7 @@ Flow changes
 - ``flow/post_cts.tcl`` reads the constraints with propagated clocks and corrects the tree in three ways: a
   ``sg13g2_buf_16`` beside the registers of each leaf net longer than 250 um (173 in R4), an SRAM clock lead of
   0.7 ns on placement estimates, and buffers in front of early registers on ``clk``'s port paths. The buffers in front
-  of a group of clock pins go in at once from a measured step, so the stage took 4 min instead of 13.
+  of a group of clock pins go in at once from a measured step, so the tree stage took 9 min in R4 against 13 in R1.
 - ``flow/post_grt.tcl`` repairs slew, setup and hold on the global route's wires before the antenna repair.
 - ``flow/pre_drt.tcl`` fills the free row space with ``sg13g2_decap_8`` and ``sg13g2_decap_4`` before detailed
   routing, for the Activ and GatPoly densities, and leaves the gaps narrower than a decap for the diodes.
@@ -127,7 +127,33 @@ Sign-off
 
 The full run (``signoff run signoff/lowick_chip.toml -D work=build/flow``) in R4:
 
-@@SIGNOFF@@
+- Passed: lock, design, placement, size, structure, antenna, bench, parasitics, corners, grid, equiv, constrained,
+  exceptions, crossings, coverage, macros, gatesim, power, mutants (26 of 30, control 14 of 20), rtl, ir (0.40% on VDD,
+  0.24% on VSS), sdc (every port budget, read from the clock pin), drc (main and density decks) and lvs (26 of 26).
+- Open, each in ``signoff/pending``: slack (below), electrical (256 slew and 8 capacitance pins over at slow), clocks
+  (clock slew 269.2 ps at typical on 53 pins), routing (``top_layer``, a ``tool:`` row: the bond pads count as nets on
+  TopMetal2).
+- The first run also failed on the pending rows that R4 closed (shift recovery and ``tdm_dout``, port budgets, port
+  skew, the three density rules) and on ``record``, since ``runs/signoff.csv`` did not exist yet. The rows were
+  removed and the run was repeated with ``--record`` on the same database.
+
+The worst setup path is the history writer's sample selection, which now sits in channel 2 beside ``hist_mem`` while
+its data comes from ``tdm_rx`` in the south::
+
+    11  220.2640    1.3863    1.2658    4.5312 ^ u_core.u_hist_ctrl.write_stream[3]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+     5  281.5719    1.7731    1.4813    8.5401 ^ place18401/X (sg13g2_buf_1)
+     1  182.8163    2.5349    2.7867   11.3267 v _166906_/Y (sg13g2_nand3_1)
+                                       -1.1350   slack (VIOLATED)
+
+The hold misses lie on ``ola_mem0``'s data input and inside the overlap-add engine, and the shift miss runs from
+``scan_en`` to the falling-edge TDM flops. All of them are what the ECO repaired in memory.
+
+The project's checks on R4: floorplan on the final database 10 of 10 (after the check learned to pass delay cells on
+the scan enable and to allow 12 points of utilization there), four-state reset pass, scan shift 4 of 4 chains, keep-out
+empty on 57 layers, current density worst at 4.2% of the limit (Metal4), pin map pass. The clock report fails: the
+SRAM leads after routing are 0.518 to 0.803 ns, and three lie above the 0.7 ns end of its window (ana_phase_mem and
+syn_phase_mem 0.747 ns, ola_mem1 0.803 ns). ``clk`` reaches its registers from 1.949 to 4.051 ns (mean 3.292 ns).
+
 
 =====================================  ======================  ======================
 Figure                                 R1                      R4
