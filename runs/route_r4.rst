@@ -135,7 +135,9 @@ The full run (``signoff run signoff/lowick_chip.toml -D work=build/flow``) in R4
   TopMetal2).
 - The first run also failed on the pending rows that R4 closed (shift recovery and ``tdm_dout``, port budgets, port
   skew, the three density rules) and on ``record``, since ``runs/signoff.csv`` did not exist yet. The rows were
-  removed and the run was repeated with ``--record`` on the same database.
+  removed and the run was repeated with ``--record`` on the same database (``signoff_r4.txt``), which ends
+  ``SIGNOFF OPEN lowick_chip (not signed off): 25 passed; open: routing, slack, clocks, electrical`` and wrote the
+  figures of ``signoff.csv`` (power 56.2 mW at the typical corner with the workload's activity).
 
 The worst setup path is the history writer's sample selection, which now sits in channel 2 beside ``hist_mem`` while
 its data comes from ``tdm_rx`` in the south::

@@ -11,7 +11,8 @@ SG13G2: a QFN-52 pad ring, nine SRAMs and the core, clocked at 120 MHz.
 
 The picture shows the routed chip of run R4 with its seal ring and fill (pad
 ring, five SRAM rows, the empty north-east keep-out). The design is **not
-signed off**. R4 is a `make signoff` run from a fresh checkout. Its full sign-off run passed the function, equivalence,
+signed off**. R4 is a `make signoff` run from a fresh checkout. Its full sign-off run
+(`runs/signoff_r4.txt`, verdict SIGNOFF OPEN) passed the function, equivalence,
 RTL comparison, gate-level simulation, coverage, mutants, crossings, grid, IR
 drop, power, port budget, DRC (density included) and LVS checks, and failed
 routed setup (-1.135 ns on 22 endpoints), hold (-0.082 ns on a few endpoints),
