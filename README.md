@@ -91,7 +91,7 @@ Closed:
 - the self-checking testbench, eight runs, all passing, with mutants at 26 of
   30 and 14 of 20 in control logic, and coverage in CI;
 - scan on four chains of 1,932 to 1,933 flops, shifted through in simulation,
-  the clock tree with SRAM leads of about 0.5 ns after routing, routing with
+  the clock tree within the fanout limit with port skew met, routing with
   no overflow and no router violations, and the GDS with seal ring and fill;
 - the project's checks, each shown to fail on a bad input: four-state reset,
   scan shift, keep-out, current density, clock report, floorplan and pin map.
@@ -103,6 +103,8 @@ Open, each with its figure in `signoff/pending`:
   capacitance on long nets and clock slew on 53 pins: these are what the ECO
   stage on extracted wires was written to repair, and its routing does not
   converge yet (117,183 violations after the first pass, cause not found);
+- SRAM clock leads of 0.52 to 0.80 ns after routing, three of them above the
+  0.3 to 0.7 ns window of `make clock-report`;
 - sign-off's `routing` check counts the 28 bond pads as signal nets above
   Metal5 (`tool:` row); no signal wire lies above Metal5;
 - a listed model miss: tones of 16 to 19 LSB at 0, 4, 8 and 12 kHz from
