@@ -96,3 +96,9 @@ max = 1024
 [[goal]]
 figure = "bench_hop_cycles"
 max = 16384
+
+# Outline fixed at RTL freeze: die 2658 x 2658 um, from 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 7064000
+max = 7066000
