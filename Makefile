@@ -16,10 +16,11 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 synth:
 	$(ORFS) synth
 
-size: synth $(FLOW_WORK)/lowick_chip_size.mk
+# The outline is fixed in flow/outline.mk, and the size report gives the utilization that synthesis leaves in it.
+OUTLINE = flow/outline.mk
 
-$(FLOW_WORK)/lowick_chip_size.mk: $(FLOW_RESULTS)/1_synth.odb flow/size_die.tcl flow/plan.tcl
-	FLOW_WORK=$(FLOW_WORK) $(OPENROAD) flow/size_die.tcl
+size: synth
+	FLOW_WORK=$(FLOW_WORK) $(OPENROAD) flow/size_die.tcl | tee $(FLOW_REPORTS)/lowick_size.rpt
 
 floorplan: size
 	$(ORFS) floorplan
@@ -56,7 +57,7 @@ eco: route
 # The seal ring and the fill go into the GDS alone. The kit's Activ fill is replaced by flow/fill.py.
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
-DIE_SIDE = $(shell awk '/DIE_AREA/ {print $$6}' $(FLOW_WORK)/lowick_chip_size.mk)
+DIE_SIDE = $(shell awk '/DIE_AREA/ {print $$6}' $(OUTLINE))
 
 gds: eco
 	$(ORFS) finish
@@ -65,7 +66,7 @@ gds: eco
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(FLOW_RESULTS)/6_3_metal_fill.gds \
 	  $(FLOW_RESULTS)/6_2_seal.gds
 	klayout -zz -r flow/fill.py -rd input=$(FLOW_RESULTS)/6_3_metal_fill.gds -rd output=$(FLOW_RESULTS)/lowick_chip.gds \
-	  -rd size=$(FLOW_WORK)/lowick_chip_size.mk -rd plan=flow/plan.tcl
+	  -rd size=$(OUTLINE) -rd plan=flow/plan.tcl
 
 PICTURE = runs/route_r4.png
 route-picture:
@@ -90,7 +91,7 @@ signoff:
 	FLOW_WORK=$(FLOW_WORK) THREADS=$(THREADS) scripts/make_signoff.sh
 
 clean-flow:
-	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects $(FLOW_WORK)/lowick_chip_size.mk
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
 
 # MODEL AND VECTORS
 .PHONY: constants vectors model-check bench ci ci-signoff
@@ -129,10 +130,10 @@ TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 .PHONY: check-keepout check-keepout-self-test check-current check-current-case clock-report
 check-keepout:
-	python3 scripts/check_keepout.py $(FLOW_RESULTS)/lowick_chip.gds $(FLOW_WORK)/lowick_chip_size.mk
+	python3 scripts/check_keepout.py $(FLOW_RESULTS)/lowick_chip.gds $(OUTLINE)
 
 check-keepout-self-test:
-	python3 scripts/check_keepout.py $(FLOW_RESULTS)/lowick_chip.gds $(FLOW_WORK)/lowick_chip_size.mk \
+	python3 scripts/check_keepout.py $(FLOW_RESULTS)/lowick_chip.gds $(OUTLINE) \
 	  --self-test $(FLOW_REPORTS)/keepout_self_test
 
 check-current:

@@ -44,7 +44,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export LOWICK_PADS = $(FLOW_DIR)/pads.csv
 export LOWICK_PLAN = $(FLOW_DIR)/plan.tcl
--include $(WORK_HOME)/lowick_chip_size.mk
+include $(FLOW_DIR)/outline.mk
+
+# PARASITIC ESTIMATES
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
@@ -54,7 +57,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

@@ -74,45 +74,58 @@ proc delay_clock_pins {groups} {
 }
 
 # CLOCK LEAVES
-# The tree's last branch points can lie hundreds of microns from the registers that they drive, sometimes across a
-# macro row. Such a leaf net gets a second buffer beside its registers, so that no clock pin sees a slow edge.
-set far_leaves 0
-set leaf_distances {}
+# The tree builder places some branch and leaf buffers hundreds of microns from part of their sinks, where a cluster
+# centre fell inside a macro row and legalization moved the buffer out of it. On every clock net, the sinks farther
+# than 150 um from the driver are grouped on a 150 um grid and each group gets a buffer of its own. The buffer goes
+# on the group's sink nearest to the group's centre, which is a legal spot, so that legalization leaves it there.
+set far_groups 0
+set far_sinks 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
+  if {![regexp {^(clkbuf_|clock_leaf_)} [$inst getName]]} {
     continue
   }
   set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
-  set net [$output getNet]
-  set sinks [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-  if {[llength $sinks] == 0 || [string match clkbuf_* [[[lindex $sinks 0] getInst] getName]]} {
-    continue
-  }
-  lassign [centre_of $sinks] sink_x sink_y
   lassign [centre_of [list $output]] driver_x driver_y
-  set distance [expr {abs($sink_x - $driver_x) + abs($sink_y - $driver_y)}]
-  lappend leaf_distances [expr {int($distance / 50) * 50}]
-  if {$distance < 250.0} {
-    continue
+  set groups [dict create]
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    lassign [centre_of [list $iterm]] sink_x sink_y
+    if {abs($sink_x - $driver_x) + abs($sink_y - $driver_y) < 150.0} {
+      continue
+    }
+    dict lappend groups "[expr {int($sink_x / 150)}],[expr {int($sink_y / 150)}]" $iterm
   }
-  set pins [lmap iterm $sinks { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $sink_x $sink_y] \
-    -buffer_name clock_leaf_$far_leaves -net_name clock_leaf_net_$far_leaves
-  incr far_leaves
+  dict for {cell sinks} $groups {
+    lassign [centre_of $sinks] group_x group_y
+    set nearest [lindex $sinks 0]
+    set nearest_distance 1e9
+    foreach iterm $sinks {
+      lassign [centre_of [list $iterm]] sink_x sink_y
+      set distance [expr {abs($sink_x - $group_x) + abs($sink_y - $group_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest $iterm
+        set nearest_distance $distance
+      }
+    }
+    lassign [centre_of [list $nearest]] spot_x spot_y
+    set pins [lmap iterm $sinks { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $spot_x $spot_y] \
+      -buffer_name clock_leaf_$far_groups -net_name clock_leaf_net_$far_groups
+    incr far_groups
+    incr far_sinks [llength $sinks]
+  }
 }
-foreach bin [lsort -integer -unique $leaf_distances] {
-  puts [format "post_cts: %4d leaves %4d to %4d um from their registers" [llength [lsearch -all $leaf_distances $bin]] $bin [expr {$bin + 50}]]
-}
-puts "post_cts: $far_leaves clock leaves far from their registers got a buffer beside them"
+puts "post_cts: $far_sinks clock sinks more than 150 um from their driver, in $far_groups groups, got a buffer beside them"
 estimate_parasitics -placement
 
 # SRAM CLOCKS
 # The tree builder gives the SRAMs a shallow tree of their own, which clocks them more than 1 ns before their
 # registers. Buffers go in front of each SRAM's clock pins until it leads the registers that drive and capture it by
-# about 0.7 ns at the slow corner on placement estimates. The routed clock wires to the SRAMs bring that down to
-# about 0.5 ns (0.2 ns less in the first routed chip), which is the read margin and most of the input hold that
-# the SRAM needs.
-set sram_lead 0.7e-9
+# 0.5 to 0.6 ns at the slow corner on placement estimates. Routing moved the leads by -0.18 to +0.10 ns in R4, so
+# the routed leads stay inside the 0.3 to 0.7 ns window of the specification.
+set sram_lead 0.5e-9
 set sram_tolerance 0.1e-9
 
 set sram_groups {}

@@ -26,14 +26,16 @@ module hist_ctrl (
 
   // SAMPLE WRITES
 
-  logic       writing;
-  logic [3:0] write_stream;
-  logic [6:0] write_position;
+  logic        writing;
+  logic [3:0]  write_stream;
+  logic [6:0]  write_position;
+  logic [15:0] write_select;       // one-hot copy of write_stream
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       writing <= 1'b0;
       write_stream <= 4'd0;
+      write_select <= 16'd1;
       write_position <= 7'd0;
       hist_wr_done <= 1'b0;
     end else begin
@@ -41,9 +43,11 @@ module hist_ctrl (
       if (hist_wr_start) begin
         writing <= 1'b1;
         write_stream <= 4'd0;
+        write_select <= 16'd1;
         write_position <= frame_count;
       end else if (writing) begin
         write_stream <= write_stream + 4'd1;
+        write_select <= {write_select[14:0], write_select[15]};
         if (write_stream == 4'd15) begin
           writing <= 1'b0;
           hist_wr_done <= 1'b1;
@@ -88,7 +92,15 @@ module hist_ctrl (
   logic [3:0]  reg_lane;           // bit mask per sample lane
   logic [15:0] sample;
 
-  assign sample = samples[16 * write_stream +: 16];
+  // The sample is picked by AND-OR on the one-hot select rather than by a mux on write_stream. The select registers
+  // can then sit beside tdm_rx, which drives the samples from the south edge, and only the picked sample travels
+  // to the memory.
+  always_comb begin
+    sample = 16'd0;
+    for (int stream = 0; stream < 16; stream++) begin
+      sample |= samples[16 * stream +: 16] & {16{write_select[stream]}};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,5 +138,6 @@ module hist_ctrl (
   // CHECKS
 
   always_ff @(posedge clk) assert (!(rd_en && reg_men));
+  always_ff @(posedge clk) assert (!writing || write_select == 16'd1 << write_stream);
 
 endmodule

@@ -114,7 +114,7 @@ def self_test(layout, box, folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds")
-    parser.add_argument("size", help="the flow's lowick_chip_size.mk")
+    parser.add_argument("size", help="the flow's outline file with DIE_AREA and CORE_AREA")
     parser.add_argument("--plan", default="flow/plan.tcl")
     parser.add_argument("--self-test", metavar="FOLDER")
     args = parser.parse_args()
