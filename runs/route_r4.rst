@@ -44,41 +44,17 @@ straight line between its pins crosses the macro. R4 faces every unit onto all o
 ``hist_mem`` moved from row 1 to the east slot of row 2 beside ``fft_buf0``, ``ola_mem1`` moved to row 1 beside
 ``ola_mem0``, and ``ana_phase_mem`` turned up to channel 3, where ``freq_est`` lies.
 
-=====================================  ======================  ======================
-Figure, slow corner, global route      R3 (R1's floorplan)     R4
-=====================================  ======================  ======================
-Setup WNS before repair                -3.40 ns                -2.66 ns
-Setup TNS before repair                -406.1 ns               -442.7 ns
-Hold WNS before repair                 -0.88 ns                -0.20 ns
-Setup WNS after repair                 -1.81 ns (``scan_out``)  -0.12 ns
-Setup TNS after repair                 -11.28 ns               -0.42 ns
-Hold WNS after repair                  -0.31 ns (200 passes)   +0.05 ns (61 buffers)
-Overflow                               0                       0
-=====================================  ======================  ======================
-
-R3 was stopped in detailed routing once R4's global route had these figures.
-
-R4 end to end
--------------
-
-R4 ran ``scripts/make_signoff.sh`` in a fresh clone of 0cad576, the floorplan change on top of 29861b4. The clone
-took later commits before the stages that use them: the tree script fix (640928b) and the ``scan_out`` gate (0bfdf60)
-before placement, which was started again for the gate, the stage stamps (c327290) and the ECO change (0a52e0e)
-before routing, and the new fill (09ae4dc) before the GDS. At every stage the flow
-files equal those of the landed commit, except ``flow/eco.tcl``, which changed again afterwards (below). The stage
-times are those of ``build/flow/stage_times.txt`` and of the first try for synthesis and floorplan.
-
-================  ======================  ======================
-Figure, slow corner, global route      R3 (R1's floorplan)     R4
-=====================================  ======================  ======================
-Setup WNS before repair                -3.40 ns                -2.66 ns
-Setup TNS before repair                -406.1 ns               -442.7 ns
-Hold WNS before repair                 -0.88 ns                -0.20 ns
-Setup WNS after repair                 -1.81 ns (``scan_out``)  -0.12 ns
-Setup TNS after repair                 -11.28 ns               -0.42 ns
-Hold WNS after repair                  -0.31 ns (200 passes)   +0.05 ns (61 buffers)
-Overflow                               0                       0
-=====================================  ======================  ======================
+=================================  =======================  =====================
+Figure, slow corner, global route  R3 (R1's floorplan)      R4
+=================================  =======================  =====================
+Setup WNS before repair            -3.40 ns                 -2.66 ns
+Setup TNS before repair            -406.1 ns                -442.7 ns
+Hold WNS before repair             -0.88 ns                 -0.20 ns
+Setup WNS after repair             -1.81 ns (``scan_out``)  -0.12 ns
+Setup TNS after repair             -11.28 ns                -0.42 ns
+Hold WNS after repair              -0.31 ns (200 passes)    +0.05 ns (61 buffers)
+Overflow                           0                        0
+=================================  =======================  =====================
 
 R3 was stopped in detailed routing once R4's global route had these figures.
 
@@ -157,20 +133,20 @@ SRAM leads after routing are 0.518 to 0.803 ns, and three lie above the 0.7 ns e
 syn_phase_mem 0.747 ns, ola_mem1 0.803 ns). ``clk`` reaches its registers from 1.949 to 4.051 ns (mean 3.292 ns).
 
 
-=====================================  ======================  ======================
-Figure                                 R1                      R4
-=====================================  ======================  ======================
-Setup WNS, slow, func                  -3.433 ns, 354 ends     -1.135 ns, 22 ends
-Setup TNS, slow, func                  -349.2 ns               -7.65 ns
-Hold WNS, slow / typical / fast        -0.224 / -0.099 / -0.086  -0.055 / -0.026 / -0.082
-Shift setup / recovery / tdm_dout      -1.89 / -2.96 / -3.45 ns  -0.145 ns / met / met
-Port budgets (sdc)                     6 items fail             pass
-Port skew                              0.599 ns against 0.5     pass
-Clock slew at typical                  421.6 ps, 198 pins       269.2 ps, 53 pins
-Slew / capacitance pins over, slow     269 / 9                 256 / 8
-RTL comparison (rtl)                   30 registers differ     pass
-IR drop VDD / VSS                      0.30% / 0.24%           0.40% / 0.24%
-=====================================  ======================  ======================
+==================================  ========================  ========================
+Figure                              R1                        R4
+==================================  ========================  ========================
+Setup WNS, slow, func               -3.433 ns, 354 ends       -1.135 ns, 22 ends
+Setup TNS, slow, func               -349.2 ns                 -7.65 ns
+Hold WNS, slow / typical / fast     -0.224 / -0.099 / -0.086  -0.055 / -0.026 / -0.082
+Shift setup / recovery / tdm_dout   -1.89 / -2.96 / -3.45 ns  -0.145 ns / met / met
+Port budgets (sdc)                  6 items fail              pass
+Port skew                           0.599 ns against 0.5      pass
+Clock slew at typical               421.6 ps, 198 pins        269.2 ps, 53 pins
+Slew / capacitance pins over, slow  269 / 9                   256 / 8
+RTL comparison (rtl)                30 registers differ       pass
+IR drop VDD / VSS                   0.30% / 0.24%             0.40% / 0.24%
+==================================  ========================  ========================
 
 Not checked: the kit's extra DRC rules (left out in the sign-off configuration, over an hour on this die) and its
 stricter antenna deck.
