@@ -6,8 +6,8 @@ hearing-aid streamers. Each stream's spectrum is analysed every 8 samples,
 its components are moved to the frequencies that the listener's table gives,
 and the stream is resynthesized by overlap-add. Audio enters and leaves on TDM
 serial ports and configuration arrives on a daisy-chained register ring. The
-chip is built in IHP SG13G2 with a 52-pad ring, nine SRAMs and about 32,000
-standard cells, clocked at 120 MHz.
+chip is built in IHP SG13G2 with a 52-pad ring, nine SRAMs and about 51,000
+logic cells, clocked at 120 MHz.
 
 This document is the specification that the RTL, the reference model in ``model/`` and the
 testbench are written from. Ports and registers are tabulated in the interface
@@ -536,6 +536,71 @@ outputs tied low until insertion.
 
 Sizes and margins
 -----------------
+
+Cell count
+  The plan estimated about 32,600 cells. The flow's flat synthesis of the
+  frozen RTL (commit ``ef6183e``, ``ITERATIONS`` = 10) gives 50,893 logic
+  cells, and the corrected planned size is about 51,000. The table splits the
+  design by unit from a hierarchical synthesis of the same commit
+  (``scripts/unit_cells.sh ef6183e``), which maps with Yosys's default ABC
+  script and counts 41,254 cells in all. The flow's area script gives about
+  1.23 times as many cells, so the table's shares apply to the flow's total.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Unit
+       - Estimate
+       - Measured
+       - Reason for the difference
+     * - ``fft_engine``
+       - 8,500
+       - 10,424
+       - the complex multiplier, butterfly and split/merge datapath are wider
+         than planned
+     * - ``remap`` with its accumulator
+       - 8,100
+       - 11,376
+       - the 64 x 20-bit accumulator and 64 x 16-bit target frequencies are
+         flops with a 64-way read selection (7,964 cells in the accumulator
+         alone)
+     * - ``cordic``
+       - 3,600
+       - 5,776
+       - one full-width stage per iteration, with the guard bits of the
+         vectoring mode
+     * - ``ola``
+       - 2,800
+       - 5,286
+       - two engines, each with its own window multiplier
+     * - ``hop_sched``
+       - 600
+       - 1,262
+       - slot and event counters for 16 streams and the clear sequencing
+     * - ``tdm_rx`` and ``tdm_tx``
+       - 2,200
+       - 2,167
+       -
+     * - ``cfg_regs`` and ``ring_if``
+       - 2,000
+       - 1,606
+       -
+     * - ``freq_est``
+       - 900
+       - 790
+       -
+     * - ``hist_ctrl``
+       - 500
+       - 319
+       -
+     * - ``mbist``
+       - 1,600
+       - 860
+       -
+     * - SRAM wrappers, synchronizers, clock cells, pads
+       - 1,600
+       - 1,388
+       -
 
 SRAM area
   Five 512x64 strips (784.48 x 191.34 um), two two-port 256x32 buffers

@@ -20,7 +20,7 @@ done
 
 # SYNTHESIS
 # Hierarchy is kept so that stat counts each unit. ABC maps for area, as the flow does.
-yosys -q -l "$work/yosys.log" -p "$libs read_slang $files --top lowick_chip; hierarchy -top lowick_chip; \
+yosys -q -l "$work/yosys.log" -p "$libs read_slang $files --top lowick_chip --keep-hierarchy; hierarchy -top lowick_chip; \
   synth -top lowick_chip; dfflibmap -liberty $stdcell; abc -liberty $stdcell; opt_clean; \
   tee -o $work/stat.txt stat -liberty $stdcell"
 python3 - "$work/stat.txt" "$commit" <<'PYTHON'
@@ -32,7 +32,7 @@ modules = re.split(r"\n=== ", text)
 rows = []
 for block in modules[1:]:
     name = block.split(" ===", 1)[0].strip()
-    cells = re.search(r"^\s+(\d+)\s+cells$", block, re.M) or re.search(r"Number of cells:\s+(\d+)", block)
+    cells = re.search(r"^\s+(\d+)\s+(?:\S+\s+)?cells$", block, re.M) or re.search(r"Number of cells:\s+(\d+)", block)
     if cells is None:
         sys.exit(f"unit_cells: no cell count for {name}")
     rows.append((name, int(cells.group(1))))
