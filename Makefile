@@ -112,8 +112,15 @@ bench:
 ci-signoff:
 	signoff run signoff/lowick_chip.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
+# FORMAL
+FORMAL_WORK = build/formal
+
+.PHONY: formal
+formal:
+	sby -f -d $(FORMAL_WORK)/hist_select tests/formal/hist_select.sby
+
 # CONTINUOUS INTEGRATION
-ci: model-check check-pinmap ci-signoff ci-flow reset-xcheck early
+ci: model-check check-pinmap formal ci-signoff ci-flow reset-xcheck early
 
 # PROJECT CHECKS
 .PHONY: reset-xcheck

@@ -132,6 +132,29 @@ foreach clock_name $clock_names {
   set high [tcl::mathfunc::max {*}$arrivals]
   puts $report [format "%-10s %9d %9.3f %9.3f %9.3f %9.3f %9s" $clock_name [llength $arrivals] $low \
     [mean $arrivals] $high [expr {$high - $low}] [dict get $sta_skew $clock_name]]
+  if {$clock_name eq "clk"} {
+    set clk_low $low
+    set clk_high $high
+  }
+}
+
+# TREE TARGETS
+# Insertion and register-to-register skew of clk at the slow corner, SRAM clock pins left out. The specification
+# derives both. They can be moved with CLOCK_TARGETS, which is how the failing path is tried.
+set clock_targets {3.0 1.0}
+if {[info exists ::env(CLOCK_TARGETS)]} {
+  set clock_targets $::env(CLOCK_TARGETS)
+}
+lassign $clock_targets insertion_target skew_target
+if {[info exists clk_high]} {
+  puts $report [format "clk insertion %.3f ns against at most %.1f ns, skew %.3f ns against at most %.1f ns" \
+    $clk_high $insertion_target [expr {$clk_high - $clk_low}] $skew_target]
+  if {$clk_high > $insertion_target} {
+    problem [format "clk insertion %.3f ns above %.1f ns" $clk_high $insertion_target]
+  }
+  if {$clk_high - $clk_low > $skew_target} {
+    problem [format "clk register skew %.3f ns above %.1f ns" [expr {$clk_high - $clk_low}] $skew_target]
+  }
 }
 puts $report ""
 puts $report "report_clock_skew -setup, with uncertainty and CRPR, and a clock gate as a possible target:"
