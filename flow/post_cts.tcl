@@ -75,8 +75,9 @@ proc delay_clock_pins {groups} {
 
 # CLOCK LEAVES
 # The tree builder places some branch and leaf buffers hundreds of microns from part of their sinks, where a cluster
-# centre fell inside a macro row and legalization moved the buffer out of it. On every clock net, the sinks farther
-# than 150 um from the driver are grouped on a 150 um grid and each group gets a buffer of its own. The buffer goes
+# centre fell inside a macro row and legalization moved the buffer out of it. On every clock net, the register, gate
+# and SRAM sinks farther than 150 um from the driver are grouped on a 150 um grid and each group gets a buffer of its
+# own. The tree's own buffers stay where the builder spaced them. The buffer goes
 # on the group's sink nearest to the group's centre, which is a legal spot, so that legalization leaves it there.
 set far_groups 0
 set far_sinks 0
@@ -88,7 +89,9 @@ foreach inst [$block getInsts] {
   lassign [centre_of [list $output]] driver_x driver_y
   set groups [dict create]
   foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+    set sink [$iterm getInst]
+    if {![$iterm isInputSignal] || [regexp {^(clkbuf_|clock_leaf_|clkload)} [$sink getName]]
+        || [[$sink getMaster] getName] eq "sg13g2_antennanp"} {
       continue
     }
     lassign [centre_of [list $iterm]] sink_x sink_y

@@ -1576,6 +1576,8 @@ module lowick_tb;
     int          table_read;
     int          table_written;
     int          done_frame;
+    int          count_first;
+    int          count_second;
     logic [1:0]  status;
     logic [31:0] value;
     real         t_start;
@@ -1655,6 +1657,21 @@ module lowick_tb;
     wait_host_bit(20, 40);
     ring_send(OP_WRITE, REG_BIST_CONTROL, 32'h1, OK, 32'h0, 32'h0, 1'b1, 0, start);
     t_start = edge_time_log[start % 256];
+
+    // Frames are dropped while BIST runs, so a frame that ends between two
+    // reads of FRAME_COUNT inside the March leaves it unchanged, and the
+    // history takes no sample.
+    ring_send(OP_READ, REG_FRAME_COUNT, 32'h0, OK, 32'h0, 32'h0, 1'b1, 0, count_first);
+    wait_frame_done(frames_done_log[count_first % 256]);
+    ring_send(OP_READ, REG_FRAME_COUNT, 32'h0, OK, 32'h0, 32'h0, 1'b1, 0, count_second);
+    ring_wait(count_second);
+    check_count++;
+    if (edge_time_log[count_second % 256] >= t_start + MARCH_CYCLES * nominal_clk_ns)
+      fail("second FRAME_COUNT read came after the March");
+    expect_range("frames ended between the FRAME_COUNT reads in BIST",
+                 frames_ended_between(edge_time_log[count_first % 256], edge_time_log[count_second % 256]), 1, 2);
+    expect_equal("FRAME_COUNT across a frame in BIST", response_data(count_second), response_data(count_first));
+
     for (int i = 0; i < 100 && irq_rise_time < t_start; i++)
       #1000;
     t_done = irq_rise_time;
