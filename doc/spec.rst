@@ -712,23 +712,41 @@ Clock tree
 ----------
 
 ``clk`` enters on the west edge and is buffered from a root in the spine at
-channel 2, with at most 8 loads per buffer. Each SRAM's clock pins are planned
-about 0.5 ns ahead of the registers that drive and capture them. The FFT,
-CORDIC and remap clocks are gated by the scheduler through ``clock_gate``
-cells, because the datapath is busy only 16,384 of 30,000 cycles per hop.
-``tdm_bclk`` and ``ring_clk`` each have a small tree of their own, muxed to
-``clk`` in test mode.
+channel 2, with at most 8 loads per buffer and a buffer about every 200 um
+along the trunk. The FFT, CORDIC and remap clocks are gated by the scheduler
+through ``clock_gate`` cells, because the datapath is busy only 16,384 of
+30,000 cycles per hop. ``tdm_bclk`` and ``ring_clk`` each have a small tree of
+their own, muxed to ``clk`` in test mode.
+
+We hold the tree to three targets at the slow corner, each measured by
+``make clock-report`` on the routed chip:
+
+- Insertion of at most 3.0 ns from the ``clk`` pin to every register. With the
+  5% derates of the constraints, a path between two registers whose clock
+  paths part at the root loses about 10% of their insertion, which is 0.3 ns
+  (3.6% of the period) at 3.0 ns. R4's tree reached 4.05 ns, with a buffer
+  every 100 um on its trunk.
+- Register-to-register skew of at most 1.0 ns over all ``clk`` registers, the
+  SRAMs left out. A path from the latest to the earliest register then
+  gives up at most 12% of the period. Most paths are local and see far less.
+- An SRAM lead of 0.3 to 0.7 ns, each SRAM's clock pin against the mean of
+  the registers that drive and capture it. At the slow corner the 512x64
+  needs 1.05 ns of hold on DIN against a scan flop's 0.47 ns clock-to-output,
+  so a lead under 0.3 ns leaves more than 0.28 ns of hold delay to repair on
+  each of its 140 input pins. Above 0.7 ns the lead is no longer needed for the
+  read path (its 1.0 ns margin grows with the lead) and only adds to the
+  skew that the input paths and the hold repair must absorb.
 
 The tree builder's result is corrected in three ways before timing repair:
 
-- A leaf net whose registers lie more than 250 um from its driver gets a
-  ``sg13g2_buf_16`` beside the registers. The builder's last branch points can
-  lie across a macro row from their registers, and such nets gave clock edges
-  of over 400 ps at the typical corner against the 150 ps limit.
-- Buffers in front of each SRAM's clock pins set its lead to about 0.7 ns on
-  placement estimates. The routed clock wires to the SRAMs take up to 0.2 ns
-  of that back. In run R4 the leads after routing were 0.52 to 0.80 ns, three
-  of them above the 0.7 ns that the project's clock report accepts.
+- Register, clock-gate and SRAM sinks that lie more than 150 um from their
+  clock driver are grouped on a 150 um grid, and each group gets a
+  ``sg13g2_buf_16`` on its sink nearest to the group's centre. The builder's
+  branch points can lie across a macro row from part of their sinks, and such
+  nets gave clock edges of 269 ps at the typical corner against the 150 ps
+  limit in R4.
+- Buffers in front of each SRAM's clock pins set its lead to 0.5 to 0.6 ns on
+  placement estimates. Routing moved the leads by -0.18 to +0.10 ns in R4.
 - Registers on ``clk``'s port paths (the scan chain ends) that the tree reaches
   more than 0.3 ns before the mean get buffers in front of their clock pins,
   because sign-off holds them to 0.5 ns of the mean.
