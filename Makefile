@@ -160,3 +160,20 @@ pinmap:
 
 check-pinmap:
 	python3 scripts/check_pinmap.py
+
+# PIN MAP TIMING AND POWER REPORT
+# Both read a sign-off run's output, named by SIGNOFF_RUN, for example
+# make pinmap-timing SIGNOFF_OUT=build/flow/signoff_full SIGNOFF_RUN=R5
+SIGNOFF_RUN ?= R4
+PINMAP_WORK = build/pinmap_timing
+IO_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef
+
+.PHONY: pinmap-timing power-report
+pinmap-timing:
+	python3 scripts/pinmap_timing.py $(SIGNOFF_OUT) --work $(PINMAP_WORK) --threads 2
+	python3 scripts/gen_pinmap.py --timing $(PINMAP_WORK) --run $(SIGNOFF_RUN)
+	python3 scripts/check_pinmap.py
+
+power-report:
+	python3 scripts/power_report.py $(SIGNOFF_OUT) --run $(SIGNOFF_RUN) --pictures runs --tech-lef $(TECH_LEF) \
+	  --io-lef $(IO_LEF)

@@ -1,0 +1,445 @@
+Power and supply
+================
+
+The core runs from one 1.2 V supply (``VDD`` and ``VSS``) and the pad drivers from ``IOVDD`` and ``IOVSS``.
+Sixteen core supply pads feed a ring on TopMetal1 and TopMetal2 around the core, a mesh of TopMetal1 and
+TopMetal2 straps covers the core, Metal1 rails feed the cells, and Metal5 straps feed the SRAMs. The static
+drop limit is 3% of 1.2 V (36 mV) per rail at the typical corner with the workload's activity.
+
+Every figure below comes from run R4 and its full sign-off run (mode ``func``, corner ``typ_1p20V_25C``).
+The drop maps, the pad currents and the power by unit are computed by ``scripts/power_report.py`` from the
+sign-off output, and the current density by ``make check-current``.
+
+Supply pads
+-----------
+
+Pins count counter-clockwise from the north end of the west side, as in the Package pin map. The position is the
+pad's centre along its side in die coordinates (um), and the current is that of R4's drop analysis at the
+bond pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Pad
+     - Side
+     - Position
+     - Current (mA)
+   * - 4
+     - ``u_pad_vdd_04``
+     - west
+     - y = 1770
+     - 9.84
+   * - 5
+     - ``u_pad_vss_05``
+     - west
+     - y = 1621
+     - 11.26
+   * - 9
+     - ``u_pad_vdd_09``
+     - west
+     - y = 1025
+     - 10.61
+   * - 10
+     - ``u_pad_vss_10``
+     - west
+     - y = 876
+     - 11.41
+   * - 21
+     - ``u_pad_vdd_21``
+     - south
+     - x = 1472
+     - 2.38
+   * - 29
+     - ``u_pad_vdd_29``
+     - east
+     - y = 727
+     - 10.90
+   * - 30
+     - ``u_pad_vss_30``
+     - east
+     - y = 876
+     - 12.76
+   * - 37
+     - ``u_pad_vdd_37``
+     - east
+     - y = 1919
+     - 8.91
+   * - 38
+     - ``u_pad_vss_38``
+     - east
+     - y = 2068
+     - 7.20
+   * - 40
+     - ``u_pad_vss_40``
+     - north
+     - x = 2217
+     - 0.72
+   * - 41
+     - ``u_pad_vdd_41``
+     - north
+     - x = 2068
+     - 1.25
+   * - 42
+     - ``u_pad_vss_42``
+     - north
+     - x = 1919
+     - 0.01
+   * - 46
+     - ``u_pad_vdd_46``
+     - north
+     - x = 1323
+     - 0.02
+   * - 50
+     - ``u_pad_vss_50``
+     - north
+     - x = 727
+     - 0.04
+   * - 51
+     - ``u_pad_vdd_51``
+     - north
+     - x = 578
+     - 2.74
+   * - 52
+     - ``u_pad_vss_52``
+     - north
+     - x = 429
+     - 3.24
+
+The signal pads were placed first (Package pin map, section Pad order), and the core supply pads take the
+remaining slots:
+
+- West and east: two ``VDD`` and ``VSS`` pairs each. On the west they lie level with row 2 and with
+  channel 3, on the east level with channel 1 and with rows 4 and 5, so that both ends of the busy middle
+  rows have a pair close by. Each ``VDD`` pad sits beside its ``VSS`` pad, which keeps the supply loop
+  through the package small.
+- South: the TDM interface takes ten pads and its I/O pair two, which leaves one slot. It holds ``VDD``
+  (pin 21) in the spine, below the TDM units, between ``tdm_bclk`` and the outputs. There is no core
+  ``VSS`` pad on the south side.
+- North: only the four scan inputs and an I/O pair, so the side carries three ``VDD`` and four ``VSS``
+  pads, with ``VSS`` at both ends of the side.
+
+The eight I/O supply pads give each side's pad cells their own supply, one ``IOVDD`` and ``IOVSS`` pair per
+side. They carry no core current (sign-off does not analyse them).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Pads
+     - Side
+     - Position
+     - Reason
+   * - 6, 8
+     - ``u_pad_iovdd_06``, ``u_pad_iovss_08``
+     - west
+     - y = 1472, 1174
+     - on both sides of ``clk`` (pin 7), so that the clock input has a quiet supply
+   * - 18, 22
+     - ``u_pad_iovdd_18``, ``u_pad_iovss_22``
+     - south
+     - x = 1025, 1621
+     - ``IOVDD`` among the TDM inputs, ``IOVSS`` next to the four ``tdm_dout`` drivers, which switch together
+   * - 33, 35
+     - ``u_pad_iovdd_33``, ``u_pad_iovss_35``
+     - east
+     - y = 1323, 1621
+     - in the middle of the seven 16 mA outputs of the east side
+   * - 45, 47
+     - ``u_pad_iovdd_45``, ``u_pad_iovss_47``
+     - north
+     - x = 1472, 1174
+     - in the middle of the side, between the scan inputs
+
+Grid
+----
+
+In R4 each rail carries 46.9 mA (56.23 mW at 1.2 V). The eight pads of each rail deliver 46.64 mA in the drop
+analysis, which leaves out the pads' own current. The layers are sized against this current with the
+technology LEF's DC limits (``DCCURRENTDENSITY``) and sheet resistances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width, spacing, pitch (um)
+     - Limit per wire
+   * - TopMetal2 (horizontal), TopMetal1 (vertical)
+     - core ring, 8 um from the core
+     - 10, 4
+     - 160 mA, 150 mA
+   * - TopMetal1 (vertical), TopMetal2 (horizontal)
+     - core straps, ``VDD`` at offset 20, ``VSS`` 8 um further
+     - 4, 4, 60
+     - 60 mA, 64 mA
+   * - Metal1
+     - cell rails (follow-pins), joined to TopMetal1 under every strap
+     - 0.44
+     - 0.44 mA
+   * - Metal5 (horizontal)
+     - SRAM straps, joined to the SRAM's Metal4 pins and to TopMetal1
+     - 3, 3, 20, offset 4
+     - 6 mA
+
+The widths follow from the current and the drop:
+
+- Ring. Even the whole rail's 46.9 mA in one segment would use 30% of a 10 um ring. The width is set by its
+  resistance instead (1.45 mOhm per um on TopMetal2), and the two rings with their spacing and offset take
+  32 um of the 60 um between the pad cells and the core.
+- Straps. With a 60 um pitch there are 31 straps of each rail in each direction across the 1,894 um core.
+  Shared evenly, the rail's current gives each about 1.5 mA, or 2.5% of a 4 um strap's limit. A TopMetal1
+  strap of 4 um has 5.3 mOhm per um, so one strap fed from both ends and loaded evenly over the core drops
+  1.5 mA x 5.3 mOhm/um x 1,894 um / 8, about 1.9 mV, before the crossing TopMetal2 straps share the load.
+- Rails. A Metal1 rail is fed every 60 um. At R4's mean density (46.9 mA over 3.59 mm2 of core) a 60 um
+  piece of row draws about 3 uA. Even ten times that drops under 0.1 mV across the 0.44 um rail
+  (0.31 Ohm per um).
+- SRAM straps. The busiest SRAM (``fft_buf0``) takes 0.83 mW, about 0.7 mA, and one 3 um Metal5 strap
+  carries 6 mA. The pitch is 20 um because ``VDD!`` lies only in the periphery band at the pin edge and
+  ``VDDARRAY!`` over the array, so that each band gets straps of both nets.
+
+The ring reaches the pad cells only on the east and west sides. ``add_pdn_ring -connect_to_pads`` drew 24
+``VDD`` and 25 ``VSS`` TopMetal2 straps from the ring into the pad ring on each of those sides, and none on
+the north and south sides, where the connection would have to be vertical (TopMetal1). The north and south
+pads therefore feed the core only through the supply rails of the pad cells, around the corners to the
+nearest strap. This is why the seven north pads deliver only 8 mA of the 93 mA in the table above, and
+three of them (pins 42, 46 and 50) almost nothing.
+
+Power
+-----
+
+Sign-off runs the bench's workload on the final netlist with the extracted parasitics and reads the
+activity of every pin (100% of 216,583 annotated). The run lasts 6.99 ms, with ``clk`` at 8.334 ns
+(838,998 cycles), ``tdm_bclk`` at 244.14 ns and ``ring_clk`` at 100 ns. The datapath is busy 13,094 of the
+30,000 cycles of a hop at most, as in operation.
+
+.. list-table:: Power by group, R4
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Share
+   * - clock network
+     - 31.23
+     - 55.5%
+   * - registers (sequential)
+     - 18.54
+     - 33.0%
+   * - logic (combinational)
+     - 3.45
+     - 6.1%
+   * - SRAMs
+     - 2.82
+     - 5.0%
+   * - pads
+     - 0.20
+     - 0.4%
+   * - total
+     - 56.23
+     -
+
+Of the total, 41.38 mW is internal, 14.77 mW switching and 0.08 mW leakage power. The clock network's share
+is high because the tree runs at 120 MHz into 7,731 registers and the nine SRAMs through ``sg13g2_buf_16``
+cells. By instance, the cells that sit in a unit's hierarchy add up as follows. The clock tree, the buffers and
+most of the logic carry flat names and are not counted here (34.85 mW).
+
+.. list-table:: Power by unit, R4
+   :header-rows: 1
+
+   * - Unit
+     - mW
+   * - ``u_remap``
+     - 5.46
+   * - ``u_cordic``
+     - 2.43
+   * - ``u_ola``
+     - 2.27
+   * - ``u_fft_engine``
+     - 2.10
+   * - ``u_hop_sched``
+     - 1.85
+   * - ``u_cfg_regs``
+     - 0.98
+   * - ``u_mbist``
+     - 0.72
+   * - ``u_freq_est``
+     - 0.64
+   * - ``u_hist_ctrl``
+     - 0.24
+   * - ``u_tdm_rx``, ``u_tdm_tx``, ``u_ring_if``
+     - 0.21
+   * - ``fft_buf0``, ``fft_buf1``
+     - 0.83, 0.80
+   * - ``ola_mem0``, ``ola_mem1``
+     - 0.70, 0.70
+   * - ``hist_mem``
+     - 0.54
+   * - ``table_mem0``, ``table_mem1``
+     - 0.25, 0.25
+   * - ``ana_phase_mem``, ``syn_phase_mem``
+     - 0.18, 0.18
+
+Static drop
+-----------
+
+The drop analysis feeds each rail at its eight bond pads and loads every instance with its power from the
+workload.
+
+.. list-table:: Static drop, R4
+   :header-rows: 1
+
+   * - Rail
+     - Worst
+     - Where
+     - Within 600 um of the south edge
+     - Within 600 um of the north edge
+   * - ``VDD``
+     - 4.82 mV (0.40%)
+     - (1483, 809), spine, level with row 2
+     - 3.73 mV (0.31%)
+     - 2.40 mV
+   * - ``VSS``
+     - 2.85 mV (0.24%)
+     - (1033, 813), top of channel 1, below ``fft_buf0``
+     - 2.33 mV (0.19%)
+     - 1.98 mV
+
+Both rails stay below a seventh of the 36 mV limit. The worst drop lies in the southern half, level with row
+2 near the middle of the die, which is farthest from the east and west straps into the pad ring.
+
+.. figure:: ../runs/power_r4_vdd_drop.png
+
+   Static drop on ``VDD`` in R4, 0 to 4.82 mV, 8 um per pixel. Boxes mark the ``VDD`` pads. Grey areas
+   hold no cell pin (SRAMs, the keep-out and the pad ring).
+
+.. figure:: ../runs/power_r4_vss_drop.png
+
+   Static drop on ``VSS`` in R4, 0 to 2.85 mV, with the ``VSS`` pads marked.
+
+Current density
+---------------
+
+``make check-current`` holds every segment of the drop analysis to the technology LEF's limit. It first
+takes every wire at its layer's minimum width and every via as one cut, and measures the 154 segments that
+are over the limit on those terms across the drawn metal of the database. No segment is over its limit in
+R4. The worst segment of each layer, on the worse of the two rails:
+
+.. list-table:: Worst segment by layer, R4
+   :header-rows: 1
+
+   * - Layer
+     - Rail
+     - Current (mA)
+     - Taken as
+     - Share of limit
+   * - Metal1
+     - ``VSS``
+     - 0.147
+     - 0.16 um (minimum)
+     - 91.7%
+   * - Via1, Via2, Via3
+     - ``VDD``
+     - 0.133
+     - 1 cut
+     - 33.1%
+   * - Metal2
+     - ``VDD``
+     - 0.363
+     - 0.2 um (minimum)
+     - 90.7%
+   * - Metal3
+     - ``VDD``
+     - 0.391
+     - 0.2 um (minimum)
+     - 97.7%
+   * - Metal4
+     - ``VDD``
+     - 0.395
+     - 0.2 um (minimum)
+     - 98.6%
+   * - Metal4, measured
+     - ``VDD``
+     - 1.340
+     - 15.8 um
+     - 4.2%
+   * - Via4
+     - ``VDD``
+     - 0.160
+     - 1 cut
+     - 40.0%
+   * - Metal5
+     - ``VDD``
+     - 0.391
+     - 0.2 um (minimum)
+     - 97.7%
+   * - TopVia1
+     - ``VDD``
+     - 0.328
+     - 1 cut
+     - 23.5%
+   * - TopMetal1
+     - ``VSS``
+     - 6.889
+     - 1.64 um (minimum)
+     - 28.0%
+   * - TopVia2
+     - ``VDD``
+     - 1.854
+     - 1 cut
+     - 18.5%
+   * - TopMetal2
+     - ``VSS``
+     - 8.747
+     - 2 um (minimum)
+     - 27.3%
+
+Rows at minimum width or one cut are upper bounds. The drawn metal is wider, so the true shares are lower:
+the Metal1 segment lies on a 0.44 um rail (33%), and the Metal2 to Metal5 segments lie in the pad cells'
+supply metal, which is 15.8 um wide or more. The worst segment measured on the drawn metal uses 4.2% of its limit.
+
+Current per pad
+~~~~~~~~~~~~~~~
+
+The I/O library gives no current rating for ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss``: neither its LEF
+view nor its Liberty views (the ``sg13g2_io`` cell library, cells ``sg13g2_IOPadVdd`` and
+``sg13g2_IOPadVss``) carry one. We take the limit from the LEF view instead. All of a pad's current passes
+the supply pin's strip at the bond pad edge, which is 70 um wide on each layer from Metal2 to TopMetal2.
+Counted on one layer of Metal2 to Metal5 alone (2 mA per um), that strip carries 140 mA, and on TopMetal2
+alone 1,120 mA. Against the 140 mA figure the busiest pad, ``u_pad_vss_30`` with 12.76 mA, uses 9.1%, and
+the busiest ``VDD`` pad, ``u_pad_vdd_29`` with 10.90 mA, uses 7.8%. This figure must be confirmed with the
+library's supplier before a release, since it rests on the pin geometry alone.
+
+South edge
+----------
+
+The south side carries the TDM pads, one ``VDD`` pad and no ``VSS`` pad. In R4 the data shows that it is
+within every limit:
+
+- The drop within 600 um of the south edge is 3.73 mV on ``VDD`` and 2.33 mV on ``VSS`` (0.31% and 0.19%
+  against 3%), more than on the north edge (2.40 mV and 1.98 mV) but below the chip's worst.
+- ``u_pad_vdd_21`` delivers 2.38 mA (1.7% of 140 mA). Its current reaches the core through the pad cells'
+  supply rails and the east and west straps, as for every north and south pad.
+- The south part of the core returns its ``VSS`` current through the ring to ``u_pad_vss_10`` and
+  ``u_pad_vss_30``, level with row 2, which are the two busiest ``VSS`` pads (11.41 mA and 12.76 mA, 8.2%
+  and 9.1% of 140 mA). The heaviest ring segment along the south edge carries 1.91 mA on ``VDD`` and
+  0.82 mA on ``VSS``, about 1% of the 10 um ring's limit.
+
+No pad must move for R4's power. The margin rests on the east and west pads, however, because the ring
+has no straps to the north and south pads. We should add vertical TopMetal1 connections from the ring to the
+north and south pad cells, so that those eight pads share the load. That would relieve the two ``VSS`` pads
+level with row 2 first, should the core's power grow.
+
+I/O supply
+----------
+
+Sign-off does not analyse ``IOVDD`` and ``IOVSS``, because they feed no logic cell or macro. As an estimate
+from R4's pad figures (Package pin map, section Output pads), an output that moves 10 pF through 3.3 V in its 3.75 ns
+edge at the slow corner draws about 9 mA while it switches. The four TDM outputs switch on the same
+``tdm_bclk`` edge, so the south I/O pair carries about 35 mA in those edges, and on average well under 1 mA.
+
+Not checked
+-----------
+
+- The drop and current density of ``IOVDD`` and ``IOVSS`` (not analysed by sign-off).
+- Dynamic drop: the analysis is static, with the workload's average power.
+- Glitch power: the activity comes from a simulation without cell delays.
