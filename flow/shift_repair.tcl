@@ -19,7 +19,7 @@ set block [ord::get_db_block]
 set falling_pins {}
 set x_sum 0
 set y_sum 0
-foreach iterm [[[$block findInst u_pad_scan_en] findITerm p2c] getNet] getITerms] {
+foreach iterm [[[[$block findInst u_pad_scan_en] findITerm p2c] getNet] getITerms] {
   set inst [$iterm getInst]
   if {[string match u_core.u_tdm_tx.* [$inst getName]] && [$iterm isInputSignal]} {
     lappend falling_pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
