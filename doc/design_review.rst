@@ -6,7 +6,7 @@ working concrete cases through it. Each finding below was fixed in the plan or
 the specification, and each names the test or run that covers it. Bench runs are
 the ``+test=NAME`` entries of ``design.json``. A second set of cases (S1 to S5)
 came from a later reading of the plan, M1 and M2 from the reference model's own
-checks, and L1 to L3 from the first routed chips. Where a test or run does not exist yet,
+checks, and L1 to L7 from the routed chips. Where a test or run does not exist yet,
 the cell says so.
 
 .. list-table::
@@ -202,3 +202,45 @@ the cell says so.
      - an AND gate with ``test_mode`` in front of each ``scan_out`` pad keeps
        the pin low outside test mode, as the RTL has it
      - floorplan check ``scan_chains``, scan shift simulation, sign-off in R4
+   * - L4
+     - In R4 the history writer's sample selection missed setup by 1.135 ns
+       at the slow corner. A 16:1 mux on the binary ``write_stream`` sat
+       beside ``hist_mem`` in channel 2 while its 256 inputs came from
+       ``tdm_rx`` on the south edge, so the select fanned out south and the
+       picked sample came back north, through ``sg13g2_buf_1`` and
+       ``sg13g2_nand3_1`` stages driving 180 to 280 fF.
+     - serious
+     - a one-hot ``write_select`` register, kept in step with
+       ``write_stream``, picks the sample by AND-OR, so that the select
+       registers can sit beside ``tdm_rx`` and only the 16 picked bits travel
+       north; same cycle and function
+     - formal proof ``make formal`` (the new writer equals the mux version at
+       every output, by induction); bench; sign-off setup in run R5
+   * - L5
+     - In R4 ``scan_en`` reached the falling-edge TDM transmitter flops
+       0.145 ns late in shift: the hold delay that the rising-edge flops need
+       sat on the shared trunk from the pad, and a chain of
+       ``sg13g2_buf_1`` fanout stages followed.
+     - moderate
+     - the TDM transmitter's 300 scan enables get a branch of their own from
+       the pad, built before any hold repair, and the shift repair keeps
+       0.5 ns of setup margin for routing
+     - sign-off ``slack`` in ``shift``, scan shift simulation, run R5
+   * - L6
+     - In R4 53 clock pins saw edges of up to 269 ps at the typical corner
+       against 150 ps. Their drivers lay 200 to 300 um away, where the tree
+       builder's cluster centre had fallen into a macro row.
+     - moderate
+     - every register, gate or SRAM sink more than 150 um from its clock
+       driver is grouped on a 150 um grid, and each group gets a
+       ``sg13g2_buf_16`` on its sink nearest to the group's centre
+     - sign-off ``clocks`` check and ``make clock-report`` in run R5
+   * - L7
+     - On R4's routed database global route read -0.12 ns of setup and
+       sign-off -1.135 ns. Sign-off times its slow corner with 1.12 times the
+       extracted capacitance and 20 ohm a via, while the flow used the
+       platform's nominal layer values and 2 ohm vias.
+     - serious
+     - every estimate takes sign-off's corner scaling and cut resistances,
+       and repair at global route keeps slew, capacitance and setup margins
+     - correlation of flow and sign-off figures in run R5's record
