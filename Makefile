@@ -177,3 +177,10 @@ pinmap-timing:
 power-report:
 	python3 scripts/power_report.py $(SIGNOFF_OUT) --run $(SIGNOFF_RUN) --pictures runs --tech-lef $(TECH_LEF) \
 	  --io-lef $(IO_LEF)
+
+# HANDOFF
+HANDOFF = build/handoff
+
+.PHONY: handoff
+handoff:
+	FLOW_RESULTS=$(FLOW_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT) HANDOFF=$(HANDOFF) scripts/handoff.sh

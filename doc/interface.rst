@@ -46,7 +46,7 @@ Every port sits on a pad cell. Inputs use ``sg13g2_IOPadIn`` and outputs
    * - ``tdm_dout[3:0]``
      - out
      - ``tdm_bclk`` fall
-     - valid 62 ns before the rising edge (60 ns board budget)
+     - valid 62 ns after the falling edge, 60 ns before the rising edge
      - transmit lanes, same slot order
    * - ``ring_clk``
      - in
@@ -101,9 +101,10 @@ Every port sits on a pad cell. Inputs use ``sg13g2_IOPadIn`` and outputs
 
 Every budget counts from the clock's edge at its pin, as the board sees it, so
 the pad cells and the clock tree are inside the budget. In ``shift`` the tester
-drives every input and strobes every output 16 ns into the 40 ns period, except
-``tdm_dout``, which ``tdm_tx`` launches on the falling edge in test mode too and
-which is strobed 32 ns into the period.
+drives every input 16 ns after the rising edge and strobes every output 24 ns
+into the 40 ns period (16 ns before the next edge), except ``tdm_dout``, which
+``tdm_tx`` launches on the falling edge in test mode too and which is strobed
+32 ns into the period.
 
 ``ring_dout`` is held to 40 ns from the clock edge, tighter than the 50 ns of
 the board budget, so that a chained part, whose ``ring_din`` it drives, sees its
