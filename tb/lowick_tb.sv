@@ -992,6 +992,15 @@ module lowick_tb;
     ring_check(REG_BIST_RESULT, 0);
     ring_check(REG_FRAME_COUNT, 0);
 
+    stage = "segment fill to registers";
+    ring_command(OP_FILL, REG_ID, 32'h0001_0001, ERROR);
+    ring_command(OP_FILL, REG_CONTROL, 32'h0000_0003, ERROR);
+    ring_command(OP_FILL, REG_STREAM_ENABLE, 32'h0001_0001, ERROR);
+    ring_command(OP_FILL, REG_FILL_COUNT, 32'h0001_0001, ERROR);
+    ring_check(REG_CONTROL, 0);
+    ring_check(REG_STREAM_ENABLE, 0);
+    ring_check(REG_FILL_COUNT, 256);
+
     stage = "unknown addresses";
     foreach (unknown_addresses[i]) begin
       ring_send(OP_READ, unknown_addresses[i], 32'h5EED_0000 | i, ERROR, 32'h0, 32'h0, 1'b1, 0, number);
@@ -1548,6 +1557,29 @@ module lowick_tb;
     wait_frames(3);
     ring_check(REG_SYNC_ERRORS, 0);
     ring_drain();
+
+    // With a core clock of 25 ns two stream frames outlast one TDM frame, so
+    // each frame event arrives while the previous one's streams still run.
+    stage = "overrun";
+    ring_write(REG_STREAM_ENABLE, 32'hFFFF);
+    ring_write(REG_IRQ_ENABLE, 32'h4);
+    ring_check(REG_IRQ_STATUS, 0);
+    ring_drain();
+    expect_irq(1'b0);
+    clk_period_ns = 25.0;
+    wait_frames(3);
+    clk_period_ns = nominal_clk_ns;
+    ring_check(REG_IRQ_STATUS, 32'h4);
+    ring_drain();
+    expect_irq(1'b1);
+    ring_write(REG_STREAM_ENABLE, 0);
+    ring_drain();
+    wait_frames(2);
+    ring_write(REG_IRQ_STATUS, 32'h4);
+    ring_check(REG_IRQ_STATUS, 0);
+    ring_check(REG_SYNC_ERRORS, 0);
+    ring_drain();
+    expect_irq(1'b0);
   endtask
 
   // BIST
