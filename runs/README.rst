@@ -118,8 +118,17 @@ there only shows what the tree's repair must fix.
      -
      -
      -
+   * - M4
+     - 4ce850c
+     - mutants (``runs/mutants_m4.rst``)
+     - all 26 of 30 caught
+     - control 14 of 20 caught
+     -
+     -
+     -
+     - six survivors equivalent, two allowed by the specification
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.
