@@ -1,4 +1,3 @@
-set flow_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 
@@ -7,35 +6,83 @@ read_sdc $::env(LOWICK_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set eco_start [clock seconds]
+
+proc stamp {step} {
+  puts [format "eco: %-28s %5d s" $step [expr {[clock seconds] - $::eco_start}]]
+}
 
 # EXTRACTION
-# The slow and fast corners share the kit's nominal extraction, so setup is repaired with a margin for the 12% of
-# wire capacitance that sign-off adds at the slow corner.
-proc extract_and_read {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+# Parasitics are extracted as sign-off extracts them: the kit's OpenRCX rules with its cut resistances, and the
+# nominal capacitance scaled by 1.12 for the slow corner and by 0.88 for the fast one through the SPEF's C_UNIT.
+# The cut resistances are set back afterwards, so that the written database keeps the technology LEF's values.
+# OpenRCX also rewrites every net's wire as ordered multi-point paths, and the router misreads a bend that ends in
+# a truncated point (an off-track SRAM pin) as a non-orthogonal wire (DRT-1010) and loses other segments. Each wire
+# is therefore kept in the net's global wire during extraction and put back unchanged afterwards.
+proc extract_corners {name} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      [odb::dbWire_create $net 1] append $wire
+    }
+  }
+
+  set tech [ord::get_db_tech]
+  set saved {}
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    set cut [$tech findLayer $layer]
+    lappend saved $cut [$cut getResistance]
+    $cut setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  foreach {cut ohms} $saved {
+    $cut setResistance $ohms
+  }
+  foreach net [$block getNets] {
+    set kept [$net getGlobalWire]
+    if {$kept ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      [odb::dbWire_create $net 0] append $kept
+      odb::dbWire_destroy $kept
+    }
+  }
+
+  set nominal $::env(RESULTS_DIR)/$name.spef
+  write_spef $nominal
+  set file [open $nominal]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $::env(RESULTS_DIR)/${name}_$corner.spef
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled_text]} {
+      error "eco.tcl: no C_UNIT line in $nominal"
+    }
+    set file [open $scaled w]
+    puts -nonewline $file $scaled_text
+    close $file
+    read_spef -corner $corner $scaled
   }
 }
-extract_and_read 5_4_eco_before
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    puts [format "eco: %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" $label $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  }
+}
+
+extract_corners 5_4_eco_before
+report_corners before
 report_check_types -max_slew -max_capacitance -violators
+stamp extraction
 
-# REPAIR
-# The plain fillers come out, and the decaps only within 10 um of a new or resized cell, so that those cells find
-# room. Decaps placed again everywhere landed on the wires of their neighbours, and routing did not converge.
-# Cells that keep their master are locked while the new and resized ones are legalized. Every net whose pins,
-# cells or cell places differ afterwards loses its old wires and is routed again. Buffer removal, pin swaps and
-# cloning also change unchanged cells' nets, which the net comparison catches.
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-  }
-}
-
+# NET SIGNATURES
+# A net is routed again only when one of its pins changed: a new or removed pin, another master, or another place
+# or orientation of its cell. Clock nets are compared too.
 proc net_signatures {block} {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -45,12 +92,23 @@ proc net_signatures {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
     }
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
 }
+
+# The plain fillers leave room for new cells and antenna diodes.
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+puts "eco: $fillers filler cells removed"
 
 set before [net_signatures $block]
 set masters [dict create]
@@ -58,14 +116,25 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# REPAIR
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -verbose
-repair_timing -hold -hold_margin 0.03 -max_passes 200 -verbose
 
-set bucket_size [expr {50 * [$block getDbUnitsPerMicron]}]
-set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+stamp repair_design
+
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -verbose
+stamp "repair_timing setup"
+
+# The hold margin covers the wires that the new buffers get from the router.
+repair_timing -hold -hold_margin 0.06 -max_passes 200 -verbose
+stamp "repair_timing hold"
+
+# LEGALIZATION
+# Decaps fill every gap wider than four sites, so those within 10 um of a new or resized cell come out to make room.
+# The untouched cells are locked, so that only the new and resized ones move.
+set bucket_size [expr {50 * $dbu}]
+set margin [expr {10 * $dbu}]
 set decaps [dict create]
 set windows {}
 foreach inst [$block getInsts] {
@@ -78,6 +147,7 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
 }
+
 set freed 0
 foreach window $windows {
   lassign $window x1 y1 x2 y2
@@ -116,39 +186,73 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets on SRAM and pad pins are routed again too. The router reads its own jogs onto their off-track pins back as
-# non-orthogonal wires and stops (DRT-1010).
+# CHANGED NETS
 set after [net_signatures $block]
 set rerouted 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![regexp {RM_IHPSG13_|sg13g2_IOPad} $pins]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
     continue
   }
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
-  incr rerouted
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells more than before, $rerouted nets routed again"
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "eco: $added cells added, $resized resized, $rerouted routed nets lose their wires"
 global_route -end_incremental
+stamp "placement and global route"
 
-# ROUTING
-source $flow_dir/pre_drt.tcl
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+# DETAILED ROUTING
+# The decaps go back into the freed rows before routing, as in the main route.
+source $::env(PRE_DETAIL_ROUTE_TCL)
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+stamp "detailed route"
+
+# ANTENNAS
+# repair_antennas returns true even when it finds nothing to repair, so the count of check_antennas ends the loop.
+set rounds 0
+while {$rounds < 3 && [check_antennas]} {
+  repair_antennas
   detailed_route {*}$route_args
+  incr rounds
+  stamp "antenna round $rounds"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement
+check_placement -verbose
+if {![design_is_routed]} {
+  error "eco.tcl: the design has unrouted nets"
+}
+stamp fill
 
-extract_and_read 5_4_eco_after
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+extract_corners 5_4_eco_after
+report_corners after
 report_check_types -max_slew -max_capacitance -violators
+stamp "final extraction"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
