@@ -98,6 +98,15 @@ nets then failed twice:
 
 The sign-off run below is therefore on the routed database without the ECO, and the ECO stays open.
 
+A later study on R4's database found the cause. OpenRCX rewrites every net's wire into long multi-point paths when
+it extracts, and the router reads such a path back wrongly: a bend into a truncated end (an off-track SRAM pin)
+becomes a diagonal segment (DRT-1010), and Metal2 segments are lost, so the nets come back broken and are rerouted
+on other layers. The full first pass had 441,540 violations (117,183 was the count at 30%), with Metal2 wire down
+from 817,666 um to 625,547 um. Rerouting every net on an SRAM or pad pin only hid DRT-1010. With each wire kept
+aside during extraction and put back unchanged, the same repair rerouted 148 nets and the first pass had 967
+violations, then 185, 150 and 0. The extraction now also matches sign-off's (setup -1.135 ns, TNS -7.650 ns, hold
+-0.055 ns slow and -0.082 ns fast on R4, exactly sign-off's figures).
+
 Sign-off
 --------
 
