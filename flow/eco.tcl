@@ -120,6 +120,24 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# Case analysis holds test_mode in every mode, so repair leaves its net alone. Its pad drove 95 pins across the die,
+# antenna diodes included, with a 2.5 ns edge against the pad's 1.2 ns limit (R5). A buffer beside the pad takes
+# the load.
+set test_mode_pin [[$block findInst u_pad_test_mode] findITerm p2c]
+if {[$block findInst test_mode_buffer] eq "NULL"} {
+  set test_mode_loads {}
+  foreach iterm [[$test_mode_pin getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend test_mode_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  lassign [$test_mode_pin getAvgXY] found pad_x pad_y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $test_mode_loads \
+    -location [list [expr {double($pad_x) / $dbu}] [expr {double($pad_y) / $dbu}]] \
+    -buffer_name test_mode_buffer -net_name test_mode_buffered
+  puts "eco: test_mode buffered for [llength $test_mode_loads] loads"
+}
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 stamp repair_design
 
@@ -133,6 +151,33 @@ stamp "repair_timing hold"
 # LEGALIZATION
 # Decaps fill every gap wider than four sites, so those within 10 um of a new or resized cell come out to make room.
 # The untouched cells are locked, so that only the new and resized ones move.
+# Repair places a buffer on its net's Steiner tree, which can put it on an SRAM, farther from a free row than the
+# legalizer searches. Such a cell moves first to the nearest side of the SRAM, 5 um outside it.
+set macro_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
+set moved_off 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach box $macro_boxes {
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    set gap [expr {5 * $dbu}]
+    set sides [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [[$inst getMaster] getWidth]}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [[$inst getMaster] getHeight]}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] distance new_x new_y
+    $inst setLocation $new_x $new_y
+    incr moved_off
+    break
+  }
+}
+puts "eco: $moved_off new cells moved off the SRAMs"
+
 set bucket_size [expr {50 * $dbu}]
 set margin [expr {10 * $dbu}]
 set decaps [dict create]
@@ -181,7 +226,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+detailed_placement -max_displacement {1000 400}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
