@@ -121,19 +121,27 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # Case analysis holds test_mode in every mode, so repair leaves its net alone. Its pad drove 95 pins across the die,
-# antenna diodes included, with a 2.5 ns edge against the pad's 1.2 ns limit (R5). A buffer beside the pad takes
+# antenna diodes included, with a 2.5 ns edge against the pad's 1.2 ns limit (R5). A buffer near the pad takes
 # the load.
 set test_mode_pin [[$block findInst u_pad_test_mode] findITerm p2c]
 if {[$block findInst test_mode_buffer] eq "NULL"} {
+  # The buffer goes on the load nearest to the pad, which lies in a row, so that the legalizer finds room there.
   set test_mode_loads {}
+  lassign [$test_mode_pin getAvgXY] found pad_x pad_y
+  set nearest_distance 1e12
   foreach iterm [[$test_mode_pin getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend test_mode_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend test_mode_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set distance [expr {abs($load_x - $pad_x) + abs($load_y - $pad_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest_distance $distance
+      set spot [list [expr {double($load_x) / $dbu}] [expr {double($load_y) / $dbu}]]
     }
   }
-  lassign [$test_mode_pin getAvgXY] found pad_x pad_y
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $test_mode_loads \
-    -location [list [expr {double($pad_x) / $dbu}] [expr {double($pad_y) / $dbu}]] \
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $test_mode_loads -location $spot \
     -buffer_name test_mode_buffer -net_name test_mode_buffered
   puts "eco: test_mode buffered for [llength $test_mode_loads] loads"
 }
