@@ -184,3 +184,12 @@ HANDOFF = build/handoff
 .PHONY: handoff
 handoff:
 	FLOW_RESULTS=$(FLOW_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT) HANDOFF=$(HANDOFF) scripts/handoff.sh
+
+# CHECKS BEYOND SIGN-OFF
+# The kit's extra DRC rules (over an hour on this die) and a stricter antenna deck, on the final GDS.
+.PHONY: drc-extra antenna-strict
+drc-extra:
+	scripts/drc_extra.sh $(FLOW_RESULTS)/lowick_chip.gds $(FLOW_REPORTS)/drc_extra $(THREADS)
+
+antenna-strict:
+	scripts/antenna_strict.sh $(FLOW_RESULTS)/lowick_chip.gds $(FLOW_REPORTS)/antenna_strict
