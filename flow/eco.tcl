@@ -149,6 +149,59 @@ if {[$block findInst test_mode_buffer] eq "NULL"} {
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 stamp repair_design
 
+# SLOW NETS
+# repair_design leaves a net alone when its Steiner tree crosses an SRAM, where no buffer can go, and hold repair
+# can leave a delay cell driving an SRAM pin. Such a net's driver gets a buffer of its own beside it (a mux output
+# of the BIST compare drove 3.8 ns edges across the table_mem0 row in R5).
+proc slow_nets {} {
+  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+  set nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc buffer_drivers {net_names stem} {
+  set count 0
+  foreach net_name $net_names {
+    set net [[ord::get_db_block] findNet $net_name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || ![[[$driver getInst] getMaster] isCore]
+        || [string match sg13g2_buf_16 [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+      -buffer_name ${stem}_$count -net_name ${stem}_net_$count
+    incr count
+  }
+  return $count
+}
+
+set ::dbu $dbu
+puts "eco: [buffer_drivers [slow_nets] slow_net_buffer] slow nets got a buffer beside their driver"
+stamp "slow nets"
+
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -verbose
 stamp "repair_timing setup"
 
@@ -156,9 +209,10 @@ stamp "repair_timing setup"
 repair_timing -hold -hold_margin 0.06 -max_passes 200 -verbose
 stamp "repair_timing hold"
 
+puts "eco: [buffer_drivers [slow_nets] hold_net_buffer] nets after hold repair got a buffer beside their driver"
+stamp "slow nets after hold"
+
 # LEGALIZATION
-# Decaps fill every gap wider than four sites, so those within 10 um of a new or resized cell come out to make room.
-# The untouched cells are locked, so that only the new and resized ones move.
 # Repair places a buffer on its net's Steiner tree, which can put it on an SRAM, farther from a free row than the
 # legalizer searches. Such a cell moves first to the nearest side of the SRAM, 5 um outside it.
 set macro_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
@@ -186,6 +240,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $moved_off new cells moved off the SRAMs"
 
+# Decaps fill every gap wider than four sites, so those within 10 um of a new or resized cell come out to make room.
+# The untouched cells are locked, so that only the new and resized ones move.
 set bucket_size [expr {50 * $dbu}]
 set margin [expr {10 * $dbu}]
 set decaps [dict create]
