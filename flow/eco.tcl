@@ -166,16 +166,16 @@ proc slow_nets {} {
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
-      dict set nets [get_full_name $net] 1
+      set db_net [sta::sta_to_db_net $net]
+      dict set nets [$db_net getName] $db_net
     }
   }
-  return [dict keys $nets]
+  return [dict values $nets]
 }
 
-proc buffer_drivers {net_names stem} {
+proc buffer_drivers {nets stem} {
   set count 0
-  foreach net_name $net_names {
-    set net [[ord::get_db_block] findNet $net_name]
+  foreach net $nets {
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
