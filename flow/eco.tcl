@@ -185,8 +185,11 @@ proc buffer_drivers {nets stem} {
         lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       }
     }
-    if {$driver eq "" || [llength $loads] == 0 || ![[[$driver getInst] getMaster] isCore]
-        || [string match sg13g2_buf_16 [[[$driver getInst] getMaster] getName]]} {
+    # Clock nets are the tree's, and a pad or a buf_16 is already the strongest driver here.
+    if {$driver eq "" || [llength $loads] == 0 || [$net getSigType] eq "CLOCK"
+        || ![[[$driver getInst] getMaster] isCore]
+        || [string match sg13g2_buf_16 [[[$driver getInst] getMaster] getName]]
+        || [regexp {^(clk|clock_)} [[$driver getInst] getName]]} {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
@@ -209,8 +212,14 @@ stamp "repair_timing setup"
 repair_timing -hold -hold_margin 0.06 -max_passes 200 -verbose
 stamp "repair_timing hold"
 
-puts "eco: [buffer_drivers [slow_nets] hold_net_buffer] nets after hold repair got a buffer beside their driver"
+set hold_net_buffers [buffer_drivers [slow_nets] hold_net_buffer]
+puts "eco: $hold_net_buffers nets after hold repair got a buffer beside their driver"
 stamp "slow nets after hold"
+# A buffer behind a hold delay cell speeds that path up again, so hold is repaired once more where any went in.
+if {$hold_net_buffers > 0} {
+  repair_timing -hold -hold_margin 0.06 -max_passes 200 -verbose
+  stamp "repair_timing hold again"
+}
 
 # LEGALIZATION
 # Repair places a buffer on its net's Steiner tree, which can put it on an SRAM, farther from a free row than the
