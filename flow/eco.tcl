@@ -100,277 +100,298 @@ proc net_signatures {block} {
   return $signatures
 }
 
-# The plain fillers leave room for new cells and antenna diodes.
-set fillers 0
-foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-    incr fillers
-  }
-}
-puts "eco: $fillers filler cells removed"
-
-set before [net_signatures $block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# REPAIR
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
-# Case analysis holds test_mode in every mode, so repair leaves its net alone. Its pad drove 95 pins across the die,
-# antenna diodes included, with a 2.5 ns edge against the pad's 1.2 ns limit (R5). A buffer near the pad takes
-# the load.
-set test_mode_pin [[$block findInst u_pad_test_mode] findITerm p2c]
-if {[$block findInst test_mode_buffer] eq "NULL"} {
-  # The buffer goes on the load nearest to the pad, which lies in a row, so that the legalizer finds room there.
-  set test_mode_loads {}
-  lassign [$test_mode_pin getAvgXY] found pad_x pad_y
-  set nearest_distance 1e12
-  foreach iterm [[$test_mode_pin getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lappend test_mode_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    set distance [expr {abs($load_x - $pad_x) + abs($load_y - $pad_y)}]
-    if {$distance < $nearest_distance} {
-      set nearest_distance $distance
-      set spot [list [expr {double($load_x) / $dbu}] [expr {double($load_y) / $dbu}]]
+# PASSES
+# A pass repairs on extracted wires, routes the changed nets and extracts again. Nets that a pass creates have no
+# extracted wires while it repairs, and its antenna repair lengthens and loads others, so a net can come out of a
+# pass slower than repair saw it (R6: a repair_design fanout buffer, sg13g2_buf_1, drove table_mem0 A_DIN[12] and
+# [28] with 1.14 ns edges against 0.6 after the first pass). A second pass runs when the extraction after the first
+# still shows a miss that the ECO can repair.
+for {set pass 1} {$pass <= 2} {incr pass} {
+  puts "eco: pass $pass"
+  # The plain fillers leave room for new cells and antenna diodes.
+  set fillers 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      incr fillers
     }
   }
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $test_mode_loads -location $spot \
-    -buffer_name test_mode_buffer -net_name test_mode_buffered
-  puts "eco: test_mode buffered for [llength $test_mode_loads] loads"
-}
+  puts "eco: $fillers filler cells removed"
 
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-stamp repair_design
-
-# SLOW NETS
-# repair_design leaves a net alone when its Steiner tree crosses an SRAM, where no buffer can go, and hold repair
-# can leave a delay cell driving an SRAM pin. Such a net's driver gets a buffer of its own beside it (a mux output
-# of the BIST compare drove 3.8 ns edges across the table_mem0 row in R5).
-proc slow_nets {} {
-  with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
-  set nets [dict create]
-  foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-      continue
-    }
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-      set db_net [sta::sta_to_db_net $net]
-      dict set nets [$db_net getName] $db_net
-    }
+  set before [net_signatures $block]
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  return [dict values $nets]
-}
 
-proc buffer_drivers {nets stem} {
-  set count 0
-  foreach net $nets {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  # REPAIR
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+
+  # Case analysis holds test_mode in every mode, so repair leaves its net alone. Its pad drove 95 pins across the die,
+  # antenna diodes included, with a 2.5 ns edge against the pad's 1.2 ns limit (R5). A buffer near the pad takes
+  # the load.
+  set test_mode_pin [[$block findInst u_pad_test_mode] findITerm p2c]
+  if {[$block findInst test_mode_buffer] eq "NULL"} {
+    # The buffer goes on the load nearest to the pad, which lies in a row, so that the legalizer finds room there.
+    set test_mode_loads {}
+    lassign [$test_mode_pin getAvgXY] found pad_x pad_y
+    set nearest_distance 1e12
+    foreach iterm [[$test_mode_pin getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend test_mode_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set distance [expr {abs($load_x - $pad_x) + abs($load_y - $pad_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set spot [list [expr {double($load_x) / $dbu}] [expr {double($load_y) / $dbu}]]
       }
     }
-    # Clock nets are the tree's, and a pad or a buf_16 is already the strongest driver here.
-    if {$driver eq "" || [llength $loads] == 0 || [$net getSigType] eq "CLOCK"
-        || ![[[$driver getInst] getMaster] isCore]
-        || [string match sg13g2_buf_16 [[[$driver getInst] getMaster] getName]]
-        || [regexp {^(clk|clock_)} [[$driver getInst] getName]]} {
-      continue
-    }
-    lassign [[$driver getInst] getLocation] x y
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
-      -buffer_name ${stem}_$count -net_name ${stem}_net_$count
-    incr count
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $test_mode_loads -location $spot \
+      -buffer_name test_mode_buffer -net_name test_mode_buffered
+    puts "eco: test_mode buffered for [llength $test_mode_loads] loads"
   }
-  return $count
-}
 
-set ::dbu $dbu
-puts "eco: [buffer_drivers [slow_nets] slow_net_buffer] slow nets got a buffer beside their driver"
-stamp "slow nets"
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  stamp repair_design
 
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -verbose
-stamp "repair_timing setup"
+  # SLOW NETS
+  # repair_design leaves a net alone when its Steiner tree crosses an SRAM, where no buffer can go, and hold repair
+  # can leave a delay cell driving an SRAM pin. Such a net's driver gets a buffer of its own beside it (a mux output
+  # of the BIST compare drove 3.8 ns edges across the table_mem0 row in R5).
+  proc slow_nets {} {
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    set nets [dict create]
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq ""} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        set db_net [sta::sta_to_db_net $net]
+        dict set nets [$db_net getName] $db_net
+      }
+    }
+    return [dict values $nets]
+  }
 
-# The hold margin covers the wires that the new buffers get from the router.
-repair_timing -hold -hold_margin 0.06 -max_passes 200 -verbose
-stamp "repair_timing hold"
+  # With dry set, the nets that would get a buffer are only counted.
+  proc buffer_drivers {nets stem {dry 0}} {
+    set count 0
+    foreach net $nets {
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+          lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+      # Clock nets are the tree's, and a pad or a buf_16 is already the strongest driver here.
+      if {$driver eq "" || [llength $loads] == 0 || [$net getSigType] eq "CLOCK"
+          || ![[[$driver getInst] getMaster] isCore]
+          || [string match sg13g2_buf_16 [[[$driver getInst] getMaster] getName]]
+          || [regexp {^(clk|clock_)} [[$driver getInst] getName]]} {
+        continue
+      }
+      if {$dry} {
+        incr count
+        continue
+      }
+      lassign [[$driver getInst] getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        -buffer_name ${stem}_$count -net_name ${stem}_net_$count
+      incr count
+    }
+    return $count
+  }
 
-set hold_net_buffers [buffer_drivers [slow_nets] hold_net_buffer]
-puts "eco: $hold_net_buffers nets after hold repair got a buffer beside their driver"
-stamp "slow nets after hold"
-# A buffer behind a hold delay cell speeds that path up again, so hold is repaired once more where any went in.
-if {$hold_net_buffers > 0} {
+  set ::dbu $dbu
+  puts "eco: [buffer_drivers [slow_nets] slow_net_buffer_p$pass] slow nets got a buffer beside their driver"
+  stamp "slow nets"
+
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -verbose
+  stamp "repair_timing setup"
+
+  # The hold margin covers the wires that the new buffers get from the router.
   repair_timing -hold -hold_margin 0.06 -max_passes 200 -verbose
-  stamp "repair_timing hold again"
-}
+  stamp "repair_timing hold"
 
-# LEGALIZATION
-# Repair places a buffer on its net's Steiner tree, which can put it on an SRAM, farther from a free row than the
-# legalizer searches. Such a cell moves first to the nearest side of the SRAM, 5 um outside it.
-set macro_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
-set moved_off 0
-foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]] || [[$inst getMaster] isBlock]} {
-    continue
+  set hold_net_buffers [buffer_drivers [slow_nets] hold_net_buffer_p$pass]
+  puts "eco: $hold_net_buffers nets after hold repair got a buffer beside their driver"
+  stamp "slow nets after hold"
+  # A buffer behind a hold delay cell speeds that path up again, so hold is repaired once more where any went in.
+  if {$hold_net_buffers > 0} {
+    repair_timing -hold -hold_margin 0.06 -max_passes 200 -verbose
+    stamp "repair_timing hold again"
   }
-  lassign [$inst getLocation] x y
-  foreach box $macro_boxes {
-    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+
+  # LEGALIZATION
+  # Repair places a buffer on its net's Steiner tree, which can put it on an SRAM, farther from a free row than the
+  # legalizer searches. Such a cell moves first to the nearest side of the SRAM, 5 um outside it.
+  set macro_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
+  set moved_off 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] || [[$inst getMaster] isBlock]} {
       continue
     }
-    set gap [expr {5 * $dbu}]
-    set sides [list \
-      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [[$inst getMaster] getWidth]}] $y] \
-      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
-      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [[$inst getMaster] getHeight]}]] \
-      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
-    lassign [lindex [lsort -integer -index 0 $sides] 0] distance new_x new_y
-    $inst setLocation $new_x $new_y
-    incr moved_off
+    lassign [$inst getLocation] x y
+    foreach box $macro_boxes {
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+        continue
+      }
+      set gap [expr {5 * $dbu}]
+      set sides [list \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - [[$inst getMaster] getWidth]}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - [[$inst getMaster] getHeight]}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+      lassign [lindex [lsort -integer -index 0 $sides] 0] distance new_x new_y
+      $inst setLocation $new_x $new_y
+      incr moved_off
+      break
+    }
+  }
+  puts "eco: $moved_off new cells moved off the SRAMs"
+
+  # Decaps fill every gap wider than four sites, so those within 10 um of a new or resized cell come out to make room.
+  # The untouched cells are locked, so that only the new and resized ones move.
+  set bucket_size [expr {50 * $dbu}]
+  set margin [expr {10 * $dbu}]
+  set decaps [dict create]
+  set windows {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {[string match sg13g2_decap_* $master]} {
+      dict lappend decaps "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $inst
+    } elseif {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne $master} {
+      lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+
+  set freed 0
+  foreach window $windows {
+    lassign $window x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bucket_size - 1}]} {$bx <= $x2 / $bucket_size} {incr bx} {
+      for {set by [expr {$y1 / $bucket_size - 1}]} {$by <= $y2 / $bucket_size} {incr by} {
+        if {![dict exists $decaps "$bx,$by"]} {
+          continue
+        }
+        set kept {}
+        foreach decap [dict get $decaps "$bx,$by"] {
+          set box [$decap getBBox]
+          if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            odb::dbInst_destroy $decap
+            incr freed
+          } else {
+            lappend kept $decap
+          }
+        }
+        dict set decaps "$bx,$by" $kept
+      }
+    }
+  }
+  puts "eco: $freed decaps removed around [llength $windows] new or resized cells"
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {1000 400}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # CHANGED NETS
+  set after [net_signatures $block]
+  set rerouted 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      incr added
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  puts "eco: $added cells added, $resized resized, $rerouted routed nets lose their wires"
+  global_route -end_incremental
+  stamp "placement and global route"
+
+  # DETAILED ROUTING
+  # The decaps go back into the freed rows before routing, as in the main route.
+  source $::env(PRE_DETAIL_ROUTE_TCL)
+
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
+  detailed_route {*}$route_args
+  stamp "detailed route"
+
+  # ANTENNAS
+  # repair_antennas returns true even when it finds nothing to repair, so the count of check_antennas ends the loop.
+  set rounds 0
+  while {$rounds < 3 && [check_antennas]} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+    stamp "antenna round $rounds"
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+  # FILL
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  if {![design_is_routed]} {
+    error "eco.tcl: the design has unrouted nets"
+  }
+  stamp fill
+
+  extract_corners 5_4_eco_after_$pass
+  report_corners "after pass $pass"
+  report_check_types -max_slew -max_capacitance -violators
+  stamp "extraction after pass $pass"
+  set misses [buffer_drivers [slow_nets] none 1]
+  set worst [expr {min([sta::worst_slack -max -scene slow], [sta::worst_slack -min -scene slow],
+    [sta::worst_slack -max -scene fast], [sta::worst_slack -min -scene fast])}]
+  puts [format "eco: after pass %d, %d repairable slow nets, worst slack %.3f ns" $pass $misses $worst]
+  if {$misses == 0 && $worst >= 0} {
     break
   }
 }
-puts "eco: $moved_off new cells moved off the SRAMs"
-
-# Decaps fill every gap wider than four sites, so those within 10 um of a new or resized cell come out to make room.
-# The untouched cells are locked, so that only the new and resized ones move.
-set bucket_size [expr {50 * $dbu}]
-set margin [expr {10 * $dbu}]
-set decaps [dict create]
-set windows {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set box [$inst getBBox]
-  if {[string match sg13g2_decap_* $master]} {
-    dict lappend decaps "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $inst
-  } elseif {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne $master} {
-    lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-}
-
-set freed 0
-foreach window $windows {
-  lassign $window x1 y1 x2 y2
-  for {set bx [expr {$x1 / $bucket_size - 1}]} {$bx <= $x2 / $bucket_size} {incr bx} {
-    for {set by [expr {$y1 / $bucket_size - 1}]} {$by <= $y2 / $bucket_size} {incr by} {
-      if {![dict exists $decaps "$bx,$by"]} {
-        continue
-      }
-      set kept {}
-      foreach decap [dict get $decaps "$bx,$by"] {
-        set box [$decap getBBox]
-        if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-          odb::dbInst_destroy $decap
-          incr freed
-        } else {
-          lappend kept $decap
-        }
-      }
-      dict set decaps "$bx,$by" $kept
-    }
-  }
-}
-puts "eco: $freed decaps removed around [llength $windows] new or resized cells"
-
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {1000 400}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# CHANGED NETS
-set after [net_signatures $block]
-set rerouted 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
-  }
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-puts "eco: $added cells added, $resized resized, $rerouted routed nets lose their wires"
-global_route -end_incremental
-stamp "placement and global route"
-
-# DETAILED ROUTING
-# The decaps go back into the freed rows before routing, as in the main route.
-source $::env(PRE_DETAIL_ROUTE_TCL)
-
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-lappend route_args -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5
-detailed_route {*}$route_args
-stamp "detailed route"
-
-# ANTENNAS
-# repair_antennas returns true even when it finds nothing to repair, so the count of check_antennas ends the loop.
-set rounds 0
-while {$rounds < 3 && [check_antennas]} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-  stamp "antenna round $rounds"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if {![design_is_routed]} {
-  error "eco.tcl: the design has unrouted nets"
-}
-stamp fill
-
-extract_corners 5_4_eco_after
-report_corners after
-report_check_types -max_slew -max_capacitance -violators
-stamp "final extraction"
 
 write_db $::env(RESULTS_DIR)/5_route.odb
