@@ -154,6 +154,112 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     puts "eco: test_mode buffered for [llength $test_mode_loads] loads"
   }
 
+  # SCAN ENABLE BRANCH
+  # The shift repair gives the falling-edge TDM flops their own scan_en branch at the pad, but its hold repair then
+  # put a chain of twelve buffers behind the pad for the rising-edge flops, ahead of the branch. The branch needs no
+  # hold delay (its flops capture on the falling edge, half a period after the tester drives scan_en), and behind
+  # the chain it missed shift setup by 0.105 ns on 77 endpoints (R6). The branch is taken from the pad again.
+  set scan_en_net [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+  foreach inst [$block getInsts] {
+    if {![string match scan_en_tdm_tx* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {[$input getNet] ne $scan_en_net} {
+      $input disconnect
+      $input connect $scan_en_net
+      puts "eco: [$inst getName] takes scan_en from the pad"
+    }
+  }
+
+  # CLOCK TREE FANOUT
+  # The tree builder left the root of the ring_clock tree driving 32 buffers in one column (the kit's fanout limit
+  # is 8; R6). A tree buffer with more than 8 loads gets one sg13g2_buf_16 for each 8 of them, in order along the
+  # longer side of their spread, so that every branch of that tree gains the same stage. Antenna diodes stay.
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|clock_leaf_|clock_split_)} [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >
+      ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set loads [lsort -integer -index $index $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins [lmap load $group { set iterm [lindex $load 0]; sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]) / $dbu}]
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
+        -buffer_name clock_split_$split -net_name clock_split_net_$split
+      [$block findNet clock_split_net_$split] setSigType CLOCK
+      incr split
+    }
+    puts "eco: [$inst getName] drove [llength $loads] loads, now $groups buffers"
+  }
+
+  # FAR CLOCK SINKS
+  # A register more than 140 um from its leaf buffer, with a sg13g2_buf_16 of the same net within 30 um that drives
+  # fewer than 8 loads, moves under that buffer (R6: u_freq_est.ana_phase_mem_din[29] 156 um from its leaf buffer,
+  # 194 ps edge at typical against 150, with the net's two regrouped sink buffers beside it).
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[$iterm isInputSignal] && [[$inst getMaster] getName] eq "sg13g2_buf_16"} {
+        lappend buffers $inst
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isCore]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $buffers] == 0} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    foreach sink $sinks {
+      lassign [[$sink getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= 140 * $dbu} {
+        continue
+      }
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set buffer_net [[$buffer findITerm X] getNet]
+        if {abs($x - $buffer_x) + abs($y - $buffer_y) <= 30 * $dbu && [llength [$buffer_net getITerms]] <= 8} {
+          $sink disconnect
+          $sink connect $buffer_net
+          incr moved
+          break
+        }
+      }
+    }
+  }
+  puts "eco: $moved far clock sinks moved under a nearby sink buffer of their net"
+
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   stamp repair_design
 
