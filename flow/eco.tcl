@@ -209,7 +209,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]) / $dbu}]
       insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list $x $y] \
         -buffer_name clock_split_$split -net_name clock_split_net_$split
-      [$block findNet clock_split_net_$split] setSigType CLOCK
+      # insert_buffer appends a number to the names it is given, so the new net is found from a load.
+      [[lindex $group 0 0] getNet] setSigType CLOCK
       incr split
     }
     puts "eco: [$inst getName] drove [llength $loads] loads, now $groups buffers"
