@@ -32,7 +32,10 @@ done
 
 # SIGN-OFF AND OWN CHECKS
 # Each check runs even when an earlier one fails, so that the record shows all of them.
-run_stage signoff signoff run signoff/lowick_chip.toml -D work=$work --out $work/signoff_full || failed=1
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv (signoff --record), for a run that is to be the record.
+record=()
+[ -n "${SIGNOFF_RECORD:-}" ] && record=(--record)
+run_stage signoff signoff run signoff/lowick_chip.toml -D work=$work --out $work/signoff_full "${record[@]}" || failed=1
 for check in check-floorplan-final reset-xcheck scan-shift check-keepout check-current clock-report check-pinmap; do
   run_stage $check make --no-print-directory $MAKE_ARGS SIGNOFF_OUT=$work/signoff_full $check || failed=1
 done
