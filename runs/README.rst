@@ -127,8 +127,35 @@ there only shows what the tree's repair must fix.
      -
      -
      - six survivors equivalent, two allowed by the specification
+   * - R5
+     - 3b0c32a (layout), 4f6698d (ECO)
+     - GDS; sign-off cut by a machine restart
+     - +0.114 on the ECO's extraction (-0.401 before it)
+     - 0
+     - +0.095 slow, +0.050 fast
+     - 0
+     - router 0 after the ECO
+     - database and logs lost (``route_r5.rst``)
+   * - R6
+     - 5645f82 (layout), ae6a5cb (ECO on), ``make signoff``
+     - sign-off (full), SIGNOFF FAIL
+     - +0.169 func; -0.105 shift (``scan_en``)
+     - 0 func
+     - +0.093 slow, +0.051 fast
+     - 0
+     - router 0, deck 0 with density, LVS clean
+     - 63.3% final, 51,028 logic cells, die 2658 um
+   * - R6b
+     - R6's routed database, ECO and later at 452aa34
+     - sign-off (full), see ``route_r6.rst``
+     - see ``route_r6.rst``
+     -
+     -
+     -
+     -
+     -
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

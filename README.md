@@ -7,44 +7,52 @@ Audio enters and leaves on 4-lane TDM ports and configuration arrives on a
 daisy-chained register ring. The chip `lowick_chip` is one flat level in IHP
 SG13G2: a QFN-52 pad ring, nine SRAMs and the core, clocked at 120 MHz.
 
-![routed chip](runs/route_r4.png)
+![routed chip](runs/route_r6.png)
 
-The picture shows the routed chip of run R4 with its seal ring and fill (pad
+The picture shows the routed chip of run R6 with its seal ring and fill (pad
 ring, five SRAM rows, the empty north-east keep-out). The design is **not
-signed off**. R4 is a `make signoff` run from a fresh checkout. Its full sign-off run
-(`runs/signoff_r4.txt`, verdict SIGNOFF OPEN) passed the function, equivalence,
-RTL comparison, gate-level simulation, coverage, mutants, crossings, grid, IR
-drop, power, port budget, DRC (density included) and LVS checks, and failed
-routed setup (-1.135 ns on 22 endpoints), hold (-0.082 ns on a few endpoints),
-data and clock slew and capacitance. Three SRAMs lead their registers by
-0.75 to 0.80 ns against the project's 0.3 to 0.7 ns window. Each miss is listed in `signoff/pending`
-with its figure, and `runs/route_r4.rst` traces it.
+signed off**. R6 is a `make signoff` run from a clean checkout
+(`runs/route_r6.rst`); its sign-off run ended SIGNOFF FAIL with 25 checks
+passed. Setup in `func` and `bist` (+0.169 ns at slow) and hold at every
+corner and in every mode (+0.051 ns at fast) are met on sign-off's extraction,
+which the ECO stage now reproduces to the picosecond. Still open in R6: shift
+setup from `scan_en` to the falling-edge TDM flops (-0.105 ns), the ring
+clock's root buffer with 32 loads against 8, two SRAM data pins with 1.145 ns
+edges against 0.595 ns, one clock pin at 194 ps against 150 ps at typical,
+sign-off's count of the bond pads as nets above Metal5 (a `tool:` row), and
+the clock report's insertion and skew targets. R6b repeats the ECO, GDS and
+sign-off on R6's routed database with a fix at each of the first four causes;
+its result is in `runs/route_r6.rst` and the release section below.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | -1.135 ns WNS, -7.65 ns TNS on 22 endpoints, routed and extracted (open); -0.12 ns at global route | R4 |
-| Hold at slow and fast | met | -0.055 ns slow, -0.082 ns fast, 1 to 4 endpoints (open) | R4 |
-| Scan shift at 25 MHz | met | -0.145 ns on 5 endpoints from `scan_en` (open); recovery and outputs met; four chains shift in simulation | R4 |
-| Board budgets through the pads | TDM 55/60 ns, ring 40/50 ns, status 50 ns, scan 16 ns | met at every corner, read from the clock pin | R4 |
-| Stream frame | at most 1,024 cycles | 780 cycles | R4 bench |
-| Busiest hop | at most 16,384 cycles | 13,094 cycles | R4 bench |
-| Output against model | bit-exact | bit-exact on every slot of 200 frames, 16 streams | R4 bench |
-| Mutants | 70% overall and in control | 26 of 30, 14 of 20 | M3 |
-| Coverage | 90% of lines and branches | met | R4 |
-| Starting utilization | 53% | 53% as sized from synthesis; 62% at the end | R4 |
-| Die and core | square, core-limited | core 1893.60 x 1893.78 um, die 2658 um square | R4 |
-| North-east keep-out | 250 x 250 um empty on every layer | empty on every layer of the final GDS (`make check-keepout`) | R4 |
-| Pads | 52, TDM south, ring in west and out east | 52 in pin order, checked | R4 |
-| Standard cells | about 32,000 (estimate) | 50,893 logic cells with `ITERATIONS` = 10 (99,689 with ABC buffers) | R4 |
-| Static IR drop | 3% per rail | 0.40% VDD, 0.24% VSS | R4 |
-| DC current density | technology LEF limits | worst supply segment at 4.2% of its limit (Metal4, `make check-current`) | R4 |
-| Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | R4 |
-| GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean (26 of 26) | R4 |
+| Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | +0.169 ns WNS, 0 TNS in `func` and `bist`, routed and extracted (met); +3.379 ns at typical | R6 |
+| Hold at slow, typical and fast | met | +0.093, +0.074 and +0.051 ns in every mode (met) | R6 |
+| Scan shift at 25 MHz | met | -0.105 ns on 77 endpoints from `scan_en` (open); four chains shift in simulation | R6 |
+| Board budgets through the pads | TDM 55/60 ns, ring 40/50 ns, status 50 ns, scan 16 ns | met at slow and fast in `func`; in `shift` all but `scan_en` (`doc/pinmap.rst`) | R6 |
+| Slew, capacitance, fanout | Liberty limits | capacitance met; slew 2 SRAM pins over (1.145 ns against 0.595); fanout 32 against 8 on one clock buffer (open) | R6 |
+| Clock slew | 150 ps at typical | 194.4 ps on 1 of 7,749 clock pins (open) | R6 |
+| Clock tree | insertion at most 3.0 ns, register skew at most 1.0 ns, SRAM lead 0.3 to 0.7 ns | 3.612 ns and 1.925 ns (open); leads 0.399 to 0.673 ns (met) | R6 |
+| Stream frame | at most 1,024 cycles | 780 cycles | R6 bench |
+| Busiest hop | at most 16,384 cycles | 13,094 cycles | R6 bench |
+| Output against model | bit-exact | bit-exact on every slot of 200 frames, 16 streams | R6 bench |
+| Mutants | 70% overall and in control | 86.7% and 70.0% | R6 |
+| Coverage | 90% of lines and branches | 98.6% and 97.7% | R6 |
+| Starting utilization | 53% | 53.1% of the frozen core at synthesis; 63.3% at the end | R6 |
+| Die and core | square, core-limited, frozen | core 1893.60 x 1893.78 um, die 2658 um square (`flow/outline.mk`) | R6 |
+| North-east keep-out | 250 x 250 um empty on every layer | empty on every layer of the final GDS (`make check-keepout`) | R6 |
+| Pads | 52, TDM south, ring in west and out east | 52 in pin order, checked | R6 |
+| Standard cells | about 51,000 logic cells (corrected from 32,000) | 51,028 logic cells (99,798 with ABC buffers) | R6 |
+| Power | reported | 60.2 mW at typical with the workload's activity | R6 |
+| Static IR drop | 3% per rail | 0.377% `VDD`, 0.247% `VSS` | R6 |
+| DC current density | technology LEF limits | within limits (`make check-current`) | R6 |
+| Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | R6 |
+| GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean (26 of 26) | R6 |
 
-Runs are listed in `runs/README.rst`, each with its commit. R4's record is
-`runs/route_r4.rst`.
+Runs are listed in `runs/README.rst`, each with its commit. R6's record is
+`runs/route_r6.rst`.
 
 ## RTL freeze
 
@@ -52,8 +60,8 @@ The RTL is frozen at commit `ef6183e`. Synthesis of that commit gives 50,893
 logic cells (99,689 with ABC's buffers, which the flow removes) at
 `ITERATIONS` = 10. Sized at 53% starting utilization, the core is
 1893.60 x 1893.78 um inside a die of 2658 um square, and that outline is now
-fixed. Later RTL changes need a reason from a report, a review or a failing
-test.
+fixed in `flow/outline.mk`. Later RTL changes need a reason from a report, a
+review or a failing test; the one made since is listed under Release 1.0.
 
 ## Building
 
@@ -65,7 +73,7 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks, pin map check, `signoff run ... --only lock,design,bench,mutants,coverage`, the flow through placement with its floorplan check, the four-state reset check and `signoff run --early` on the placed database |
-| `make signoff` | every stage from synthesis to GDS, the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (about 2.5 hours on 8 threads) |
+| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (about 2.5 hours on 8 threads in R6); `SIGNOFF_RECORD=1` also records the figures in `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | flow stages, each saving its database in `build/flow` |
 | `make check-floorplan`, `check-floorplan-final` | hold the placed or final database to the floorplan and scan targets |
 | `make reset-xcheck` | four-state reset check of the synthesized netlist in Icarus |
@@ -74,6 +82,10 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 | `make check-current` | DC current density of the drop analysis against the technology LEF |
 | `make clock-report` | insertion delay, skew, SRAM clock leads and utilization of the final database |
 | `make check-pinmap` | pad order and the pin map |
+| `make handoff` | the hand-off views of the final database (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode), each read back by its consumer |
+| `make pinmap-timing`, `power-report` | the pin map's I/O timing and the power note's figures from a sign-off run (`SIGNOFF_OUT`, `SIGNOFF_RUN`) |
+| `make drc-extra`, `antenna-strict` | the kit's extra DRC rules and a stricter antenna deck on the final GDS (not part of sign-off) |
+| `make formal` | the proof that the one-hot history select equals the multiplexer it replaced |
 | `make model-check`, `vectors`, `constants` | the reference model's checks, the bench vectors and the constants package |
 
 Each project check first shows that it fails on a bad input. `build/` is best
@@ -81,32 +93,74 @@ made a link to a cache folder before the first run.
 
 ## What is closed and what is open
 
-Closed:
+Closed in R6:
 
 - the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
-  review table (`doc/design_review.rst`) and the pin map (`doc/pinmap.rst`);
+  review table (`doc/design_review.rst`), the pin map with flat I/O timing
+  (`doc/pinmap.rst`), the power note (`doc/power.rst`) and the integration
+  note (`doc/integration.rst`);
 - the bit-exact reference model with its own checks and the bench vectors;
-- the RTL, frozen at `ef6183e`, which sign-off's `rtl` check now pairs with
-  the final netlist register by register;
-- the self-checking testbench, eight runs, all passing, with mutants at 26 of
-  30 and 14 of 20 in control logic, and coverage in CI;
-- scan on four chains of 1,932 to 1,933 flops, shifted through in simulation,
-  the clock tree within the fanout limit with port skew met, routing with
-  no overflow and no router violations, and the GDS with seal ring and fill;
-- the project's checks, each shown to fail on a bad input: four-state reset,
-  scan shift, keep-out, current density, clock report, floorplan and pin map.
+- the RTL, which sign-off's `rtl` check pairs with the final netlist register
+  by register, and the formal proof of the one change since freeze;
+- the self-checking testbench with mutants at 86.7% overall and 70.0% in
+  control logic (the six equivalent survivors are argued in
+  `runs/mutants_m4.rst`), and coverage in CI;
+- setup in `func` and `bist` and hold in every mode at every corner, on
+  sign-off's extraction; the ECO stage routes clean and its extraction equals
+  sign-off's;
+- capacitance, the SRAM clock leads (0.399 to 0.673 ns), IR drop, current
+  density, DRC with density, LVS, the keep-out, floorplan, four-state reset,
+  scan shift on four chains and the pin map.
 
 Open, each with its figure in `signoff/pending`:
 
-- routed setup in the history writer's sample selection, a few hold
-  endpoints at the overlap-add engine, shift setup from `scan_en`, slew and
-  capacitance on long nets and clock slew on 53 pins: these are what the ECO
-  stage on extracted wires was written to repair, and its routing does not
-  converge yet (117,183 violations after the first pass, cause not found);
-- SRAM clock leads of 0.52 to 0.80 ns after routing, three of them above the
-  0.3 to 0.7 ns window of `make clock-report`;
-- sign-off's `routing` check counts the 28 bond pads as signal nets above
-  Metal5 (`tool:` row); no signal wire lies above Metal5;
+- shift setup -0.105 ns from `scan_en` (the TDM branch sat behind a hold
+  chain), fanout 32 on the ring clock's root buffer, slew on two `table_mem0`
+  data pins and one clock pin at 194 ps (R6; R6b carries a fix for each, see
+  the release section);
+- the clock report's targets: `clk` insertion 3.612 ns against 3.0 and
+  register skew 1.925 ns against 1.0 (R6), from the tree's depth and the
+  second tree behind each clock gate (`runs/route_r6.rst`);
+- sign-off's `routing` check counts the 28 bond pads on TopMetal2 as signal
+  nets above Metal5 (a `tool:` row, seen again with signoff 1.6d in R6); no
+  signal wire lies above Metal5, which the project's floorplan check
+  (`routing_layers`) shows on the final database;
+- sign-off's `record` check: R6's figures moved from R4's recorded ones by
+  more than 2%, as the closure work meant; R6b records its own;
 - a listed model miss: tones of 16 to 19 LSB at 0, 4, 8 and 12 kHz from
   fixed-phase floor bins (`model/test_model.py`);
-- not run: the kit's extra DRC rules and its stricter antenna deck.
+- not available: scan patterns from ATPG and a fault coverage figure.
+
+## Release 1.0
+
+Release 1.0 is meant to hold the RTL, the testbench and model, the flow with
+its ECO stage, the sign-off configuration, the documents and the run records.
+The hand-off views are built by `make handoff` and are not committed. It is
+**not a signed-off release**: the open items above stand.
+
+Changes since RTL freeze, each with its reason:
+
+- RTL: the history writer's sample select is one-hot with an AND-OR
+  selection beside `tdm_rx` (`rtl/hist_ctrl.sv`), because R4 missed setup by
+  1.135 ns on `reg_sample` behind a fanout-11 select register; `make formal`
+  proves it equal to the multiplexer.
+- Floorplan: every unit faces its memories across one channel (R3's worst
+  path crossed a macro row), and the die and core are fixed figures of the
+  flow's configuration.
+- Estimates at every stage take sign-off's RC scaling (x1.12 slow, x0.88
+  fast), since R4's stages each read a different slack on the same wires.
+- Scan: `scan_out` pads are gated by `test_mode` (R3), and the falling-edge
+  TDM flops get their own `scan_en` branch (R4, and its tap point in R6).
+- Clock tree: far sinks regrouped beside their drivers and SRAM leads set to
+  0.5 ns before routing (R4's 269 ps clock edges and 0.80 ns leads); tree
+  buffers over 8 loads split and far registers moved under a nearby sink
+  buffer in the ECO (R6).
+- ECO: extraction as sign-off extracts, each wire kept aside while OpenRCX
+  runs (the cause of R4's 117,183 router violations), incremental global
+  route, rerouting of changed nets only, slow-net buffers, and a second pass
+  on fresh extraction (R6).
+- Own fill in the core for the density rules, and decaps before detailed
+  routing.
+- Bench checks for BIST length, read-only fills and overrun, and the scripts
+  for pin map timing, power figures, hand-off views, and the extra DRC and
+  strict antenna decks.
