@@ -225,7 +225,10 @@ the cell says so.
      - the TDM transmitter's 300 scan enables get a branch of their own from
        the pad, built before any hold repair, and the shift repair keeps
        0.5 ns of setup margin for routing
-     - sign-off ``slack`` in ``shift``, scan shift simulation, run R5
+     - sign-off ``slack`` in ``shift``, scan shift simulation, run R5. In
+       R6 the shift repair's own hold chain (twelve buffers) still sat ahead
+       of the branch and shift setup missed by 0.105 ns; the ECO takes the
+       branch from the pad again (R6b, sign-off not yet read)
    * - L6
      - In R4 53 clock pins saw edges of up to 269 ps at the typical corner
        against 150 ps. Their drivers lay 200 to 300 um away, where the tree

@@ -115,3 +115,17 @@ tree of eight or nine levels. The gated domains therefore arrive about 0.6 ns af
 SRAMs arrived 0.17 to 0.44 ns earlier. The part from the pad to the root is common to every path, and sign-off's
 reconvergence credit takes it back, so it costs the datapath nothing, but the insertion target counts it. A designed
 trunk (repeaters on the upper layers from the pad, clock gates near the root) is not built yet.
+
+ECO of R6b
+----------
+
+Pass 1 took ``scan_en_tdm_tx24611`` onto the pad's output, split the ring clock's root (32 loads onto 4 buffers),
+moved 55 far registers under a sink buffer beside them, buffered 29 slow nets, and added 71 cells (4 resized, 133
+nets rerouted); detailed routing and two antenna rounds ended with no violation. Its extraction read setup +0.170 ns
+and hold +0.095 ns at slow, hold +0.052 ns at fast, and 2 repairable slow nets, so pass 2 ran: 1 slow net buffered,
+13 cells added, 9 nets rerouted, and its extraction read setup +0.227 ns and hold +0.096 ns at slow, setup
++5.096 ns and hold +0.076 ns at fast, with no repairable slow net left. The ECO took 3,068 s in all. The shift
+mode is not loaded in the ECO, so its ``scan_en`` figure comes only from sign-off.
+
+R6b's GDS and sign-off run were still going when this record was written, so R6b has no sign-off verdict here;
+R6's verdict and figures above stand as the latest signed-off reading.
