@@ -147,8 +147,8 @@ there only shows what the tree's repair must fix.
      - 63.3% final, 51,028 logic cells, die 2658 um
    * - R6b
      - R6's routed database, ECO and later at 452aa34
-     - sign-off (full), see ``route_r6.rst``
-     - see ``route_r6.rst``
+     - ECO (two passes); GDS and sign-off not read
+     - +0.227 on the ECO's extraction
      -
      -
      -

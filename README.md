@@ -22,7 +22,9 @@ edges against 0.595 ns, one clock pin at 194 ps against 150 ps at typical,
 sign-off's count of the bond pads as nets above Metal5 (a `tool:` row), and
 the clock report's insertion and skew targets. R6b repeats the ECO, GDS and
 sign-off on R6's routed database with a fix at each of the first four causes;
-its result is in `runs/route_r6.rst` and the release section below.
+its ECO ended with setup +0.227 ns and hold +0.076 ns on its extraction and no
+repairable slow net, but its sign-off run had not been read when this was
+written (`runs/route_r6.rst`). `doc/integration.rst` still gives R4's figures.
 
 ## Targets and results
 
