@@ -2,7 +2,7 @@ Integration, package and test
 =============================
 
 ``lowick_chip`` is one flat die in IHP SG13G2, 2658 um square, with a core of 1893.60 x 1893.78 um placed at
-(381.12, 381.78) um (run R4). It sits in a QFN-52 package with 13 pins a side and runs from a 1.2 V core supply
+(381.12, 381.78) um (run R6b). It sits in a QFN-52 package with 13 pins a side and runs from a 1.2 V core supply
 (``VDD``, 1.08 to 1.32 V) and a 3.3 V pad supply (``IOVDD``, 3.0 to 3.6 V). The three clocks, the register
 ring and the TDM ports are described in the Lowick-NFC specification and the Lowick-NFC interface note. This
 note collects what the board, the package and the tester need, and the views that a run hands over.
@@ -43,8 +43,8 @@ The supply pads are these:
      - pad drivers, one pair a side
 
 The current that each supply pad carries, the grid and the drop are in the power note (Power and supply). In
-run R4 the chip used 56.2 mW at the typical corner with the workload's activity, and the static drop was 0.40%
-on ``VDD`` and 0.24% on ``VSS``.
+run R6b the chip used 60.2 mW at the typical corner with the workload's activity, and the static drop was 0.38%
+on ``VDD`` and 0.25% on ``VSS``.
 
 The inputs are timed with the drive of an ``sg13g2_buf_4`` and every output into 10 pF. That load is above the
 output pad's Liberty limit but inside its delay tables, as the Package pin map explains in its section Output
@@ -188,7 +188,7 @@ derates delays by 5%. Minimum budgets are 0 ns throughout.
      - ``clk`` rising
      - zero budget, the ports carry nothing outside ``shift``
 
-In run R4 every budget was met at every corner except the shift setup from ``scan_en`` (below).
+In run R6b every budget was met at every corner and in every mode.
 
 Test mode and scan
 ------------------
@@ -227,7 +227,7 @@ of shift clocks from a bit at ``scan_in`` to the same bit at ``scan_out`` with t
 above. Chain 0 takes its first bit in the period in which it is driven, because it starts on falling-edge
 flops, so it shifts in one period less than its length.
 
-.. list-table:: Scan chains in run R4
+.. list-table:: Scan chains in run R6b
    :header-rows: 1
 
    * - Chain
@@ -236,38 +236,38 @@ flops, so it shifts in one period less than its length.
      - Lockup latches
      - Latency (cycles)
    * - 0
-     - 1,933
+     - 1,937
      - 270
      - 1
-     - 1,932
+     - 1,936
    * - 1
-     - 1,933
+     - 1,937
      - 0
      - 1
-     - 1,933
+     - 1,937
    * - 2
-     - 1,933
+     - 1,937
      - 0
      - 0
-     - 1,933
+     - 1,937
    * - 3
-     - 1,932
+     - 1,936
      - 0
      - 0
-     - 1,932
+     - 1,936
 
 The shift protocol at 25 MHz is as follows:
 
 1. Hold ``rst_n`` high and ``tdm_bclk`` and ``ring_clk`` static, then set ``test_mode`` to 1.
 2. Set ``scan_en`` to 1 and run ``clk`` with a 40 ns period. Drive ``scan_in`` 16 ns after each rising edge
    and strobe ``scan_out`` 24 ns after it.
-3. Shift 1,933 cycles (77.3 us) to load the longest chain, unloading the previous pattern at the same time.
+3. Shift 1,937 cycles (77.5 us) to load the longest chain, unloading the previous pattern at the same time.
 4. Set ``scan_en`` to 0 and apply the capture pulses at the same 40 ns period, which the ``shift``
    constraints also time, since they leave ``scan_en`` free.
 5. Return to step 2 for the next pattern.
 
 ``make scan-shift`` shifts a pattern through all four chains of the routed netlist in simulation, and in run
-R4 all four shifted with the latencies above. A pulse on ``rst_n`` during the test clears every flop directly.
+R6b all four shifted with the latencies above. A pulse on ``rst_n`` during the test clears every flop directly.
 
 Memory BIST
 -----------
@@ -317,7 +317,7 @@ Process monitor corner
 ----------------------
 
 The north-east corner of the core, 250 x 250 um, is kept empty on every layer, fill and supply metal
-included, for the process monitor. In run R4 it spans (2024.72, 2025.56) to (2274.72, 2275.56) um in die
+included, for the process monitor. In run R6b it spans (2024.72, 2025.56) to (2274.72, 2275.56) um in die
 coordinates, and ``make check-keepout`` found no shape in it on any of the 57 layers of the final GDS. The
 standard-cell rows end 1 um short of it, because a cell's NWell reaches past its outline. The nearest pads
 are pins 39 (``ring_dout``) and 40 (``VSS``). No pad is reserved for the monitor, so it must draw its
@@ -402,29 +402,18 @@ These slacks equal those of the R4 sign-off run.
 Known limitations
 -----------------
 
-The R4 sign-off run ended SIGNOFF OPEN with 25 checks passed. These items are not signed off:
+The R6b sign-off run ended SIGNOFF OPEN: every check passed except the routing check's top-layer item, which
+is a fault of the check. Setup and hold are met in every mode at every corner (``func`` setup +0.227 ns and hold
++0.096 ns at slow, hold +0.093 ns at typical and +0.076 ns at fast). These items are not signed off:
 
-- Setup in ``func`` and ``bist`` at the slow corner misses by 1.135 ns (TNS -7.65 ns) on 22 endpoints, all in
-  the history writer's sample selection (R4). At the typical corner setup is met by 2.823 ns (R4), so parts
-  can be tested at nominal supply and room temperature at 120 MHz.
-- Hold misses by 0.055 ns at slow (``ola_mem0`` ``A_DIN[63]``), 0.026 ns at typical and 0.082 ns at fast
-  (overlap-add engine) on 1 to 4 endpoints in each mode (R4).
-- Shift setup misses by 0.145 ns from ``scan_en`` to the falling-edge TDM flops on 5 endpoints (R4). Because
-  ``scan_en`` only changes between shift and capture, the tester can apply it one idle period ahead of the
-  next edge until this is repaired.
-- Data slew is over its limit on 256 pins at slow (worst 3.887 ns against 2.507 ns), 18 at typical and 3 at
-  fast, and capacitance on 8 pins at slow (439.6 fF against 300 fF), 3 at typical and 2 at fast (R4).
-- Clock slew reaches 269.2 ps at typical against 150 ps on 53 of 7,733 clock pins (R4).
-- SRAM clock leads after routing are 0.747 ns (``ana_phase_mem``, ``syn_phase_mem``) and 0.803 ns
-  (``ola_mem1``) against the 0.3 to 0.7 ns window of the clock report, with the other six between 0.518 and
-  0.675 ns (R4).
-- The repair on extracted wires that should remove the timing and electrical misses reached setup +0.101 ns
-  and hold +0.040 ns, but its routing stopped with 117,183 violations after the first pass (R4). The views
-  above are therefore of the routed database without it.
 - Sign-off's routing check counts the 28 signal bond pads as nets above Metal5 (a tool row). No signal wire
-  lies above Metal5 (R4).
+  lies above Metal5, which the floorplan check's routing-layer item shows on the final database (R6b).
+- The clock tree misses two of its own targets in ``make clock-report``: ``clk`` insertion is 3.600 ns against
+  3.0 ns and register-to-register skew 1.914 ns against 1.0 ns at the slow corner (R6b). Sign-off's timing
+  includes both, and the SRAM clock leads (0.410 to 0.676 ns) are inside their window. The cause is given in
+  the specification, section Clock tree.
 - The reference model, and so the chip, puts tones of 16 to 19 LSB at 0, 4, 8 and 12 kHz from fixed-phase
-  floor bins (model checks at R4).
-- Not run: the kit's extra DRC rules and its stricter antenna deck (R4).
+  floor bins (model checks).
+- EXTRA_DRC_LINE
 - Not available: scan patterns from ATPG and a fault coverage figure. Scan is checked only by shifting
-  through the chains in simulation (R4).
+  through the chains in simulation (R6b).

@@ -6,7 +6,7 @@ Sixteen core supply pads feed a ring on TopMetal1 and TopMetal2 around the core,
 TopMetal2 straps covers the core, Metal1 rails feed the cells, and Metal5 straps feed the SRAMs. The static
 drop limit is 3% of 1.2 V (36 mV) per rail at the typical corner with the workload's activity.
 
-Every figure below comes from run R4 and its full sign-off run (mode ``func``, corner ``typ_1p20V_25C``).
+Every figure below comes from run R6b and its full sign-off run (mode ``func``, corner ``typ_1p20V_25C``).
 The drop maps, the pad currents and the power by unit are computed by ``scripts/power_report.py`` from the
 sign-off output, and the current density by ``make check-current``.
 
@@ -14,7 +14,7 @@ Supply pads
 -----------
 
 Pins count counter-clockwise from the north end of the west side, as in the Package pin map. The position is the
-pad's centre along its side in die coordinates (um), and the current is that of R4's drop analysis at the
+pad's centre along its side in die coordinates (um), and the current is that of R6b's drop analysis at the
 bond pad.
 
 .. list-table::
@@ -29,57 +29,57 @@ bond pad.
      - ``u_pad_vdd_04``
      - west
      - y = 1770
-     - 9.84
+     - 10.54
    * - 5
      - ``u_pad_vss_05``
      - west
      - y = 1621
-     - 11.26
+     - 12.06
    * - 9
      - ``u_pad_vdd_09``
      - west
      - y = 1025
-     - 10.61
+     - 11.47
    * - 10
      - ``u_pad_vss_10``
      - west
      - y = 876
-     - 11.41
+     - 12.33
    * - 21
      - ``u_pad_vdd_21``
      - south
      - x = 1472
-     - 2.38
+     - 2.56
    * - 29
      - ``u_pad_vdd_29``
      - east
      - y = 727
-     - 10.90
+     - 11.67
    * - 30
      - ``u_pad_vss_30``
      - east
      - y = 876
-     - 12.76
+     - 13.65
    * - 37
      - ``u_pad_vdd_37``
      - east
      - y = 1919
-     - 8.91
+     - 9.49
    * - 38
      - ``u_pad_vss_38``
      - east
      - y = 2068
-     - 7.20
+     - 7.67
    * - 40
      - ``u_pad_vss_40``
      - north
      - x = 2217
-     - 0.72
+     - 0.76
    * - 41
      - ``u_pad_vdd_41``
      - north
      - x = 2068
-     - 1.25
+     - 1.32
    * - 42
      - ``u_pad_vss_42``
      - north
@@ -94,17 +94,17 @@ bond pad.
      - ``u_pad_vss_50``
      - north
      - x = 727
-     - 0.04
+     - 0.05
    * - 51
      - ``u_pad_vdd_51``
      - north
      - x = 578
-     - 2.74
+     - 2.90
    * - 52
      - ``u_pad_vss_52``
      - north
      - x = 429
-     - 3.24
+     - 3.43
 
 The signal pads were placed first (Package pin map, section Pad order), and the core supply pads take the
 remaining slots:
@@ -154,7 +154,7 @@ side. They carry no core current (sign-off does not analyse them).
 Grid
 ----
 
-In R4 each rail carries 46.9 mA (56.23 mW at 1.2 V). The eight pads of each rail deliver 46.64 mA in the drop
+In R6b each rail carries 50.2 mA (60.21 mW at 1.2 V). The eight pads of each rail deliver 49.95 mA in the drop
 analysis, which leaves out the pads' own current. The layers are sized against this current with the
 technology LEF's DC limits (``DCCURRENTDENSITY``) and sheet resistances.
 
@@ -184,14 +184,14 @@ technology LEF's DC limits (``DCCURRENTDENSITY``) and sheet resistances.
 
 The widths follow from the current and the drop:
 
-- Ring. Even the whole rail's 46.9 mA in one segment would use 30% of a 10 um ring. The width is set by its
+- Ring. Even the whole rail's 50.2 mA in one segment would use 31% of a 10 um ring. The width is set by its
   resistance instead (1.45 mOhm per um on TopMetal2), and the two rings with their spacing and offset take
   32 um of the 60 um between the pad cells and the core.
 - Straps. With a 60 um pitch there are 31 straps of each rail in each direction across the 1,894 um core.
-  Shared evenly, the rail's current gives each about 1.5 mA, or 2.5% of a 4 um strap's limit. A TopMetal1
+  Shared evenly, the rail's current gives each about 1.6 mA, or 2.7% of a 4 um strap's limit. A TopMetal1
   strap of 4 um has 5.3 mOhm per um, so one strap fed from both ends and loaded evenly over the core drops
-  1.5 mA x 5.3 mOhm/um x 1,894 um / 8, about 1.9 mV, before the crossing TopMetal2 straps share the load.
-- Rails. A Metal1 rail is fed every 60 um. At R4's mean density (46.9 mA over 3.59 mm2 of core) a 60 um
+  1.6 mA x 5.3 mOhm/um x 1,894 um / 8, about 2.0 mV, before the crossing TopMetal2 straps share the load.
+- Rails. A Metal1 rail is fed every 60 um. At R6b's mean density (50.2 mA over 3.59 mm2 of core) a 60 um
   piece of row draws about 3 uA. Even ten times that drops under 0.1 mV across the 0.44 um rail
   (0.31 Ohm per um).
 - SRAM straps. The busiest SRAM (``fft_buf0``) takes 0.83 mW, about 0.7 mA, and one 3 um Metal5 strap
@@ -202,70 +202,70 @@ The ring reaches the pad cells only on the east and west sides. ``add_pdn_ring -
 ``VDD`` and 25 ``VSS`` TopMetal2 straps from the ring into the pad ring on each of those sides, and none on
 the north and south sides, where the connection would have to be vertical (TopMetal1). The north and south
 pads therefore feed the core only through the supply rails of the pad cells, around the corners to the
-nearest strap. This is why the seven north pads deliver only 8 mA of the 93 mA in the table above, and
+nearest strap. This is why the seven north pads deliver only 8 mA of the 100 mA in the table above, and
 three of them (pins 42, 46 and 50) almost nothing.
 
 Power
 -----
 
 Sign-off runs the bench's workload on the final netlist with the extracted parasitics and reads the
-activity of every pin (100% of 216,583 annotated). The run lasts 6.99 ms, with ``clk`` at 8.334 ns
+activity of every pin (100% of 219,817 annotated). The run lasts 6.99 ms, with ``clk`` at 8.334 ns
 (838,998 cycles), ``tdm_bclk`` at 244.14 ns and ``ring_clk`` at 100 ns. The datapath is busy 13,094 of the
 30,000 cycles of a hop at most, as in operation.
 
-.. list-table:: Power by group, R4
+.. list-table:: Power by group, R6b
    :header-rows: 1
 
    * - Group
      - mW
      - Share
    * - clock network
-     - 31.23
-     - 55.5%
+     - 35.06
+     - 58.2%
    * - registers (sequential)
-     - 18.54
-     - 33.0%
+     - 18.64
+     - 31.0%
    * - logic (combinational)
-     - 3.45
-     - 6.1%
+     - 3.48
+     - 5.8%
    * - SRAMs
      - 2.82
-     - 5.0%
+     - 4.7%
    * - pads
      - 0.20
-     - 0.4%
+     - 0.3%
    * - total
-     - 56.23
+     - 60.21
      -
 
-Of the total, 41.38 mW is internal, 14.77 mW switching and 0.08 mW leakage power. The clock network's share
-is high because the tree runs at 120 MHz into 7,731 registers and the nine SRAMs through ``sg13g2_buf_16``
+Of the total, 45.32 mW is internal, 14.81 mW switching and 0.08 mW leakage power. The clock network's share
+is high because the tree runs at 120 MHz into 7,747 registers and the nine SRAMs through ``sg13g2_buf_16``
 cells. By instance, the cells that sit in a unit's hierarchy add up as follows. The clock tree, the buffers and
-most of the logic carry flat names and are not counted here (34.85 mW).
+most of the logic carry flat names and are not counted here (38.72 mW).
 
-.. list-table:: Power by unit, R4
+.. list-table:: Power by unit, R6b
    :header-rows: 1
 
    * - Unit
      - mW
    * - ``u_remap``
-     - 5.46
+     - 5.47
    * - ``u_cordic``
      - 2.43
    * - ``u_ola``
-     - 2.27
+     - 2.28
    * - ``u_fft_engine``
-     - 2.10
+     - 2.09
    * - ``u_hop_sched``
-     - 1.85
+     - 1.86
    * - ``u_cfg_regs``
-     - 0.98
+     - 0.99
    * - ``u_mbist``
      - 0.72
    * - ``u_freq_est``
-     - 0.64
+     - 0.65
    * - ``u_hist_ctrl``
-     - 0.24
+     - 0.33
    * - ``u_tdm_rx``, ``u_tdm_tx``, ``u_ring_if``
      - 0.21
    * - ``fft_buf0``, ``fft_buf1``
@@ -277,7 +277,7 @@ most of the logic carry flat names and are not counted here (34.85 mW).
    * - ``table_mem0``, ``table_mem1``
      - 0.25, 0.25
    * - ``ana_phase_mem``, ``syn_phase_mem``
-     - 0.18, 0.18
+     - 0.18, 0.19
 
 Static drop
 -----------
@@ -285,7 +285,7 @@ Static drop
 The drop analysis feeds each rail at its eight bond pads and loads every instance with its power from the
 workload.
 
-.. list-table:: Static drop, R4
+.. list-table:: Static drop, R6b
    :header-rows: 1
 
    * - Rail
@@ -294,37 +294,36 @@ workload.
      - Within 600 um of the south edge
      - Within 600 um of the north edge
    * - ``VDD``
-     - 4.82 mV (0.40%)
-     - (1483, 809), spine, level with row 2
-     - 3.73 mV (0.31%)
-     - 2.40 mV
+     - 4.52 mV (0.38%)
+     - (1477, 575), spine, level with row 1
+     - 4.52 mV (0.38%)
+     - 2.54 mV
    * - ``VSS``
-     - 2.85 mV (0.24%)
-     - (1033, 813), top of channel 1, below ``fft_buf0``
-     - 2.33 mV (0.19%)
-     - 1.98 mV
+     - 2.96 mV (0.25%)
+     - (926, 812), top of channel 1, below ``fft_buf0``
+     - 2.42 mV (0.20%)
+     - 2.07 mV
 
-Both rails stay below a seventh of the 36 mV limit. The worst drop lies in the southern half, level with row
-2 near the middle of the die, which is farthest from the east and west straps into the pad ring.
+Both rails stay below a seventh of the 36 mV limit. The worst drop lies in the southern half, near the middle of the die, which is farthest from the east and west straps into the pad ring.
 
-.. figure:: ../runs/power_r4_vdd_drop.png
+.. figure:: ../runs/power_r6b_vdd_drop.png
 
-   Static drop on ``VDD`` in R4, 0 to 4.82 mV, 8 um per pixel. Boxes mark the ``VDD`` pads. Grey areas
+   Static drop on ``VDD`` in R6b, 0 to 4.52 mV, 8 um per pixel. Boxes mark the ``VDD`` pads. Grey areas
    hold no cell pin (SRAMs, the keep-out and the pad ring).
 
-.. figure:: ../runs/power_r4_vss_drop.png
+.. figure:: ../runs/power_r6b_vss_drop.png
 
-   Static drop on ``VSS`` in R4, 0 to 2.85 mV, with the ``VSS`` pads marked.
+   Static drop on ``VSS`` in R6b, 0 to 2.96 mV, with the ``VSS`` pads marked.
 
 Current density
 ---------------
 
 ``make check-current`` holds every segment of the drop analysis to the technology LEF's limit. It first
-takes every wire at its layer's minimum width and every via as one cut, and measures the 154 segments that
+takes every wire at its layer's minimum width and every via as one cut, and measures the 160 segments that
 are over the limit on those terms across the drawn metal of the database. No segment is over its limit in
-R4. The worst segment of each layer, on the worse of the two rails:
+R6b. The worst segment of each layer, on the worse of the two rails:
 
-.. list-table:: Worst segment by layer, R4
+.. list-table:: Worst segment by layer, R6b
    :header-rows: 1
 
    * - Layer
@@ -334,68 +333,68 @@ R4. The worst segment of each layer, on the worse of the two rails:
      - Share of limit
    * - Metal1
      - ``VSS``
-     - 0.147
+     - 0.134
      - 0.16 um (minimum)
-     - 91.7%
+     - 84.0%
    * - Via1, Via2, Via3
      - ``VDD``
-     - 0.133
+     - 0.130
      - 1 cut
-     - 33.1%
+     - 32.5%
    * - Metal2
      - ``VDD``
-     - 0.363
+     - 0.387
      - 0.2 um (minimum)
-     - 90.7%
+     - 96.6%
    * - Metal3
-     - ``VDD``
-     - 0.391
+     - ``VSS``
+     - 0.387
      - 0.2 um (minimum)
-     - 97.7%
+     - 96.7%
    * - Metal4
-     - ``VDD``
-     - 0.395
+     - ``VSS``
+     - 0.399
      - 0.2 um (minimum)
-     - 98.6%
+     - 99.8%
    * - Metal4, measured
      - ``VDD``
-     - 1.340
+     - 1.434
      - 15.8 um
-     - 4.2%
+     - 4.5%
    * - Via4
      - ``VDD``
-     - 0.160
+     - 0.171
      - 1 cut
-     - 40.0%
+     - 42.6%
    * - Metal5
-     - ``VDD``
-     - 0.391
+     - ``VSS``
+     - 0.387
      - 0.2 um (minimum)
-     - 97.7%
+     - 96.7%
    * - TopVia1
      - ``VDD``
-     - 0.328
+     - 0.352
      - 1 cut
-     - 23.5%
+     - 25.1%
    * - TopMetal1
      - ``VSS``
-     - 6.889
+     - 7.373
      - 1.64 um (minimum)
-     - 28.0%
+     - 30.0%
    * - TopVia2
      - ``VDD``
-     - 1.854
+     - 1.994
      - 1 cut
-     - 18.5%
+     - 19.9%
    * - TopMetal2
      - ``VSS``
-     - 8.747
+     - 9.454
      - 2 um (minimum)
-     - 27.3%
+     - 29.5%
 
 Rows at minimum width or one cut are upper bounds. The drawn metal is wider, so the true shares are lower:
-the Metal1 segment lies on a 0.44 um rail (33%), and the Metal2 to Metal5 segments lie in the pad cells'
-supply metal, which is 15.8 um wide or more. The worst segment measured on the drawn metal uses 4.2% of its limit.
+the Metal1 segment lies on a 0.44 um rail (31%), and the Metal2 to Metal5 segments lie in the pad cells'
+supply metal, which is 15.8 um wide or more. The worst segment measured on the drawn metal uses 4.5% of its limit.
 
 Current per pad
 ~~~~~~~~~~~~~~~
@@ -405,26 +404,27 @@ view nor its Liberty views (the ``sg13g2_io`` cell library, cells ``sg13g2_IOPad
 ``sg13g2_IOPadVss``) carry one. We take the limit from the LEF view instead. All of a pad's current passes
 the supply pin's strip at the bond pad edge, which is 70 um wide on each layer from Metal2 to TopMetal2.
 Counted on one layer of Metal2 to Metal5 alone (2 mA per um), that strip carries 140 mA, and on TopMetal2
-alone 1,120 mA. Against the 140 mA figure the busiest pad, ``u_pad_vss_30`` with 12.76 mA, uses 9.1%, and
-the busiest ``VDD`` pad, ``u_pad_vdd_29`` with 10.90 mA, uses 7.8%. This figure must be confirmed with the
+alone 1,120 mA. Against the 140 mA figure the busiest pad, ``u_pad_vss_30`` with 13.65 mA, uses 9.8%, and
+the busiest ``VDD`` pad, ``u_pad_vdd_29`` with 11.67 mA, uses 8.3%. This figure must be confirmed with the
 library's supplier before a release, since it rests on the pin geometry alone.
 
 South edge
 ----------
 
-The south side carries the TDM pads, one ``VDD`` pad and no ``VSS`` pad. In R4 the data shows that it is
+The south side carries the TDM pads, one ``VDD`` pad and no ``VSS`` pad. In R6b the data shows that it is
 within every limit:
 
-- The drop within 600 um of the south edge is 3.73 mV on ``VDD`` and 2.33 mV on ``VSS`` (0.31% and 0.19%
-  against 3%), more than on the north edge (2.40 mV and 1.98 mV) but below the chip's worst.
-- ``u_pad_vdd_21`` delivers 2.38 mA (1.7% of 140 mA). Its current reaches the core through the pad cells'
+- The drop within 600 um of the south edge is 4.52 mV on ``VDD`` and 2.42 mV on ``VSS`` (0.38% and 0.20%
+  against 3%), more than on the north edge (2.54 mV and 2.07 mV). The chip's worst ``VDD`` drop lies in this
+  band, in the spine level with row 1, and is still an eighth of the limit.
+- ``u_pad_vdd_21`` delivers 2.56 mA (1.8% of 140 mA). Its current reaches the core through the pad cells'
   supply rails and the east and west straps, as for every north and south pad.
 - The south part of the core returns its ``VSS`` current through the ring to ``u_pad_vss_10`` and
-  ``u_pad_vss_30``, level with row 2, which are the two busiest ``VSS`` pads (11.41 mA and 12.76 mA, 8.2%
-  and 9.1% of 140 mA). The heaviest ring segment along the south edge carries 1.91 mA on ``VDD`` and
-  0.82 mA on ``VSS``, about 1% of the 10 um ring's limit.
+  ``u_pad_vss_30``, level with row 2, which are the two busiest ``VSS`` pads (12.33 mA and 13.65 mA, 8.8%
+  and 9.8% of 140 mA). The heaviest ring segment along the south edge carries 2.03 mA on ``VDD`` and
+  0.87 mA on ``VSS``, about 1% of the 10 um ring's limit.
 
-No pad must move for R4's power. The margin rests on the east and west pads, however, because the ring
+No pad must move for R6b's power. The margin rests on the east and west pads, however, because the ring
 has no straps to the north and south pads. We should add vertical TopMetal1 connections from the ring to the
 north and south pad cells, so that those eight pads share the load. That would relieve the two ``VSS`` pads
 level with row 2 first, should the core's power grow.
@@ -433,7 +433,7 @@ I/O supply
 ----------
 
 Sign-off does not analyse ``IOVDD`` and ``IOVSS``, because they feed no logic cell or macro. As an estimate
-from R4's pad figures (Package pin map, section Output pads), an output that moves 10 pF through 3.3 V in its 3.75 ns
+from the pad figures (Package pin map, section Output pads), an output that moves 10 pF through 3.3 V in its 3.75 ns
 edge at the slow corner draws about 9 mA while it switches. The four TDM outputs switch on the same
 ``tdm_bclk`` edge, so the south I/O pair carries about 35 mA in those edges, and on average well under 1 mA.
 

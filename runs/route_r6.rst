@@ -127,5 +127,42 @@ and hold +0.095 ns at slow, hold +0.052 ns at fast, and 2 repairable slow nets, 
 +5.096 ns and hold +0.076 ns at fast, with no repairable slow net left. The ECO took 3,068 s in all. The shift
 mode is not loaded in the ECO, so its ``scan_en`` figure comes only from sign-off.
 
-R6b's GDS and sign-off run were still going when this record was written, so R6b has no sign-off verdict here;
-R6's verdict and figures above stand as the latest signed-off reading.
+Sign-off of R6b
+---------------
+
+R6b's GDS took 722 s and its full sign-off run 1,452 s (``SIGNOFF_RECORD=1``, so ``runs/signoff.csv`` now holds
+R6b's figures). Every closure item of R6 passed on sign-off's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - R6
+     - R6b
+   * - setup, ``func`` and ``bist`` at slow
+     - +0.169 ns
+     - +0.227 ns
+   * - setup, ``shift`` at slow (``scan_en`` to the TDM flops)
+     - -0.105 ns, 77 endpoints
+     - +3.774 ns
+   * - hold at slow, typical, fast in ``func``
+     - +0.093, +0.074, +0.051 ns
+     - +0.096, +0.093, +0.076 ns
+   * - fanout (``clkbuf_0_u_core.ring_clock``)
+     - 32 against 8
+     - 8 at most anywhere
+   * - data slew (``table_mem0`` ``A_DIN[12]``, ``[28]``)
+     - 1.145 ns against 0.595 ns
+     - 0 pins over
+   * - clock slew at typical
+     - 194.4 ps on 1 pin
+     - 95.9 ps worst
+   * - clock report, ``clk`` insertion and skew
+     - 3.612 and 1.925 ns
+     - 3.600 and 1.914 ns
+
+The worst hold of any mode is ``shift`` at fast, +0.020 ns from ``u_ring_if.ring_ready`` into ``u_cfg_regs``'s synchronizer,
+a path that the ECO does not load because it times ``func`` only. The verdict read SIGNOFF FAIL because the clone
+that ran it still had R6's pending rows, and sign-off fails a row under which nothing fails (setup, hold, slew and
+capacitance). Apart from those rows, the only item not passed was the routing check's ``top_layer``, which stays a
+``tool:`` row. The clock report still misses its insertion and skew targets.
