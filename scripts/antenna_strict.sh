@@ -1,8 +1,8 @@
 #!/bin/bash
 # Stricter antenna check of a GDS: the kit's deck with diodes counted only where they protect the gate's own net.
 set -euo pipefail
-gds=$1
-work=$2
+gds=$(realpath "$1")
+work=$(realpath -m "$2")
 mkdir -p "$work"
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
