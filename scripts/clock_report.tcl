@@ -88,7 +88,7 @@ puts $report ""
 
 # INSERTION DELAY AND SKEW
 set clock_names {clk tdm_bclk ring_clk}
-puts $report [format "%-10s %9s %9s %9s %9s %9s %9s" clock registers min_ns mean_ns max_ns skew_ns sta_skew_ns]
+puts $report [format "%-10s %9s %9s %9s %9s %9s %9s %11s" clock registers min_ns mean_ns max_ns skew_ns sta_skew_ns sram_pins]
 set sta_skew [dict create]
 with_output_to_variable skew_output { report_clock_skew -setup -digits 3 }
 foreach line [split $skew_output "\n"] {
@@ -106,8 +106,11 @@ foreach clock_name $clock_names {
   }
   set arrivals {}
   set unclocked 0
+  set macro_pins 0
   foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} {
+    # The SRAM Liberty views do not mark their cells as macros, so the database's master decides.
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      incr macro_pins
       continue
     }
     set arrival [clock_arrival $pin $clock_name]
@@ -130,8 +133,8 @@ foreach clock_name $clock_names {
   }
   set low [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
-  puts $report [format "%-10s %9d %9.3f %9.3f %9.3f %9.3f %9s" $clock_name [llength $arrivals] $low \
-    [mean $arrivals] $high [expr {$high - $low}] [dict get $sta_skew $clock_name]]
+  puts $report [format "%-10s %9d %9.3f %9.3f %9.3f %9.3f %9s %11d" $clock_name [llength $arrivals] $low \
+    [mean $arrivals] $high [expr {$high - $low}] [dict get $sta_skew $clock_name] $macro_pins]
   if {$clock_name eq "clk"} {
     set clk_low $low
     set clk_high $high
