@@ -228,7 +228,8 @@ the cell says so.
      - sign-off ``slack`` in ``shift``, scan shift simulation, run R5. In
        R6 the shift repair's own hold chain (twelve buffers) still sat ahead
        of the branch and shift setup missed by 0.105 ns; the ECO takes the
-       branch from the pad again (R6b, sign-off not yet read)
+       branch from the pad again, and shift setup is +3.774 ns in R6b and
+       R7
    * - L6
      - In R4 53 clock pins saw edges of up to 269 ps at the typical corner
        against 150 ps. Their drivers lay 200 to 300 um away, where the tree

@@ -2,7 +2,7 @@ Integration, package and test
 =============================
 
 ``lowick_chip`` is one flat die in IHP SG13G2, 2658 um square, with a core of 1893.60 x 1893.78 um placed at
-(381.12, 381.78) um (run R6b). It sits in a QFN-52 package with 13 pins a side and runs from a 1.2 V core supply
+(381.12, 381.78) um (run R7). It sits in a QFN-52 package with 13 pins a side and runs from a 1.2 V core supply
 (``VDD``, 1.08 to 1.32 V) and a 3.3 V pad supply (``IOVDD``, 3.0 to 3.6 V). The three clocks, the register
 ring and the TDM ports are described in the Lowick-NFC specification and the Lowick-NFC interface note. This
 note collects what the board, the package and the tester need, and the views that a run hands over.
@@ -43,7 +43,7 @@ The supply pads are these:
      - pad drivers, one pair a side
 
 The current that each supply pad carries, the grid and the drop are in the power note (Power and supply). In
-run R6b the chip used 60.2 mW at the typical corner with the workload's activity, and the static drop was 0.38%
+run R7 the chip used 60.2 mW at the typical corner with the workload's activity, and the static drop was 0.38%
 on ``VDD`` and 0.25% on ``VSS``.
 
 The inputs are timed with the drive of an ``sg13g2_buf_4`` and every output into 10 pF. That load is above the
@@ -188,7 +188,7 @@ derates delays by 5%. Minimum budgets are 0 ns throughout.
      - ``clk`` rising
      - zero budget, the ports carry nothing outside ``shift``
 
-In run R6b every budget was met at every corner and in every mode.
+In run R7 every budget was met at every corner and in every mode.
 
 Test mode and scan
 ------------------
@@ -227,7 +227,7 @@ of shift clocks from a bit at ``scan_in`` to the same bit at ``scan_out`` with t
 above. Chain 0 takes its first bit in the period in which it is driven, because it starts on falling-edge
 flops, so it shifts in one period less than its length.
 
-.. list-table:: Scan chains in run R6b
+.. list-table:: Scan chains in run R7
    :header-rows: 1
 
    * - Chain
@@ -267,7 +267,7 @@ The shift protocol at 25 MHz is as follows:
 5. Return to step 2 for the next pattern.
 
 ``make scan-shift`` shifts a pattern through all four chains of the routed netlist in simulation, and in run
-R6b all four shifted with the latencies above. A pulse on ``rst_n`` during the test clears every flop directly.
+R7 all four shifted with the latencies above. A pulse on ``rst_n`` during the test clears every flop directly.
 
 Memory BIST
 -----------
@@ -317,7 +317,7 @@ Process monitor corner
 ----------------------
 
 The north-east corner of the core, 250 x 250 um, is kept empty on every layer, fill and supply metal
-included, for the process monitor. In run R6b it spans (2024.72, 2025.56) to (2274.72, 2275.56) um in die
+included, for the process monitor. In run R7 it spans (2024.72, 2025.56) to (2274.72, 2275.56) um in die
 coordinates, and ``make check-keepout`` found no shape in it on any of the 57 layers of the final GDS. The
 standard-cell rows end 1 um short of it, because a cell's NWell reaches past its outline. The nearest pads
 are pins 39 (``ring_dout``) and 40 (``VSS``). No pad is reserved for the monitor, so it must draw its
@@ -367,7 +367,7 @@ driving cell on the inputs, since the model's tables take the input slew and a d
 would be counted into every arc. The target first shows that its read-back fails on a SPEF cut at its middle and
 on a truncated LEF, and any view that cannot be read fails the build.
 
-The views of run R4 took 223 s on two threads, and the read-back gave these figures:
+The views of run R7 took 223 s on two threads, and the read-back gave these figures:
 
 .. list-table::
    :header-rows: 1
@@ -376,44 +376,46 @@ The views of run R4 took 223 s on two threads, and the read-back gave these figu
      - Size
      - Read back
    * - ``lowick_chip.gds``
-     - 138.8 MB
+     - 139.1 MB
      - 455 cells, 57 layers, 2658.00 x 2658.00 um
    * - ``lowick_chip.lef``
      - 6.5 kB
      - 52 pins on 32 signals
    * - ``lowick_chip.v``
-     - 8.4 MB
-     - 67,199 cells, 28 ports
+     - 8.5 MB
+     - 68,693 cells, 28 ports
    * - ``lowick_chip_power.v``
      - 17.2 MB
-     - 190,220 cells, 190,176 on ``VDD`` and on ``VSS``
+     - 188,683 cells, 188,639 on ``VDD`` and on ``VSS``, as in the layout
    * - ``lowick_chip_<corner>.spef``
-     - 60.8 MB each
-     - setup -1.135, +2.823 and +4.846 ns, hold -0.055, -0.026 and -0.082 ns at slow, typical and fast
+     - 61.3 MB each
+     - ``func`` setup +0.227, +3.379 and +5.096 ns, hold +0.096, +0.093 and +0.076 ns at slow, typical and fast
    * - ``lowick_chip_<mode>.sdc``
      - 9 kB each
-     - ``shift`` at slow setup -0.145 ns, hold -0.055 ns
+     - ``shift`` at slow setup +1.502 ns (from ``rst_n``), hold +0.096 ns; ``bist`` as ``func``
    * - ``lowick_chip_<corner>.lib``
      - 18 kB each
      - 28 signal pins and 4 supply pins
 
-These slacks equal those of the R4 sign-off run.
+The ``func`` slacks equal those of the R7 sign-off run.
 
 Known limitations
 -----------------
 
-The R6b sign-off run ended SIGNOFF OPEN: every check passed except the routing check's top-layer item, which
-is a fault of the check. Setup and hold are met in every mode at every corner (``func`` setup +0.227 ns and hold
+The R7 sign-off run ended SIGNOFF OPEN, with 29 checks passed and the routing check open on its top-layer item,
+which is a fault of the check. Setup and hold are met in every mode at every corner (``func`` setup +0.227 ns and hold
 +0.096 ns at slow, hold +0.093 ns at typical and +0.076 ns at fast). These items are not signed off:
 
 - Sign-off's routing check counts the 28 signal bond pads as nets above Metal5 (a tool row). No signal wire
-  lies above Metal5, which the floorplan check's routing-layer item shows on the final database (R6b).
+  lies above Metal5, which the floorplan check's routing-layer item shows on the final database (R7).
 - The clock tree misses two of its own targets in ``make clock-report``: ``clk`` insertion is 3.600 ns against
-  3.0 ns and register-to-register skew 1.914 ns against 1.0 ns at the slow corner (R6b). Sign-off's timing
+  3.0 ns and register-to-register skew 1.463 ns against 1.0 ns at the slow corner (R7). Sign-off's timing
   includes both, and the SRAM clock leads (0.410 to 0.676 ns) are inside their window. The cause is given in
   the specification, section Clock tree.
 - The reference model, and so the chip, puts tones of 16 to 19 LSB at 0, 4, 8 and 12 kHz from fixed-phase
   floor bins (model checks).
-- EXTRA_DRC_LINE
+- The kit's extra DRC rules, run once on the release GDS, mark 7,168 Metal1 pin shapes off the 5 nm grid and
+  749 pad exits shorter than the recommended 7.0 um; their ``sg13g2_maximal`` run set did not finish. The
+  stricter antenna deck marks 10 gate points, 8 inside SRAMs and one delay cell's input (R7's GDS).
 - Not available: scan patterns from ATPG and a fault coverage figure. Scan is checked only by shifting
-  through the chains in simulation (R6b).
+  through the chains in simulation (R7).

@@ -6,7 +6,7 @@ Sixteen core supply pads feed a ring on TopMetal1 and TopMetal2 around the core,
 TopMetal2 straps covers the core, Metal1 rails feed the cells, and Metal5 straps feed the SRAMs. The static
 drop limit is 3% of 1.2 V (36 mV) per rail at the typical corner with the workload's activity.
 
-Every figure below comes from run R6b and its full sign-off run (mode ``func``, corner ``typ_1p20V_25C``).
+Every figure below comes from run R7 and its full sign-off run (mode ``func``, corner ``typ_1p20V_25C``).
 The drop maps, the pad currents and the power by unit are computed by ``scripts/power_report.py`` from the
 sign-off output, and the current density by ``make check-current``.
 
@@ -14,7 +14,7 @@ Supply pads
 -----------
 
 Pins count counter-clockwise from the north end of the west side, as in the Package pin map. The position is the
-pad's centre along its side in die coordinates (um), and the current is that of R6b's drop analysis at the
+pad's centre along its side in die coordinates (um), and the current is that of R7's drop analysis at the
 bond pad.
 
 .. list-table::
@@ -154,7 +154,7 @@ side. They carry no core current (sign-off does not analyse them).
 Grid
 ----
 
-In R6b each rail carries 50.2 mA (60.21 mW at 1.2 V). The eight pads of each rail deliver 49.95 mA in the drop
+In R7 each rail carries 50.2 mA (60.21 mW at 1.2 V). The eight pads of each rail deliver 49.95 mA in the drop
 analysis, which leaves out the pads' own current. The layers are sized against this current with the
 technology LEF's DC limits (``DCCURRENTDENSITY``) and sheet resistances.
 
@@ -191,7 +191,7 @@ The widths follow from the current and the drop:
   Shared evenly, the rail's current gives each about 1.6 mA, or 2.7% of a 4 um strap's limit. A TopMetal1
   strap of 4 um has 5.3 mOhm per um, so one strap fed from both ends and loaded evenly over the core drops
   1.6 mA x 5.3 mOhm/um x 1,894 um / 8, about 2.0 mV, before the crossing TopMetal2 straps share the load.
-- Rails. A Metal1 rail is fed every 60 um. At R6b's mean density (50.2 mA over 3.59 mm2 of core) a 60 um
+- Rails. A Metal1 rail is fed every 60 um. At R7's mean density (50.2 mA over 3.59 mm2 of core) a 60 um
   piece of row draws about 3 uA. Even ten times that drops under 0.1 mV across the 0.44 um rail
   (0.31 Ohm per um).
 - SRAM straps. The busiest SRAM (``fft_buf0``) takes 0.83 mW, about 0.7 mA, and one 3 um Metal5 strap
@@ -213,7 +213,7 @@ activity of every pin (100% of 219,817 annotated). The run lasts 6.99 ms, with `
 (838,998 cycles), ``tdm_bclk`` at 244.14 ns and ``ring_clk`` at 100 ns. The datapath is busy 13,094 of the
 30,000 cycles of a hop at most, as in operation.
 
-.. list-table:: Power by group, R6b
+.. list-table:: Power by group, R7
    :header-rows: 1
 
    * - Group
@@ -243,7 +243,7 @@ is high because the tree runs at 120 MHz into 7,747 registers and the nine SRAMs
 cells. By instance, the cells that sit in a unit's hierarchy add up as follows. The clock tree, the buffers and
 most of the logic carry flat names and are not counted here (38.72 mW).
 
-.. list-table:: Power by unit, R6b
+.. list-table:: Power by unit, R7
    :header-rows: 1
 
    * - Unit
@@ -285,7 +285,7 @@ Static drop
 The drop analysis feeds each rail at its eight bond pads and loads every instance with its power from the
 workload.
 
-.. list-table:: Static drop, R6b
+.. list-table:: Static drop, R7
    :header-rows: 1
 
    * - Rail
@@ -306,14 +306,14 @@ workload.
 
 Both rails stay below a seventh of the 36 mV limit. The worst drop lies in the southern half, near the middle of the die, which is farthest from the east and west straps into the pad ring.
 
-.. figure:: ../runs/power_r6b_vdd_drop.png
+.. figure:: ../runs/power_r7_vdd_drop.png
 
-   Static drop on ``VDD`` in R6b, 0 to 4.52 mV, 8 um per pixel. Boxes mark the ``VDD`` pads. Grey areas
+   Static drop on ``VDD`` in R7, 0 to 4.52 mV, 8 um per pixel. Boxes mark the ``VDD`` pads. Grey areas
    hold no cell pin (SRAMs, the keep-out and the pad ring).
 
-.. figure:: ../runs/power_r6b_vss_drop.png
+.. figure:: ../runs/power_r7_vss_drop.png
 
-   Static drop on ``VSS`` in R6b, 0 to 2.96 mV, with the ``VSS`` pads marked.
+   Static drop on ``VSS`` in R7, 0 to 2.96 mV, with the ``VSS`` pads marked.
 
 Current density
 ---------------
@@ -321,9 +321,9 @@ Current density
 ``make check-current`` holds every segment of the drop analysis to the technology LEF's limit. It first
 takes every wire at its layer's minimum width and every via as one cut, and measures the 160 segments that
 are over the limit on those terms across the drawn metal of the database. No segment is over its limit in
-R6b. The worst segment of each layer, on the worse of the two rails:
+R7. The worst segment of each layer, on the worse of the two rails:
 
-.. list-table:: Worst segment by layer, R6b
+.. list-table:: Worst segment by layer, R7
    :header-rows: 1
 
    * - Layer
@@ -411,7 +411,7 @@ library's supplier before a release, since it rests on the pin geometry alone.
 South edge
 ----------
 
-The south side carries the TDM pads, one ``VDD`` pad and no ``VSS`` pad. In R6b the data shows that it is
+The south side carries the TDM pads, one ``VDD`` pad and no ``VSS`` pad. In R7 the data shows that it is
 within every limit:
 
 - The drop within 600 um of the south edge is 4.52 mV on ``VDD`` and 2.42 mV on ``VSS`` (0.38% and 0.20%
@@ -424,7 +424,7 @@ within every limit:
   and 9.8% of 140 mA). The heaviest ring segment along the south edge carries 2.03 mA on ``VDD`` and
   0.87 mA on ``VSS``, about 1% of the 10 um ring's limit.
 
-No pad must move for R6b's power. The margin rests on the east and west pads, however, because the ring
+No pad must move for R7's power. The margin rests on the east and west pads, however, because the ring
 has no straps to the north and south pads. We should add vertical TopMetal1 connections from the ring to the
 north and south pad cells, so that those eight pads share the load. That would relieve the two ``VSS`` pads
 level with row 2 first, should the core's power grow.

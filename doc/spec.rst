@@ -751,15 +751,20 @@ The tree builder's result is corrected in three ways before timing repair:
   more than 0.3 ns before the mean get buffers in front of their clock pins,
   because sign-off holds them to 0.5 ns of the mean.
 
-Measured by ``make clock-report`` on run R6's final database, at the slow
-corner: ``clk`` insertion 3.612 ns and register-to-register skew 1.925 ns,
-both above their targets; ``tdm_bclk`` skew 0.879 ns and ``ring_clk`` 0.057 ns;
-the nine SRAM leads from 0.399 ns (``fft_buf0``) to 0.673 ns (``ola_mem1``,
-``syn_phase_mem``), all inside the window. The insertion comes from the pad
-(0.59 ns), a root buffer slowed by the pad's edge (0.73 ns), about a dozen
-buffer levels and, behind each clock gate, a second tree of eight or nine
-levels, so the gated domains arrive about 0.6 ns after the free ones. The part
-from the pad to the root is common to every register and is taken back by
-reconvergence credit in timing, but the target counts it. A trunk with
-repeaters on the upper layers and the clock gates near the root is the planned
-correction and is not built.
+Measured by ``make clock-report`` on run R7's final database, at the slow
+corner: ``clk`` insertion 3.600 ns and register-to-register skew 1.463 ns,
+both above their targets; ``tdm_bclk`` skew 0.880 ns and ``ring_clk`` 0.046 ns;
+the nine SRAM leads from 0.410 ns (``fft_buf0``) to 0.676 ns (``ola_mem1``),
+all inside the window. The insertion comes from the pad (0.59 ns), a root
+buffer slowed by the pad's edge (0.73 ns), about a dozen buffer levels and,
+behind each clock gate, a separate tree that the tree builder never balances
+against the free one, so the gated domains arrive later. The part from the pad
+to the root is common to every register and is taken back by reconvergence
+credit in timing, but the target counts it.
+
+Run R8 tried a buffered trunk from the pad, a driver beside each clock gate and
+delay at the root of each early tree. It cut the routed skew to 1.111 ns but
+made every tree as late as the latest, so the insertion rose to 4.201 ns, and
+``fft_buf1``'s lead fell to 0.251 ns. It was dropped. Both targets need a
+shallower tree, with the gated subtrees driven from a common trunk and the
+misplaced branch buffers placed again. That is not built.

@@ -147,15 +147,33 @@ there only shows what the tree's repair must fix.
      - 63.3% final, 51,028 logic cells, die 2658 um
    * - R6b
      - R6's routed database, ECO and later at 452aa34
-     - ECO (two passes); GDS and sign-off not read
-     - +0.227 on the ECO's extraction
-     -
-     -
-     -
-     -
-     -
+     - sign-off (full), SIGNOFF FAIL on R6's leftover pending rows only
+     - +0.227 func; +3.774 shift
+     - 0
+     - +0.096 slow, +0.020 fast (``shift``)
+     - 0
+     - router 0, deck 0 with density, LVS clean
+     - 63.3% final, figures recorded in ``signoff.csv``
+   * - R7
+     - 956d7e6, ``make signoff`` (release run)
+     - sign-off (full), SIGNOFF OPEN (``routing``: ``top_layer``, a ``tool:`` row)
+     - +0.227 func; +3.774 shift
+     - 0
+     - +0.096 slow, +0.020 fast (``shift``)
+     - 0
+     - router 0, deck 0 with density, LVS clean; strict antenna 44 markers; extra rules partly run
+     - 63.3% final, 51,028 logic cells, die 2658 um
+   * - R8
+     - 77ce173 (clock tree trial, not merged), ``make signoff``
+     - route; stopped at the ECO
+     - -0.468 before the ECO
+     - -1.059
+     - -0.079 slow before the ECO
+     - 0
+     - not run
+     - ``clk`` skew 1.111 ns, insertion 4.201 ns (``clock_r8.rst``)
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7), ``clock_r8.rst`` (R8). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

@@ -7,54 +7,51 @@ Audio enters and leaves on 4-lane TDM ports and configuration arrives on a
 daisy-chained register ring. The chip `lowick_chip` is one flat level in IHP
 SG13G2: a QFN-52 pad ring, nine SRAMs and the core, clocked at 120 MHz.
 
-![routed chip](runs/route_r6.png)
+![routed chip](runs/route_r7.png)
 
-The picture shows the routed chip of run R6 with its seal ring and fill (pad
-ring, five SRAM rows, the empty north-east keep-out). The design is **not
-signed off**. R6 is a `make signoff` run from a clean checkout
-(`runs/route_r6.rst`); its sign-off run ended SIGNOFF FAIL with 25 checks
-passed. Setup in `func` and `bist` (+0.169 ns at slow) and hold at every
-corner and in every mode (+0.051 ns at fast) are met on sign-off's extraction,
-which the ECO stage now reproduces to the picosecond. Still open in R6: shift
-setup from `scan_en` to the falling-edge TDM flops (-0.105 ns), the ring
-clock's root buffer with 32 loads against 8, two SRAM data pins with 1.145 ns
-edges against 0.595 ns, one clock pin at 194 ps against 150 ps at typical,
-sign-off's count of the bond pads as nets above Metal5 (a `tool:` row), and
-the clock report's insertion and skew targets. R6b repeats the ECO, GDS and
-sign-off on R6's routed database with a fix at each of the first four causes;
-its ECO ended with setup +0.227 ns and hold +0.076 ns on its extraction and no
-repairable slow net, but its sign-off run had not been read when this was
-written (`runs/route_r6.rst`). `doc/integration.rst` still gives R4's figures.
+The picture shows the routed chip of run R7 with its seal ring and fill (pad
+ring, five SRAM rows, the empty north-east keep-out). R7 is the release run:
+`make signoff` from a clean checkout of 956d7e6
+(`runs/route_r7.rst`). Its sign-off run ended **SIGNOFF OPEN** with 29 checks passed. Setup
+and hold are met in every mode at every corner on sign-off's extraction, and
+slew, capacitance, fanout, clock slew, IR drop, DRC and LVS pass. The one
+item that sign-off does not pass is the routing check's count of the 28 bond
+pads as signal nets above Metal5, which is a fault of the check (a `tool:`
+row in `signoff/pending`). The project's clock report still misses two of
+its own targets, `clk` insertion and register skew. The chip is therefore
+**not signed off**, and the open items below stand with their figures.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | +0.169 ns WNS, 0 TNS in `func` and `bist`, routed and extracted (met); +3.379 ns at typical | R6 |
-| Hold at slow, typical and fast | met | +0.093, +0.074 and +0.051 ns in every mode (met) | R6 |
-| Scan shift at 25 MHz | met | -0.105 ns on 77 endpoints from `scan_en` (open); four chains shift in simulation | R6 |
-| Board budgets through the pads | TDM 55/60 ns, ring 40/50 ns, status 50 ns, scan 16 ns | met at slow and fast in `func`; in `shift` all but `scan_en` (`doc/pinmap.rst`) | R6 |
-| Slew, capacitance, fanout | Liberty limits | capacitance met; slew 2 SRAM pins over (1.145 ns against 0.595); fanout 32 against 8 on one clock buffer (open) | R6 |
-| Clock slew | 150 ps at typical | 194.4 ps on 1 of 7,749 clock pins (open) | R6 |
-| Clock tree | insertion at most 3.0 ns, register skew at most 1.0 ns, SRAM lead 0.3 to 0.7 ns | 3.612 ns and 1.925 ns (open); leads 0.399 to 0.673 ns (met) | R6 |
-| Stream frame | at most 1,024 cycles | 780 cycles | R6 bench |
-| Busiest hop | at most 16,384 cycles | 13,094 cycles | R6 bench |
-| Output against model | bit-exact | bit-exact on every slot of 200 frames, 16 streams | R6 bench |
-| Mutants | 70% overall and in control | 86.7% and 70.0% | R6 |
-| Coverage | 90% of lines and branches | 98.6% and 97.7% | R6 |
-| Starting utilization | 53% | 53.1% of the frozen core at synthesis; 63.3% at the end | R6 |
-| Die and core | square, core-limited, frozen | core 1893.60 x 1893.78 um, die 2658 um square (`flow/outline.mk`) | R6 |
-| North-east keep-out | 250 x 250 um empty on every layer | empty on every layer of the final GDS (`make check-keepout`) | R6 |
-| Pads | 52, TDM south, ring in west and out east | 52 in pin order, checked | R6 |
-| Standard cells | about 51,000 logic cells (corrected from 32,000) | 51,028 logic cells (99,798 with ABC buffers) | R6 |
-| Power | reported | 60.2 mW at typical with the workload's activity | R6 |
-| Static IR drop | 3% per rail | 0.377% `VDD`, 0.247% `VSS` | R6 |
-| DC current density | technology LEF limits | within limits (`make check-current`) | R6 |
-| Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | R6 |
-| GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean (26 of 26) | R6 |
+| Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | +0.227 ns WNS, 0 TNS in `func` and `bist`, routed and extracted (met); +3.379 ns at typical | R7 |
+| Hold at slow, typical and fast | met | +0.096, +0.093 and +0.020 ns, worst mode at each corner (met) | R7 |
+| Scan shift at 25 MHz | met | setup +3.774 ns at slow (met); four chains shift in simulation | R7 |
+| Board budgets through the pads | TDM 55/60 ns, ring 40/50 ns, status 50 ns, scan 16 ns | met at slow and fast in `func` and `shift` (`doc/pinmap.rst`) | R7 |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over at every corner in every mode (met) | R7 |
+| Clock slew | 150 ps at typical | 95.9 ps worst of 7,749 clock pins (met) | R7 |
+| Clock tree | insertion at most 3.0 ns, register skew at most 1.0 ns, SRAM lead 0.3 to 0.7 ns | 3.600 ns and 1.463 ns (open); leads 0.410 to 0.676 ns (met) | R7 |
+| Stream frame | at most 1,024 cycles | 780 cycles | R7 bench |
+| Busiest hop | at most 16,384 cycles | 13,094 cycles | R7 bench |
+| Output against model | bit-exact | bit-exact on every slot of 200 frames, 16 streams | R7 bench |
+| Mutants | 70% overall and in control | 86.7% and 70.0% | R7 |
+| Coverage | 90% of lines and branches | 98.6% and 97.7% | R7 |
+| Starting utilization | 53% | 53.1% of the frozen core at synthesis; 63.3% at the end | R7 |
+| Die and core | square, core-limited, frozen | core 1893.60 x 1893.78 um, die 2658 um square (`flow/outline.mk`) | R7 |
+| North-east keep-out | 250 x 250 um empty on every layer | empty on every layer of the final GDS (`make check-keepout`) | R7 |
+| Pads | 52, TDM south, ring in west and out east | 52 in pin order, checked | R7 |
+| Standard cells | about 51,000 logic cells (corrected from 32,000) | 51,028 logic cells (99,798 with ABC buffers) | R7 |
+| Power | reported | 60.2 mW at typical with the workload's activity | R7 |
+| Static IR drop | 3% per rail | 0.377% `VDD`, 0.247% `VSS` | R7 |
+| DC current density | technology LEF limits | within limits (`make check-current`) | R7 |
+| Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | R7 |
+| GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean | R7 |
+| Extra DRC rules, strict antenna deck | not part of sign-off | extra rules: 7,168 Metal1 pin shapes off grid and 749 recommended pad exit lengths (listed), one run set unfinished; strict antenna deck 44 markers on 10 gates (listed) | R7's GDS |
 
-Runs are listed in `runs/README.rst`, each with its commit. R6's record is
-`runs/route_r6.rst`.
+Runs are listed in `runs/README.rst`, each with its commit. R7's record is
+`runs/route_r7.rst`, and R8, a rejected clock tree trial, is
+`runs/clock_r8.rst`.
 
 ## RTL freeze
 
@@ -75,7 +72,7 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks, pin map check, `signoff run ... --only lock,design,bench,mutants,coverage`, the flow through placement with its floorplan check, the four-state reset check and `signoff run --early` on the placed database |
-| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (about 2.5 hours on 8 threads in R6); `SIGNOFF_RECORD=1` also records the figures in `runs/signoff.csv` |
+| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (about 2.5 hours on 8 threads in R6, 3 hours in R7 beside another run); `SIGNOFF_RECORD=1` also records the figures in `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | flow stages, each saving its database in `build/flow` |
 | `make check-floorplan`, `check-floorplan-final` | hold the placed or final database to the floorplan and scan targets |
 | `make reset-xcheck` | four-state reset check of the synthesized netlist in Icarus |
@@ -95,50 +92,56 @@ made a link to a cache folder before the first run.
 
 ## What is closed and what is open
 
-Closed in R6:
+Closed in R7:
 
 - the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
   review table (`doc/design_review.rst`), the pin map with flat I/O timing
   (`doc/pinmap.rst`), the power note (`doc/power.rst`) and the integration
-  note (`doc/integration.rst`);
+  note (`doc/integration.rst`), each with R7's figures;
 - the bit-exact reference model with its own checks and the bench vectors;
 - the RTL, which sign-off's `rtl` check pairs with the final netlist register
   by register, and the formal proof of the one change since freeze;
 - the self-checking testbench with mutants at 86.7% overall and 70.0% in
   control logic (the six equivalent survivors are argued in
   `runs/mutants_m4.rst`), and coverage in CI;
-- setup in `func` and `bist` and hold in every mode at every corner, on
-  sign-off's extraction; the ECO stage routes clean and its extraction equals
-  sign-off's;
-- capacitance, the SRAM clock leads (0.399 to 0.673 ns), IR drop, current
-  density, DRC with density, LVS, the keep-out, floorplan, four-state reset,
-  scan shift on four chains and the pin map.
+- setup and hold in every mode at every corner on sign-off's extraction, slew,
+  capacitance, fanout and clock slew; the ECO stage routes clean and its
+  extraction equals sign-off's;
+- the SRAM clock leads (0.410 to 0.676 ns), IR drop, current density, DRC with
+  density, LVS, antennas, the keep-out, floorplan, four-state reset, scan shift
+  on four chains, the pin map, and the hand-off views (`make handoff`, 13
+  views read back).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` or below:
 
-- shift setup -0.105 ns from `scan_en` (the TDM branch sat behind a hold
-  chain), fanout 32 on the ring clock's root buffer, slew on two `table_mem0`
-  data pins and one clock pin at 194 ps (R6; R6b carries a fix for each, see
-  the release section);
-- the clock report's targets: `clk` insertion 3.612 ns against 3.0 and
-  register skew 1.925 ns against 1.0 (R6), from the tree's depth and the
-  second tree behind each clock gate (`runs/route_r6.rst`);
 - sign-off's `routing` check counts the 28 bond pads on TopMetal2 as signal
-  nets above Metal5 (a `tool:` row, seen again with signoff 1.6d in R6); no
+  nets above Metal5 (a `tool:` row, seen again with signoff 1.6d in R7); no
   signal wire lies above Metal5, which the project's floorplan check
   (`routing_layers`) shows on the final database;
-- sign-off's `record` check: R6's figures moved from R4's recorded ones by
-  more than 2%, as the closure work meant; R6b records its own;
+- the clock report's targets: `clk` insertion 3.600 ns against 3.0 and
+  register skew 1.463 ns against 1.0 (R7), from the tree's depth and the
+  separate trees behind the clock gates. Four attempts missed them: a buffer
+  every 100 um (R4, 4.05 ns), every 200 um with far sinks regrouped (R6,
+  R7), every 400 um (tree stage only), and a trunk with delay-balanced trees
+  (R8, skew 1.111 ns but insertion 4.201 ns, `runs/clock_r8.rst`);
+- the stricter antenna deck marks 10 gate points (8 inside SRAMs, one delay
+  cell), and the kit's extra DRC rules mark 7,168 Metal1 pin shapes off the
+  5 nm grid and 749 recommended pad exit lengths; the extra rules' `sg13g2_maximal`
+  run set had not finished after more than three hours
+  (`runs/route_r7.rst`);
 - a listed model miss: tones of 16 to 19 LSB at 0, 4, 8 and 12 kHz from
   fixed-phase floor bins (`model/test_model.py`);
 - not available: scan patterns from ATPG and a fault coverage figure.
 
 ## Release 1.0
 
-Release 1.0 is meant to hold the RTL, the testbench and model, the flow with
-its ECO stage, the sign-off configuration, the documents and the run records.
-The hand-off views are built by `make handoff` and are not committed. It is
-**not a signed-off release**: the open items above stand.
+Release 1.0 holds the RTL, the testbench and model, the flow with its ECO
+stage, the sign-off configuration, the documents and the run records. The
+hand-off views are built by `make handoff` and are not committed. It is
+**not a signed-off release**: the open items above stand. Its release run is
+R7, made from a clean checkout of 956d7e6. The commits after it change only
+the report scripts (the drop map's labels, the strict antenna deck's paths,
+the clock report's SRAM filter) and the documents and records.
 
 Changes since RTL freeze, each with its reason:
 
@@ -152,17 +155,21 @@ Changes since RTL freeze, each with its reason:
 - Estimates at every stage take sign-off's RC scaling (x1.12 slow, x0.88
   fast), since R4's stages each read a different slack on the same wires.
 - Scan: `scan_out` pads are gated by `test_mode` (R3), and the falling-edge
-  TDM flops get their own `scan_en` branch (R4, and its tap point in R6).
+  TDM flops get their own `scan_en` branch, taken from the pad ahead of the
+  hold chain (R4, R6 and R6b).
 - Clock tree: far sinks regrouped beside their drivers and SRAM leads set to
   0.5 ns before routing (R4's 269 ps clock edges and 0.80 ns leads); tree
   buffers over 8 loads split and far registers moved under a nearby sink
-  buffer in the ECO (R6).
+  buffer in the ECO (R6's fanout of 32 and 194 ps clock pin).
 - ECO: extraction as sign-off extracts, each wire kept aside while OpenRCX
   runs (the cause of R4's 117,183 router violations), incremental global
   route, rerouting of changed nets only, slow-net buffers, and a second pass
-  on fresh extraction (R6).
+  on fresh extraction (R6's two SRAM pins with 1.145 ns edges).
 - Own fill in the core for the density rules, and decaps before detailed
   routing.
 - Bench checks for BIST length, read-only fills and overrun, and the scripts
   for pin map timing, power figures, hand-off views, and the extra DRC and
   strict antenna decks.
+- The clock report leaves the SRAM clock pins out by the database's master,
+  since the SRAM Liberty views do not mark them as macros (R7's report first
+  gave a skew of 1.914 ns from an SRAM pin).
