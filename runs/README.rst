@@ -161,7 +161,7 @@ there only shows what the tree's repair must fix.
      - 0
      - +0.096 slow, +0.020 fast (``shift``)
      - 0
-     - router 0, deck 0 with density, LVS clean; strict antenna 44 markers; extra rules partly run
+     - router 0, deck 0 with density, LVS clean; strict antenna 44 markers, extra rules 8,501 markers (listed)
      - 63.3% final, 51,028 logic cells, die 2658 um
    * - R8
      - 77ce173 (clock tree trial, not merged), ``make signoff``

@@ -112,8 +112,29 @@ Both ran on R6b's GDS, which is geometrically identical to R7's.
   sign-off runs, passes them, and the strict copy differs from it only in counting a diode on the net it sits on.
   Which SRAM pin nets the eight points belong to was not traced. They are listed and not repaired. The first attempt failed with no report, because KLayout saved the report
   relative to the GDS's folder; the script now takes absolute paths.
-- ``make drc-extra`` (the kit's full deck with its extra rules, ``--no_density``, 3 processes): every table but
-  the ``sg13g2_maximal`` run set finished. Two tables have markers: ``metal1_pin_Offgrid`` (7,168 Metal1 pin
-  shapes in the top cell off the 5 nm grid) and the recommended pad exit lengths ``Pad.fR`` (749 on Metal2 to
-  TopMetal2, at least 7.0 um recommended). The ``sg13g2_maximal`` run set had been running for more than
-  three hours when this was written and has no result.
+- ``make drc-extra`` (the kit's full deck with its extra rules, ``--no_density``, 3 processes) took 12,208 s, of
+  which the ``sg13g2_maximal`` run set took 12,201 s. The kit's runner exits non-zero on any marker, and the
+  script stopped there before its summary, so the summary below is the script's own parser run by hand on the
+  run's merged report database. The script now prints its summary before it fails, and counts the merged
+  database alone.
+
+  ::
+
+      drc_extra: 8501 markers in 1 report databases
+        M2.c1                    4
+        Pad.d1R                  4
+        Pad.fR_M2                453
+        Pad.fR_M3                52
+        Pad.fR_M4                52
+        Pad.fR_M5                52
+        Pad.fR_TM1               52
+        Pad.fR_TM2               88
+        Pad.kR                   576
+        metal1_pin_Offgrid       7168
+
+  ``M2.c1`` (Metal2 end-cap enclosure of Via1) lies inside the kit's ``RM_IHPSG13_2P_ROWDEC6`` cell of the two
+  2-port SRAMs, and ``Pad.d1R`` and ``Pad.kR`` (recommended pad to Activ space, TopVia2 under the pad) inside the
+  kit's bond pad cells. ``Pad.fR`` is the recommended 7.0 um exit length of the wires at the pads, in the top
+  cell. The 7,168 ``metal1_pin_Offgrid`` markers are Metal1 pin shapes in the top cell off the 5 nm grid, in
+  groups of 144 at the SRAM positions, which points at the SRAM pin shapes that the GDS merge writes at the top
+  level. None of these was repaired; each is listed here, and the kit's own deck in sign-off is clean.

@@ -47,7 +47,7 @@ its own targets, `clk` insertion and register skew. The chip is therefore
 | DC current density | technology LEF limits | within limits (`make check-current`) | R7 |
 | Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | R7 |
 | GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean | R7 |
-| Extra DRC rules, strict antenna deck | not part of sign-off | extra rules: 7,168 Metal1 pin shapes off grid and 749 recommended pad exit lengths (listed), one run set unfinished; strict antenna deck 44 markers on 10 gates (listed) | R7's GDS |
+| Extra DRC rules, strict antenna deck | not part of sign-off | extra rules: 8,501 markers, 7,168 of them Metal1 pin shapes off grid, 1,329 recommended pad rules, 4 inside the kit's SRAM decoder (listed); strict antenna deck 44 markers on 10 gates (listed) | R7's GDS |
 
 Runs are listed in `runs/README.rst`, each with its commit. R7's record is
 `runs/route_r7.rst`, and R8, a rejected clock tree trial, is
@@ -126,8 +126,8 @@ Open, each with its figure in `signoff/pending` or below:
   (R8, skew 1.111 ns but insertion 4.201 ns, `runs/clock_r8.rst`);
 - the stricter antenna deck marks 10 gate points (8 inside SRAMs, one delay
   cell), and the kit's extra DRC rules mark 7,168 Metal1 pin shapes off the
-  5 nm grid and 749 recommended pad exit lengths; the extra rules' `sg13g2_maximal`
-  run set had not finished after more than three hours
+  5 nm grid at the SRAMs, 1,329 places against recommended pad rules and 4
+  end-cap enclosures inside the kit's 2-port SRAM decoder; none is repaired
   (`runs/route_r7.rst`);
 - a listed model miss: tones of 16 to 19 LSB at 0, 4, 8 and 12 kHz from
   fixed-phase floor bins (`model/test_model.py`);
