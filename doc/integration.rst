@@ -414,8 +414,8 @@ which is a fault of the check. Setup and hold are met in every mode at every cor
   the specification, section Clock tree.
 - The reference model, and so the chip, puts tones of 16 to 19 LSB at 0, 4, 8 and 12 kHz from fixed-phase
   floor bins (model checks).
-- The kit's extra DRC rules, run once on the release GDS, mark 7,168 Metal1 pin shapes off the 5 nm grid at the
-  SRAMs, 1,329 places against recommended pad rules (exit length, TopVia2 under the pad, pad to Activ space)
+- The kit's extra DRC rules, run once on the release GDS, mark 7,168 Metal1 pin shapes off the 5 nm grid inside the
+  kit's SRAM layouts, 1,329 places against recommended pad rules (exit length, TopVia2 under the pad, pad to Activ space)
   and 4 Metal2 end-cap enclosures inside the kit's 2-port SRAM row decoder. None is repaired. The
   stricter antenna deck marks 10 gate points, 8 inside SRAMs and one delay cell's input (R7's GDS).
 - Not available: scan patterns from ATPG and a fault coverage figure. Scan is checked only by shifting

@@ -135,6 +135,7 @@ Both ran on R6b's GDS, which is geometrically identical to R7's.
   ``M2.c1`` (Metal2 end-cap enclosure of Via1) lies inside the kit's ``RM_IHPSG13_2P_ROWDEC6`` cell of the two
   2-port SRAMs, and ``Pad.d1R`` and ``Pad.kR`` (recommended pad to Activ space, TopVia2 under the pad) inside the
   kit's bond pad cells. ``Pad.fR`` is the recommended 7.0 um exit length of the wires at the pads, in the top
-  cell. The 7,168 ``metal1_pin_Offgrid`` markers are Metal1 pin shapes in the top cell off the 5 nm grid, in
-  groups of 144 at the SRAM positions, which points at the SRAM pin shapes that the GDS merge writes at the top
-  level. None of these was repaired; each is listed here, and the kit's own deck in sign-off is clean.
+  cell. The 7,168 ``metal1_pin_Offgrid`` markers come in groups of 144 at the SRAM positions, and the top cell
+  holds no Metal1 pin shape of its own. The SRAMs are placed on the 5 nm grid (the 256 x 64 SRAM at (1489.92,
+  1799.28) um), and a marker at (1969.471, 1833.48) um lies at (479.551, 34.2) um inside that macro, so the
+  off-grid pin shapes are the kit's SRAM layouts' own. None of these was repaired; each is listed here, and the kit's own deck in sign-off is clean.

@@ -126,7 +126,7 @@ Open, each with its figure in `signoff/pending` or below:
   (R8, skew 1.111 ns but insertion 4.201 ns, `runs/clock_r8.rst`);
 - the stricter antenna deck marks 10 gate points (8 inside SRAMs, one delay
   cell), and the kit's extra DRC rules mark 7,168 Metal1 pin shapes off the
-  5 nm grid at the SRAMs, 1,329 places against recommended pad rules and 4
+  5 nm grid inside the kit's SRAM layouts, 1,329 places against recommended pad rules and 4
   end-cap enclosures inside the kit's 2-port SRAM decoder; none is repaired
   (`runs/route_r7.rst`);
 - a listed model miss: tones of 16 to 19 LSB at 0, 4, 8 and 12 kHz from
