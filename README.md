@@ -11,7 +11,7 @@ SG13G2: a QFN-52 pad ring, nine SRAMs and the core, clocked at 120 MHz.
 
 The picture shows the routed chip of run R7 with its seal ring and fill (pad
 ring, five SRAM rows, the empty north-east keep-out). R7 is the release run:
-`make signoff` from a clean checkout of 956d7e6
+`make signoff` from a clean checkout of commit 956d7e6
 (`runs/route_r7.rst`). Its sign-off run ended **SIGNOFF OPEN** with 29 checks passed. Setup
 and hold are met in every mode at every corner on sign-off's extraction, and
 slew, capacitance, fanout, clock slew, IR drop, DRC and LVS pass. The one
