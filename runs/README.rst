@@ -172,8 +172,17 @@ there only shows what the tree's repair must fix.
      - 0
      - not run
      - ``clk`` skew 1.111 ns, insertion 4.201 ns (``clock_r8.rst``)
+   * - R9
+     - 7544e3a, ``make signoff``
+     - ECO; GDS and sign-off not finished at stop
+     - +0.227 on the ECO's extraction
+     - 0
+     - +0.096 slow, +0.076 fast (``func``)
+     - 0
+     - not run
+     - final routed database equal to R7's (``route_r7.rst``)
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7), ``clock_r8.rst`` (R8). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

@@ -139,3 +139,13 @@ Both ran on R6b's GDS, which is geometrically identical to R7's.
   holds no Metal1 pin shape of its own. The SRAMs are placed on the 5 nm grid (the 256 x 64 SRAM at (1489.92,
   1799.28) um), and a marker at (1969.471, 1833.48) um lies at (479.551, 34.2) um inside that macro, so the
   off-grid pin shapes are the kit's SRAM layouts' own. None of these was repaired; each is listed here, and the kit's own deck in sign-off is clean.
+
+Repeat at the release scripts
+-----------------------------
+
+R9 repeated ``make signoff`` from a clean checkout of 7544e3a, which carries the report-script fixes made after
+R7 (the drop map's labels, the strict antenna deck's paths, the clock report's SRAM filter). Synthesis took 251 s,
+placement 384 s, the clock tree 381 s and routing 3,796 s, and its routed database before the ECO is byte for byte R7's (``5_3_route_before_eco.odb``, same
+MD5). Its ECO (3,594 s) ended at setup +0.227 ns and hold +0.096 ns at slow and hold +0.076 ns at fast on its own
+extraction, as R7's, and its final routed database ``5_route.odb`` also has R7's MD5. Its GDS and sign-off run were still going when work stopped, so R9 has no verdict of its
+own.

@@ -141,7 +141,9 @@ hand-off views are built by `make handoff` and are not committed. It is
 **not a signed-off release**: the open items above stand. Its release run is
 R7, made from a clean checkout of 956d7e6. The commits after it change only
 the report scripts (the drop map's labels, the strict antenna deck's paths,
-the clock report's SRAM filter) and the documents and records.
+the extra DRC summary, the clock report's SRAM filter) and the documents and
+records. R9 repeated `make signoff` at 7544e3a and reproduced R7's final routed
+database byte for byte; its GDS and sign-off had not finished at stop (`runs/route_r7.rst`).
 
 Changes since RTL freeze, each with its reason:
 
