@@ -303,6 +303,8 @@ Analysis
    LSB of rounding noise to a magnitude of 7 with a fixed phase. Such bins then
    estimate exact bin frequencies and put spurious tones at 0, 4, 8 and 12 kHz
    and retune weak parts of real tones.
+6. Floor rule (release 1.1, see `Floor rule`_): ``A[k] = 0`` if
+   ``A[k] < FLOOR``, with ``FLOOR = 3``. The phase ``P[k]`` is kept as it is.
 
 Frequency estimate
 ~~~~~~~~~~~~~~~~~~
@@ -355,10 +357,15 @@ that the stream's previous frame stored (0 after the memory clear):
   ``R'[b] = (R'[b-1] + 0x8000) mod 65536``, half a turn from the lower bin
   of its pair so that the pair does not cancel. ``R[b]`` is replaced by
   ``R'[b]``.
+* Rotation phase ``r[b] = R'[b]`` for ``b = 1..63``. Target bin 0 is rotated by
+  ``r[0] = 0x8000`` if the phase ``P[0]`` of source bin 0 in the same stream
+  frame lies in 0x4000 to 0xBFFF (a negative real part), else by ``r[0] = 0``
+  (release 1.1, see `Floor rule`_; release 1.0 rotates it by ``R'[0]``).
+  ``R[0]`` is still replaced by ``R'[0]``.
 * Rotation CORDIC, internal width 20 bits, with ``m = satu16(M[b])``:
 
-  * quadrant: if ``R'[b]`` is in 0x4000 to 0xBFFF, ``z = R'[b] - 0x8000``
-    and ``neg = 1``, else ``z = R'[b]`` as a signed 16-bit value and ``neg = 0``;
+  * quadrant: if ``r[b]`` is in 0x4000 to 0xBFFF, ``z = r[b] - 0x8000``
+    and ``neg = 1``, else ``z = r[b]`` as a signed 16-bit value and ``neg = 0``;
   * ``x = (m * KINV + 32768) >> 16``, ``y = 0``;
   * for ``i = 0..ITERATIONS-1``: if ``z >= 0``: ``x, y, z = x - (y >> i),
     y + (x >> i), z - ATAN[i]``; else ``x, y, z = x + (y >> i),
@@ -395,6 +402,62 @@ that the stream's previous frame stored (0 after the memory clear):
 A tone keeps its frequency through an identity table (``T[i] = 256 i``, the
 table entry in 1/1024 bin for quarter bin ``i``), because the synthesis phase
 of each target bin advances by the estimated frequency.
+
+Floor rule
+~~~~~~~~~~
+
+Release 1.1 adds two steps to release 1.0's arithmetic: source bins whose
+magnitude is below ``FLOOR = 3`` are silent (analysis step 5), and target bin 0
+is rotated by the sign of source bin 0 rather than by an advanced phase
+(synthesis). Both are fixed: there is no register for them, so they have no
+reset value, and no stream can turn them off.
+
+Reason. Through an identity table a 1,156 Hz tone at amplitude 8,000 gave
+lines of 16 to 23 LSB at 0, 4, 8 and 12 kHz in release 1.0, about 54 dB below
+the tone and audible at a listener's gain in quiet passages. The model shows
+two causes:
+
+* Quiet bins. After the vectoring guard bits a bin far from any signal still
+  holds a magnitude of 0, 1 or 2 from rounding alone (in that case 2,098 of
+  4,080 far bins held 2, and none held more). Such a bin takes no frequency
+  from a neighbour, so its target bin advances by ``4096 b`` a hop, a whole
+  number of turns every 16 hops: all of them add up in phase at the hop rate
+  (4 kHz) and its harmonics. Taking a magnitude under 3 as 0 leaves 0.1 to
+  0.2 LSB at 4, 8 and 12 kHz.
+* Bin 0. Source bin 0 is real, and the tone's leakage into it changes sign from
+  frame to frame. Its frequency is not estimated (``idx = 0``), so its target
+  bin's phase never advances, and release 1.0 rebuilt it with one sign: the
+  leakage is rectified into a DC line (18 LSB here, whatever the threshold up
+  to 8). Rotating target bin 0 by the sign of ``X[0]`` rebuilds it with its
+  sign. The same rectification gave a 250 Hz tone at amplitude 8,000 a DC line
+  of 3,415 in release 1.0 (none in release 1.1), and a 100 Hz tone a DC line of
+  7,022 (816 in release 1.1).
+
+Threshold. ``FLOOR`` is the smallest value that removes the rounding floor
+(magnitudes up to 2). The vectoring CORDIC gives no magnitude of 3 (it maps
+``|X[k]|`` of 1 and 2 to 2, and 3 to 4), so the smallest magnitude kept is 4,
+and the rule removes only what the analysis cannot resolve: a tone keeps at
+least one bin from an input amplitude of about 8 LSB (-72 dBFS) up. Below that, release
+1.0's output at the tone's frequency was mostly its own floor lines. A larger
+threshold would remove more of a weak tone's skirt and buys nothing against the
+floor. The tone of amplitude 300 (model check ``test_weak_bins_keep_tone``) has
+bins of up to 70 and keeps its frequency.
+
+Resets and fades. After a memory clear every history sample and stored phase
+is 0, so the first frames of a stream hold bins of magnitude 0: the rule changes
+nothing there. A fade-in from silence is silent until its strongest bin reaches
+3 (in the model, a 1,156 Hz tone rising from 0 to 4,000 in 1,000 samples gave
+its first output 72 samples in rather than 33), and its output then follows
+release 1.0's within 1% of the RMS in each block of 128 samples. A fade-out ends
+the same way. The sign of bin 0 is taken afresh in every stream frame; no state
+carries it from one frame to the next.
+
+Where it acts. The threshold is applied in the frequency estimate unit as it
+registers ``A[k]`` for the remap, so the remap, the accumulator flags ``w0`` and
+``w1`` and the synthesis all see the silent bin as 0. The sign of ``P[0]`` is
+registered beside it and held by the remap for the stream frame, which applies
+it to the rotation request of target bin 0. Neither adds a pipeline stage, a
+memory access or a cycle to the frame.
 
 Schedule
 --------

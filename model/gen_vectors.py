@@ -75,7 +75,7 @@ def silence():
 
 # SCENARIOS (name, frames, enables, streams of (signal, table))
 
-def scenarios():
+def scenarios(floor_rule=False):
     workload = [
         (tone(1156, 8000), IDENTITY),
         (tone(4000, 12000), TO_10_5),
@@ -131,7 +131,7 @@ def scenarios():
         weak.append((signal, table))
     edge = [(tone(hertz, 12000), table) for hertz in (15950, 15975, 15992.5, 15937.5)
             for table in (IDENTITY, LAST_ENTRY, THIRD_ABOVE_6, INVERT)]
-    return [
+    cases = [
         ("workload", 260, 0xFFFF, workload),
         ("r1_fraction", 200, 0x0FFF, r1),
         ("r2_between_points", 200, 0xFFFF, r2),
@@ -139,6 +139,37 @@ def scenarios():
         ("r13_many_to_one", 160, 0xFFFF, r13),
         ("weak_bins", 200, 0xFFFF, weak),
         ("index_saturation", 160, 0xFFFF, edge),
+    ]
+    if floor_rule:
+        cases.append(("floor_rule", 200, 0xFFFF, floor_case()))
+    return cases
+
+
+def ramp(start_frame, frames, part):
+    return lambda t: min(max(t - start_frame, 0) / frames, 1.0) * part(t)
+
+
+def floor_case():
+    """Release 1.1's floor rule at the ports: quiet bins around tones, tones whose strongest
+    bins sit just under and just over FLOOR, low tones whose leakage into bin 0 changes sign,
+    fades from silence, and silence."""
+    return [
+        (tone(1156, 8000), IDENTITY),                       # the floor lines' case
+        (tone(4075, 300), IDENTITY),                        # weak tone, bins up to about 70
+        (tone(4075, 6), IDENTITY),                          # strongest bin 2: silent
+        (tone(4075, 8), IDENTITY),                          # strongest bin 3: kept
+        (tone(2600, 7), IDENTITY),                          # bins of 2 and 3 from frame to frame
+        (tone(6200, 9), TO_10_5),
+        (tones(tone(1156, 8000), noise(3, 40)), IDENTITY),  # floor of noise around a tone
+        (noise(5, 41), IDENTITY),                           # noise at the floor
+        (tone(250, 8000), IDENTITY),                        # bin 0 leakage changes sign
+        (tone(100, 8000), IDENTITY),
+        (tones(tone(100, 6000), tone(3000, 6000)), HALF_ABOVE_12),
+        (lambda t: 5000.0, IDENTITY),                       # DC keeps its sign
+        (lambda t: -5000.0, IDENTITY),
+        (ramp(20, 120, tone(1156, 4000)), IDENTITY),        # fade-in from silence
+        (ramp(40, 100, tone(9000, 3000)), TO_10_3),
+        (silence(), IDENTITY),
     ]
 
 
@@ -159,8 +190,8 @@ def write_lines(path, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-def generate(name, frames, enables, streams, folder):
-    chip = model.Chip()
+def generate(name, frames, enables, streams, folder, floor_rule=False):
+    chip = model.Chip(floor_rule=floor_rule)
     fills = []
     for stream, (_, segments) in enumerate(streams):
         for entry, start, step, count in segments:
@@ -171,10 +202,19 @@ def generate(name, frames, enables, streams, folder):
 
     inputs = []
     outputs = []
+    magnitudes = set()
     for F in range(frames):
         samples = [model.sat16(int(round(signal(F)))) for signal, _ in streams]
         inputs.extend(hex16(x) for x in samples)
         outputs.extend(hex16(y) for y in chip.frame_event(samples))
+        for result in chip.last.values():
+            magnitudes.update(result["A_vec"])
+    if name == "floor_rule":
+        # the case must reach both sides of the threshold: 2 is silent, and 4 is the smallest
+        # magnitude kept, since the vectoring CORDIC gives no 3
+        for value in (model.FLOOR - 1, model.FLOOR + 1):
+            if value not in magnitudes:
+                raise SystemExit("floor_rule: no bin of magnitude %d" % value)
 
     prefix = os.path.join(folder, name)
     write_lines(prefix + ".cfg.hex", ["%08x" % frames, "%08x" % enables, "%08x" % chip.iterations])
@@ -185,10 +225,14 @@ def generate(name, frames, enables, streams, folder):
 
 
 def main():
-    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "tests", "cases")
+    # gen_vectors.py [FOLDER] [--floor-rule]: release 1.0's vectors into tests/cases, or with
+    # --floor-rule release 1.1's (the ECO's), which add the floor_rule case
+    args = [a for a in sys.argv[1:] if a != "--floor-rule"]
+    floor_rule = "--floor-rule" in sys.argv[1:]
+    folder = args[0] if args else os.path.join(ROOT, "tests", "cases")
     os.makedirs(folder, exist_ok=True)
-    for name, frames, enables, streams in scenarios():
-        generate(name, frames, enables, streams, folder)
+    for name, frames, enables, streams in scenarios(floor_rule):
+        generate(name, frames, enables, streams, folder, floor_rule)
 
 
 if __name__ == "__main__":

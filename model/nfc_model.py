@@ -16,6 +16,10 @@ HOP = 8
 ITERATIONS = 10
 ACCUMULATOR_MAX = (1 << 20) - 1
 
+# Floor rule (release 1.1): a source bin whose magnitude is below FLOOR adds nothing to the
+# remap, and target bin 0 is rotated by the sign of source bin 0. Release 1.0 has neither.
+FLOOR = 3
+
 BIT_REVERSE = [int(format(i, "06b")[::-1], 2) for i in range(64)]
 
 
@@ -106,6 +110,24 @@ def cordic_vector(re, im, iterations=ITERATIONS):
         else:
             x, y, z = wrap20(x - (y >> i)), wrap20(y + (x >> i)), z - ATAN[i]
     return satu16((x * KINV + (1 << 17)) >> 18), z % 65536
+
+
+# FLOOR RULE
+
+def floor_magnitude(magnitude):
+    """A source bin below FLOOR is taken as silent: its magnitude is 0 from the remap on."""
+    return 0 if magnitude < FLOOR else magnitude
+
+
+def bin0_sign(phase):
+    """1 where the vectoring phase of source bin 0 lies in the left half-plane (a negative real part)."""
+    return ((phase >> 15) ^ (phase >> 14)) & 1
+
+
+def rotation_phases(R_new, sign0):
+    """Target bin 0 is real: it is rotated by 0 or half a turn, after the sign of source bin 0.
+    Its stored synthesis phase R_new[0] is kept as it was advanced."""
+    return [sign0 << 15] + list(R_new[1:])
 
 
 # FREQUENCY ESTIMATE AND REMAP
@@ -227,21 +249,25 @@ def synth_window(v):
 
 # ONE STREAM FRAME
 
-def stream_frame(x128, table256, Q, R, iterations=ITERATIONS):
+def stream_frame(x128, table256, Q, R, iterations=ITERATIONS, floor_rule=True):
     """Run one stream frame from the 128 history samples to the windowed output.
 
     Q and R are the analysis and synthesis phases stored by the stream's
     previous frame. The result holds every intermediate value by name, with the
-    new phases in "Q" and "R" and the overlap-add addends in "w".
+    new phases in "Q" and "R" and the overlap-add addends in "w". floor_rule
+    False gives release 1.0's arithmetic.
     """
     z = window_pack(x128)
     Z = fft64(z)
     X = split(Z)
 
-    A, P, idx, res, fq = [], [], [], [], []
+    A, A_vec, P, idx, res, fq = [], [], [], [], [], []
     for k in range(BINS):
         magnitude, phase = cordic_vector(X[k][0], X[k][1], iterations)
         index, residual, frequency = freq_estimate(k, phase, Q[k])
+        A_vec.append(magnitude)
+        if floor_rule:
+            magnitude = floor_magnitude(magnitude)
         A.append(magnitude)
         P.append(phase)
         idx.append(index)
@@ -250,14 +276,15 @@ def stream_frame(x128, table256, Q, R, iterations=ITERATIONS):
 
     M, TF, V, L = remap_frame(A, idx, res, table256)
     R_new, mags = synth_phases(M, TF, V, L, R)
-    Y = [cordic_rotate(mags[b], R_new[b], iterations) for b in range(BINS)]
+    rot = rotation_phases(R_new, bin0_sign(P[0])) if floor_rule else R_new
+    Y = [cordic_rotate(mags[b], rot[b], iterations) for b in range(BINS)]
     Zp = merge(Y)
     zp = ifft64(Zp)
     v = unpack(zp)
     w = synth_window(v)
     return {
-        "z": z, "Z": Z, "X": X, "A": A, "P": P, "idx": idx, "res": res,
-        "fq": fq, "M": M, "TF": TF, "V": V, "L": L, "mags": mags, "Y": Y,
+        "z": z, "Z": Z, "X": X, "A_vec": A_vec, "A": A, "P": P, "idx": idx, "res": res,
+        "fq": fq, "rot": rot, "M": M, "TF": TF, "V": V, "L": L, "mags": mags, "Y": Y,
         "Zp": Zp, "zp": zp, "v": v, "w": w, "Q": P, "R": R_new,
     }
 
@@ -265,8 +292,9 @@ def stream_frame(x128, table256, Q, R, iterations=ITERATIONS):
 # CHIP
 
 class Chip:
-    def __init__(self, iterations=ITERATIONS):
+    def __init__(self, iterations=ITERATIONS, floor_rule=True):
         self.iterations = iterations
+        self.floor_rule = floor_rule
         self.enables = 0
         self.tables = [[0] * 256 for _ in range(STREAMS)]
         self.frame = 0
@@ -317,7 +345,7 @@ class Chip:
         history = self.history[s]
         x128 = [history[(F + 1 + n) % FRAME] for n in range(FRAME)]
         result = stream_frame(x128, self.tables[s], self.analysis_phases[s],
-                              self.synthesis_phases[s], self.iterations)
+                              self.synthesis_phases[s], self.iterations, self.floor_rule)
         self.analysis_phases[s] = result["Q"]
         self.synthesis_phases[s] = result["R"]
         sums = self.overlap_add[s]

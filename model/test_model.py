@@ -10,14 +10,7 @@ import nfc_model as model
 
 # Checks that the specified arithmetic fails. Each stays here, with its
 # failing case, until the specification is changed.
-EXPECTED_MISSES = {
-    "test_floor_makes_no_tones": (
-        "a 1,156 Hz tone at amplitude 8000 (output 9,616) also gives tones of "
-        "amplitude 16 to 19 at 0, 4, 8 and 12 kHz, about 54 dB down, because "
-        "quiet bins still hold a fixed-phase magnitude of 1 to 2 LSB after the "
-        "vectoring guard bits"
-    ),
-}
+EXPECTED_MISSES = {}
 
 IDENTITY = [256 * i for i in range(256)]
 SETTLED = 288
@@ -31,8 +24,8 @@ def tone(bins, amplitude, count, phase=0.0):
             for t in range(count)]
 
 
-def run_stream(samples, table, stream=0):
-    chip = model.Chip()
+def run_stream(samples, table, stream=0, floor_rule=True):
+    chip = model.Chip(floor_rule=floor_rule)
     chip.enables = 1 << stream
     chip.tables[stream] = list(table)
     outputs = []
@@ -106,6 +99,37 @@ def test_floor_makes_no_tones():
     samples = settled(outputs)
     spurious = max(amplitude_at(samples, bins) for bins in (0, 16, 32, 48))
     assert spurious < 8, spurious
+
+
+def test_floor_threshold():
+    # magnitudes up to 2 are the rounding floor; 3 is kept
+    assert [model.floor_magnitude(a) for a in (0, 1, 2, 3, 4, 65535)] == [0, 0, 0, 3, 4, 65535]
+    # a quiet input keeps its strongest bin from an amplitude of 8 up
+    for amplitude, kept in ((6, False), (8, True), (10, True)):
+        _, records = run_stream(tone(16.3, amplitude, SETTLED + WINDOW), IDENTITY)
+        assert (max(max(r["A"]) for r in records[20:]) >= model.FLOOR) == kept, amplitude
+
+
+def test_low_tone_makes_no_dc():
+    # bin 0 is rebuilt with its sign, so a low tone's leakage into it is not rectified into DC
+    for bins, bound in ((1.0, 0.001), (0.4, 0.2)):
+        outputs, _ = run_stream(tone(bins, 8000, SETTLED + WINDOW), IDENTITY)
+        samples = settled(outputs)
+        assert amplitude_at(samples, 0) < bound * amplitude_at(samples, bins), bins
+
+
+def test_fade_in_follows():
+    # a tone rising from silence: silent while every bin is under FLOOR, then within 1% of the
+    # arithmetic without the rule, block by block
+    count = 1152
+    ramp = [int(round(min(1.0, t / 1000) * 4000 * math.sin(2 * math.pi * 4.624 * t / 128)))
+            for t in range(count)]
+    with_rule, _ = run_stream(ramp, IDENTITY)
+    without, _ = run_stream(ramp, IDENTITY, floor_rule=False)
+    for start in range(256, count, 128):
+        a = math.sqrt(sum(v * v for v in with_rule[start:start + 128]))
+        b = math.sqrt(sum(v * v for v in without[start:start + 128]))
+        assert abs(a - b) < 0.01 * b, (start, a, b)
 
 
 # FRACTIONAL TARGET
@@ -224,14 +248,28 @@ def read_hex(path, signed=False):
     return values
 
 
+def vector_sets():
+    """The committed vectors are release 1.0's, made without the floor rule. NFC_ECO_VECTORS names
+    a folder of release 1.1's vectors (the ECO's patched copy), which are checked with the rule."""
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    sets = [(os.path.join(root, "tests", "cases"), False)]
+    if os.environ.get("NFC_ECO_VECTORS"):
+        sets.append((os.environ["NFC_ECO_VECTORS"], True))
+    return sets
+
+
 def test_vectors_match_model():
-    folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    for folder, floor_rule in vector_sets():
+        check_vectors(folder, floor_rule)
+
+
+def check_vectors(folder, floor_rule):
     names = sorted(entry[:-len(".cfg.hex")] for entry in os.listdir(folder) if entry.endswith(".cfg.hex"))
     assert names
     for name in names:
         prefix = os.path.join(folder, name)
         frames, enables, iterations = read_hex(prefix + ".cfg.hex")
-        chip = model.Chip(iterations)
+        chip = model.Chip(iterations, floor_rule)
         chip.enables = enables
         for word in read_hex(prefix + ".fill.hex"):
             count = word >> 48
