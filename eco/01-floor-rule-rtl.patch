@@ -1,0 +1,107 @@
+diff -ruN a/rtl/freq_est.sv b/rtl/freq_est.sv
+--- a/rtl/freq_est.sv
++++ b/rtl/freq_est.sv
+@@ -14,6 +14,7 @@
+   output logic        est_valid,
+   output logic [5:0]  est_index,
+   output logic [15:0] est_mag,
++  output logic        est_sign,
+   output logic [7:0]  est_idx,
+   output logic [7:0]  est_res,
+ 
+@@ -179,9 +180,13 @@
+   end
+ 
+   // OUTPUT
++  // Magnitudes under FLOOR are the rounding floor of the vectoring and are passed on as 0.
++  localparam logic [15:0] FLOOR = 16'd3;
++
+   logic        est_valid_reg;
+   logic [5:0]  est_index_reg;
+   logic [15:0] est_mag_reg;
++  logic        est_sign_reg;   // phase in the left half-plane
+   logic [7:0]  est_idx_reg;
+   logic [7:0]  est_res_reg;
+ 
+@@ -195,7 +200,8 @@
+ 
+   always_ff @(posedge clk) begin
+     est_index_reg <= bin;
+-    est_mag_reg <= wait_mag_reg[DELAY-1];
++    est_mag_reg <= (wait_mag_reg[DELAY-1] < FLOOR) ? 16'd0 : wait_mag_reg[DELAY-1];
++    est_sign_reg <= wait_phase_reg[DELAY-1][15] ^ wait_phase_reg[DELAY-1][14];
+     est_idx_reg <= index;
+     est_res_reg <= residual;
+   end
+@@ -203,6 +209,7 @@
+   assign est_valid = est_valid_reg;
+   assign est_index = est_index_reg;
+   assign est_mag = est_mag_reg;
++  assign est_sign = est_sign_reg;
+   assign est_idx = est_idx_reg;
+   assign est_res = est_res_reg;
+ 
+diff -ruN a/rtl/lowick_core.sv b/rtl/lowick_core.sv
+--- a/rtl/lowick_core.sv
++++ b/rtl/lowick_core.sv
+@@ -183,6 +183,7 @@
+   logic         est_valid;
+   logic [5:0]   est_index;
+   logic [15:0]  est_mag;
++  logic         est_sign;
+   logic [7:0]   est_idx;
+   logic [7:0]   est_res;
+   logic         rot_valid;
+@@ -546,6 +547,7 @@
+     .est_valid             (est_valid),
+     .est_index             (est_index),
+     .est_mag               (est_mag),
++    .est_sign              (est_sign),
+     .est_idx               (est_idx),
+     .est_res               (est_res),
+     .mem_clear             (mem_clear),
+@@ -567,6 +569,7 @@
+     .est_valid             (est_valid),
+     .est_index             (est_index),
+     .est_mag               (est_mag),
++    .est_sign              (est_sign),
+     .est_idx               (est_idx),
+     .est_res               (est_res),
+     .rot_valid             (rot_valid),
+diff -ruN a/rtl/remap.sv b/rtl/remap.sv
+--- a/rtl/remap.sv
++++ b/rtl/remap.sv
+@@ -9,6 +9,7 @@
+   input  logic        est_valid,
+   input  logic [5:0]  est_index,
+   input  logic [15:0] est_mag,
++  input  logic        est_sign,
+   input  logic [7:0]  est_idx,
+   input  logic [7:0]  est_res,
+ 
+@@ -539,9 +540,24 @@
+     rot_phase_reg <= new_phase;
+   end
+ 
++  // BIN 0 SIGN
++  // Target bin 0 is real, so it is rotated by 0 or half a turn after the sign of source bin 0. The sign is held
++  // from bin 63 on for the whole pass, so that the next stream's bin 0 cannot replace it first.
++  logic bin0_sign_reg;
++  logic pass_sign_reg;
++
++  always_ff @(posedge clk) begin
++    if (est_valid && est_index == 6'd0) begin
++      bin0_sign_reg <= est_sign;
++    end
++    if (est_valid && est_index == 6'd63) begin
++      pass_sign_reg <= bin0_sign_reg;
++    end
++  end
++
+   assign rot_valid = rot_valid_reg;
+   assign rot_tag = rot_tag_reg;
+   assign rot_mag = rot_mag_reg;
+-  assign rot_phase = rot_phase_reg;
++  assign rot_phase = (rot_tag_reg == 6'd0) ? {pass_sign_reg, 15'd0} : rot_phase_reg;
+ 
+ endmodule
