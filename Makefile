@@ -185,6 +185,27 @@ HANDOFF = build/handoff
 handoff:
 	FLOW_RESULTS=$(FLOW_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT) HANDOFF=$(HANDOFF) scripts/handoff.sh
 
+# RELEASE 1.1 (ECO)
+# The floor rule as patches in eco/ on a copy of the release's RTL, bench and vectors, checked by the model and
+# by its own sign-off configuration.
+ECO_WORK = build/eco1
+
+.PHONY: eco-tree eco-vectors-patch eco-model-check eco-bench eco-ci-signoff
+eco-tree:
+	ECO_SRC=$(ECO_WORK)/src scripts/eco_tree.sh
+
+eco-vectors-patch:
+	scripts/eco_vectors_patch.sh
+
+eco-model-check: eco-tree
+	NFC_ECO_VECTORS=$(ECO_WORK)/src/tests/cases python3 model/test_model.py
+
+eco-bench: eco-tree
+	signoff run signoff/lowick_chip-eco1.toml --only lock,design,bench --out build/signoff/eco1-bench
+
+eco-ci-signoff: eco-tree
+	signoff run signoff/lowick_chip-eco1.toml --only lock,design,bench --out build/signoff/eco1-ci
+
 # CHECKS BEYOND SIGN-OFF
 # The kit's extra DRC rules (over an hour on this die) and a stricter antenna deck, on the final GDS.
 .PHONY: drc-extra antenna-strict
