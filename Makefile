@@ -206,6 +206,8 @@ eco-bench: eco-tree
 eco-ci-signoff: eco-tree
 	signoff run signoff/lowick_chip-eco1.toml --only lock,design,bench --out build/signoff/eco1-ci
 
+# RELEASE 1.1 LAYOUT
+
 # CHECKS BEYOND SIGN-OFF
 # The kit's extra DRC rules (over an hour on this die) and a stricter antenna deck, on the final GDS.
 .PHONY: drc-extra antenna-strict
