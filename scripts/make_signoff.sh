@@ -40,6 +40,26 @@ for check in check-floorplan-final reset-xcheck scan-shift check-keepout check-c
   run_stage $check make --no-print-directory $MAKE_ARGS SIGNOFF_OUT=$work/signoff_full $check || failed=1
 done
 
+# RELEASE 1.1
+# The floor rule's ECO on the release's final database, its own sign-off (mutants and coverage of the patched copy
+# among its checks) and the same project checks on its layout.
+eco_work=${ECO_WORK:-build/eco1}
+eco_results=$eco_work/flow/results/ihp-sg13g2/lowick_chip/eco1
+eco_out=$eco_work/signoff_full
+if ! run_stage eco1 make --no-print-directory $MAKE_ARGS ECO_WORK=$eco_work eco1; then
+  echo "make_signoff: stopped at eco1, see $work/make_eco1.log"
+  cat "$times"
+  exit 1
+fi
+run_stage eco1-signoff signoff run signoff/lowick_chip-eco1.toml -D work=$work -D eco=$eco_work --out $eco_out || failed=1
+ECO_MAKE_ARGS="$MAKE_ARGS FLOW_RESULTS=$eco_results SIGNOFF_OUT=$eco_out"
+run_stage eco1-check-floorplan-final make --no-print-directory $ECO_MAKE_ARGS check-floorplan-final || failed=1
+run_stage eco1-reset-xcheck scripts/reset_xcheck.sh $eco_work/synth/results/ihp-sg13g2/lowick_chip/base/1_2_yosys.v || failed=1
+for check in scan-shift check-keepout check-current clock-report; do
+  run_stage eco1-$check make --no-print-directory $ECO_MAKE_ARGS $check || failed=1
+done
+run_stage eco1-pinmap-timing python3 scripts/pinmap_timing.py $eco_out --work $eco_work/pinmap_timing --threads 2 || failed=1
+
 echo "stage times in $times"
 cat "$times"
 exit $failed
