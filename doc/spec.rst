@@ -357,10 +357,11 @@ that the stream's previous frame stored (0 after the memory clear):
   ``R'[b] = (R'[b-1] + 0x8000) mod 65536``, half a turn from the lower bin
   of its pair so that the pair does not cancel. ``R[b]`` is replaced by
   ``R'[b]``.
-* Rotation phase ``r[b] = R'[b]`` for ``b = 1..63``. Target bin 0 is rotated by
-  ``r[0] = 0x8000`` if the phase ``P[0]`` of source bin 0 in the same stream
-  frame lies in 0x4000 to 0xBFFF (a negative real part), else by ``r[0] = 0``
-  (release 1.1, see `Floor rule`_; release 1.0 rotates it by ``R'[0]``).
+* Rotation phase ``r[b] = R'[b]``, except for target bin 0 where source bin 0
+  was the last source bin to win it (``w0`` with ``b0 = 0``) and ``L[1] = 0``.
+  That bin is rotated by ``r[0] = 0x8000`` if the phase ``P[0]`` of source bin
+  0 in the same stream frame lies in 0x4000 to 0xBFFF, else by ``r[0] = 0``
+  (release 1.1, see `Floor rule`_; release 1.0 always rotates by ``R'[0]``).
   ``R[0]`` is still replaced by ``R'[0]``.
 * Rotation CORDIC, internal width 20 bits, with ``m = satu16(M[b])``:
 
@@ -407,10 +408,10 @@ Floor rule
 ~~~~~~~~~~
 
 Release 1.1 adds two steps to release 1.0's arithmetic: source bins whose
-magnitude is below ``FLOOR = 3`` are silent (analysis step 5), and target bin 0
-is rotated by the sign of source bin 0 rather than by an advanced phase
-(synthesis). Both are fixed: there is no register for them, so they have no
-reset value, and no stream can turn them off.
+magnitude is below ``FLOOR = 3`` are silent (analysis step 6), and target bin 0,
+where source bin 0 owns it, is rotated by the sign of source bin 0 rather than
+by an advanced phase (synthesis). Both are fixed: no configuration register
+sets them, so they have no reset value, and no stream can turn them off.
 
 Reason. Through an identity table a 1,156 Hz tone at amplitude 8,000 gave
 lines of 16 to 23 LSB at 0, 4, 8 and 12 kHz in release 1.0, about 54 dB below
@@ -429,13 +430,23 @@ two causes:
   bin's phase never advances, and release 1.0 rebuilt it with one sign: the
   leakage is rectified into a DC line (18 LSB here, whatever the threshold up
   to 8). Rotating target bin 0 by the sign of ``X[0]`` rebuilds it with its
-  sign. The same rectification gave a 250 Hz tone at amplitude 8,000 a DC line
-  of 3,415 in release 1.0 (none in release 1.1), and a 100 Hz tone a DC line of
-  7,022 (816 in release 1.1).
+  sign (``P[0]`` lies in 0x4000 to 0xBFFF exactly when ``X_re[0] < 0``, and a
+  bin with ``X[0] = 0`` has magnitude 0). The same rectification gave a 250 Hz
+  tone at amplitude 8,000 a DC line of 3,415 in release 1.0 and none in
+  release 1.1, measured as in ``test_low_tone_makes_no_dc``.
+
+The sign is used only where source bin 0 owns target bin 0. Where a table
+moves other source bins onto bin 0 (a table that shifts the spectrum down, or
+one that inverts it), their advanced phase is the right one, and so it is where
+bin 0 is the lower bin of a locked pair, which must stay half a turn from bin
+1. Applying the sign there too cost a 9,250 Hz tone moved to 98 Hz 5.6 dB and
+a 550 Hz tone moved to 50 Hz 12 dB, and added a DC line. With the ownership
+condition these cases stay within 1% of release 1.0
+(``test_bin0_sign_only_for_source_bin0``).
 
 Threshold. ``FLOOR`` is the smallest value that removes the rounding floor
 (magnitudes up to 2). The vectoring CORDIC gives no magnitude of 3 (it maps
-``|X[k]|`` of 1 and 2 to 2, and 3 to 4), so the smallest magnitude kept is 4,
+``|X[k]|`` of 1 to 1 or 2, 2 to 2 and 3 to 4), so the smallest magnitude kept is 4,
 and the rule removes only what the analysis cannot resolve: a tone keeps at
 least one bin from an input amplitude of about 8 LSB (-72 dBFS) up. Below that, release
 1.0's output at the tone's frequency was mostly its own floor lines. A larger
@@ -443,21 +454,34 @@ threshold would remove more of a weak tone's skirt and buys nothing against the
 floor. The tone of amplitude 300 (model check ``test_weak_bins_keep_tone``) has
 bins of up to 70 and keeps its frequency.
 
+Quiet signals. The rule is a gate on every bin, so broadband input whose bins
+sit at the floor is gated too. In the model, white noise keeps its level within
+0.4 dB at 80 LSB RMS (-52 dBFS) and loses 3.8 dB at 40 LSB and 15 dB at 20 LSB,
+and clicks of 100 LSB every 96 samples are removed while clicks of 300 LSB lose
+8 dB (``test_quiet_noise_is_gated``). Release 1.0's output at these levels was
+21 to 33 LSB RMS of its own floor lines whatever the input, so it carried no
+more of the signal. The gate acts below about -50 dBFS for noise, where
+release 1.0 gave noise and lines alike.
+
 Resets and fades. After a memory clear every history sample and stored phase
-is 0, so the first frames of a stream hold bins of magnitude 0: the rule changes
-nothing there. A fade-in from silence is silent until its strongest bin reaches
-3 (in the model, a 1,156 Hz tone rising from 0 to 4,000 in 1,000 samples gave
-its first output 72 samples in rather than 33), and its output then follows
-release 1.0's within 1% of the RMS in each block of 128 samples. A fade-out ends
-the same way. The sign of bin 0 is taken afresh in every stream frame; no state
-carries it from one frame to the next.
+is 0, so the first frames of a stream hold bins of magnitude 0, and the rule
+changes nothing there. A fade from or to silence is gated while its bins are
+quiet, and then follows release 1.0's output. In the model, with a 1,156 Hz
+tone of up to 4,000, every block of 128 samples whose RMS exceeds 200 LSB is
+within 3% of release 1.0 for fades of 1,000 and 6,000 samples and a fade-out of
+1,500 samples. Quieter blocks are lower, by 9% at 110 LSB, 30% at 46 LSB and
+down to silence at 12 LSB, so a fade-in starts 40 samples later and a fade-out
+ends earlier (``test_fades_follow``). The sign of bin 0 is taken afresh in every
+stream frame, so no state carries it from one frame to the next.
 
 Where it acts. The threshold is applied in the frequency estimate unit as it
 registers ``A[k]`` for the remap, so the remap, the accumulator flags ``w0`` and
 ``w1`` and the synthesis all see the silent bin as 0. The sign of ``P[0]`` is
 registered beside it and held by the remap for the stream frame, which applies
-it to the rotation request of target bin 0. Neither adds a pipeline stage, a
-memory access or a cycle to the frame.
+it to the rotation request of target bin 0. The target accumulator records
+whether source bin 0, always the frame's first add, was the last to win target
+bin 0. Neither step adds a pipeline stage, a memory access or a cycle to the
+frame.
 
 Schedule
 --------

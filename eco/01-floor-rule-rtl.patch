@@ -79,13 +79,31 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
    input  logic [7:0]  est_idx,
    input  logic [7:0]  est_res,
  
-@@ -539,9 +540,24 @@
+@@ -379,6 +380,7 @@
+   logic        read_upper;
+   logic        read_valid;
+   logic        read_locked;
++  logic        bin0_signed;
+ 
+   remap_accumulator u_accumulator (
+     .clk           (clk),
+@@ -395,7 +397,8 @@
+     .read_fraction (read_fraction),
+     .read_upper    (read_upper),
+     .read_valid    (read_valid),
+-    .read_locked   (read_locked)
++    .read_locked   (read_locked),
++    .bin0_signed   (bin0_signed)
+   );
+ 
+   // ACCUMULATOR READ REGISTER
+@@ -539,9 +542,24 @@
      rot_phase_reg <= new_phase;
    end
  
 +  // BIN 0 SIGN
-+  // Target bin 0 is real, so it is rotated by 0 or half a turn after the sign of source bin 0. The sign is held
-+  // from bin 63 on for the whole pass, so that the next stream's bin 0 cannot replace it first.
++  // Target bin 0 is real, so where source bin 0 owns it, it is rotated by 0 or half a turn after that bin's sign.
++  // The sign is held from bin 63 on for the whole pass, so that the next stream's bin 0 cannot replace it first.
 +  logic bin0_sign_reg;
 +  logic pass_sign_reg;
 +
@@ -102,6 +120,51 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
    assign rot_tag = rot_tag_reg;
    assign rot_mag = rot_mag_reg;
 -  assign rot_phase = rot_phase_reg;
-+  assign rot_phase = (rot_tag_reg == 6'd0) ? {pass_sign_reg, 15'd0} : rot_phase_reg;
++  assign rot_phase = (rot_tag_reg == 6'd0 && bin0_signed) ? {pass_sign_reg, 15'd0} : rot_phase_reg;
  
  endmodule
+diff -ruN a/rtl/remap_accumulator.sv b/rtl/remap_accumulator.sv
+--- a/rtl/remap_accumulator.sv
++++ b/rtl/remap_accumulator.sv
+@@ -17,7 +17,8 @@
+   output logic [9:0]  read_fraction,   // TF & 1023
+   output logic        read_upper,      // TF >> 10 is one below the bin
+   output logic        read_valid,      // V
+-  output logic        read_locked      // L
++  output logic        read_locked,     // L
++  output logic        bin0_signed      // target bin 0 takes source bin 0's sign
+ );
+ 
+   localparam int PAIRS = 32;
+@@ -195,6 +196,31 @@
+     end
+   end
+ 
++  // TARGET BIN 0 OWNER
++  // Source bin 0 is always the first add of a stream frame. Target bin 0 takes its sign only where that add was
++  // the last to win bin 0 and bin 1 is not locked to it.
++  logic first_pending_reg;
++  logic first_add_reg;
++  logic bin0_owned_reg;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      first_pending_reg <= 1'b0;
++      first_add_reg <= 1'b0;
++      bin0_owned_reg <= 1'b0;
++    end else begin
++      first_pending_reg <= clear | (first_pending_reg & ~add_valid);
++      first_add_reg <= first_pending_reg & add_valid;
++      if (clear) begin
++        bin0_owned_reg <= 1'b0;
++      end else if (even_retune[0]) begin
++        bin0_owned_reg <= first_add_reg;
++      end
++    end
++  end
++
++  assign bin0_signed = bin0_owned_reg & ~(odd_locked_reg[0] & odd_valid_reg[0]);
++
+   // SYNTHESIS READ
+   // Only one bank is selected while reading, so the two banks are simply ORed.
+   logic [9:0] fraction;

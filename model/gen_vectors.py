@@ -24,6 +24,8 @@ INVERT = [(0, 30000, -200, 256)]                      # clips at 0 from entry 15
 MANY_TO_ONE = [(0, 20480, 0, 256)]
 MANY_TO_PAIR = [(0, 20992, 0, 256)]                   # bins 20 and 21 at half weight
 LAST_ENTRY = [(0, 0, 256, 254), (254, 60000, 0, 1), (255, 50000, 0, 1)]
+DOWN_2 = [(0, 0, 0, 8), (8, 256, 256, 248)]            # two bins down, the lowest two to bin 0
+UP_HALF = [(0, 512, 256, 256)]                        # half a bin up, clips at 65535
 
 
 # SIGNALS
@@ -159,16 +161,16 @@ def floor_case():
         (tone(4075, 6), IDENTITY),                          # strongest bin 2: silent
         (tone(4075, 8), IDENTITY),                          # strongest bin 3: kept
         (tone(2600, 7), IDENTITY),                          # bins of 2 and 3 from frame to frame
-        (tone(6200, 9), TO_10_5),
+        (tone(550, 8000), DOWN_2),                          # target bin 0 fed by source bins 1 to 3
         (tones(tone(1156, 8000), noise(3, 40)), IDENTITY),  # floor of noise around a tone
         (noise(5, 41), IDENTITY),                           # noise at the floor
         (tone(250, 8000), IDENTITY),                        # bin 0 leakage changes sign
         (tone(100, 8000), IDENTITY),
         (tones(tone(100, 6000), tone(3000, 6000)), HALF_ABOVE_12),
         (lambda t: 5000.0, IDENTITY),                       # DC keeps its sign
-        (lambda t: -5000.0, IDENTITY),
+        (lambda t: -5000.0, UP_HALF),                       # bin 0 as the lower half of a locked pair
         (ramp(20, 120, tone(1156, 4000)), IDENTITY),        # fade-in from silence
-        (ramp(40, 100, tone(9000, 3000)), TO_10_3),
+        (tone(9250, 8000), INVERT),                         # 9,250 Hz to 98 Hz
         (silence(), IDENTITY),
     ]
 

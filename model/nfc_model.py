@@ -124,10 +124,13 @@ def bin0_sign(phase):
     return ((phase >> 15) ^ (phase >> 14)) & 1
 
 
-def rotation_phases(R_new, sign0):
-    """Target bin 0 is real: it is rotated by 0 or half a turn, after the sign of source bin 0.
+def rotation_phases(R_new, sign0, owner0, L):
+    """Target bin 0 is real. Where source bin 0 last won it and bin 1 is not locked to it, it is
+    rotated by 0 or half a turn after the sign of source bin 0; otherwise by its advanced phase.
     Its stored synthesis phase R_new[0] is kept as it was advanced."""
-    return [sign0 << 15] + list(R_new[1:])
+    if owner0 == 0 and not L[1]:
+        return [sign0 << 15] + list(R_new[1:])
+    return list(R_new)
 
 
 # FREQUENCY ESTIMATE AND REMAP
@@ -154,12 +157,14 @@ def remap_frame(A, idx, res, table256):
     """Accumulate the 64 source bins of one stream frame in increasing k.
 
     Returns the accumulator M, the target frequencies TF and the flags V and L,
-    each a list of 64 target bins.
+    each a list of 64 target bins, and the source bin that last won target bin 0
+    (None if none did).
     """
     M = [0] * BINS
     TF = [0] * BINS
     V = [0] * BINS
     L = [0] * BINS
+    owner0 = None
     for k in range(BINS):
         tgt = interpolate(table256, idx[k], res[k])
         b0 = tgt >> 10
@@ -177,9 +182,11 @@ def remap_frame(A, idx, res, table256):
 
         if w0:
             TF[b0], V[b0], L[b0] = tgt, 1, 0
+            if b0 == 0:
+                owner0 = k
         if w1:
             TF[b1], V[b1], L[b1] = tgt, 1, int(w0)
-    return M, TF, V, L
+    return M, TF, V, L, owner0
 
 
 # SYNTHESIS
@@ -274,9 +281,9 @@ def stream_frame(x128, table256, Q, R, iterations=ITERATIONS, floor_rule=True):
         res.append(residual)
         fq.append(frequency)
 
-    M, TF, V, L = remap_frame(A, idx, res, table256)
+    M, TF, V, L, owner0 = remap_frame(A, idx, res, table256)
     R_new, mags = synth_phases(M, TF, V, L, R)
-    rot = rotation_phases(R_new, bin0_sign(P[0])) if floor_rule else R_new
+    rot = rotation_phases(R_new, bin0_sign(P[0]), owner0, L) if floor_rule else R_new
     Y = [cordic_rotate(mags[b], rot[b], iterations) for b in range(BINS)]
     Zp = merge(Y)
     zp = ifft64(Zp)

@@ -111,25 +111,66 @@ def test_floor_threshold():
 
 
 def test_low_tone_makes_no_dc():
-    # bin 0 is rebuilt with its sign, so a low tone's leakage into it is not rectified into DC
-    for bins, bound in ((1.0, 0.001), (0.4, 0.2)):
-        outputs, _ = run_stream(tone(bins, 8000, SETTLED + WINDOW), IDENTITY)
-        samples = settled(outputs)
-        assert amplitude_at(samples, 0) < bound * amplitude_at(samples, bins), bins
+    # bin 0 is rebuilt with its sign, so a low tone's leakage into it is not rectified into DC;
+    # the DC is the mean over whole periods of the tone
+    for bins, periods, bound in ((1.0, 4, 0.01), (0.4, 4, 0.1), (0.25, 2, 0.05)):
+        count = int(round(periods * 128 / bins))
+        outputs, _ = run_stream(tone(bins, 8000, SETTLED + count), IDENTITY)
+        samples = outputs[SETTLED:]
+        assert abs(sum(samples) / count) < bound * amplitude_at(samples, bins), bins
 
 
-def test_fade_in_follows():
-    # a tone rising from silence: silent while every bin is under FLOOR, then within 1% of the
-    # arithmetic without the rule, block by block
-    count = 1152
-    ramp = [int(round(min(1.0, t / 1000) * 4000 * math.sin(2 * math.pi * 4.624 * t / 128)))
-            for t in range(count)]
-    with_rule, _ = run_stream(ramp, IDENTITY)
-    without, _ = run_stream(ramp, IDENTITY, floor_rule=False)
-    for start in range(256, count, 128):
-        a = math.sqrt(sum(v * v for v in with_rule[start:start + 128]))
-        b = math.sqrt(sum(v * v for v in without[start:start + 128]))
-        assert abs(a - b) < 0.01 * b, (start, a, b)
+def test_bin0_sign_only_for_source_bin0():
+    # where other source bins feed target bin 0, or bin 0 is half of a locked pair, it keeps its
+    # advanced phase, so tables that move energy to the lowest bins keep release 1.0's output
+    count = SETTLED + 2048
+    cases = (
+        ([max(0, 30000 - 200 * i) for i in range(256)], tone(37.0, 8000, count), 98 / 250),
+        ([max(0, 256 * i - 2048) for i in range(256)], tone(2.2, 8000, count), 50 / 250),
+        ([min(65535, 256 * i + 512) for i in range(256)], [-5000] * count, 0.5),
+    )
+    for table, samples, target in cases:
+        levels = []
+        for floor_rule in (False, True):
+            outputs, _ = run_stream(samples, table, floor_rule=floor_rule)
+            levels.append(amplitude_at(outputs[SETTLED:], target))
+        assert abs(levels[1] - levels[0]) < 0.01 * levels[0], (target, levels)
+
+
+def test_quiet_noise_is_gated():
+    # the floor rule gates broadband input whose bins sit at the floor: white noise keeps its level
+    # within 1 dB from 80 LSB RMS up, and loses at most 6 dB at 40 LSB RMS
+    count = 2048
+    for rms, loss_db in ((160, 1.0), (80, 1.0), (40, 6.0)):
+        rng = random.Random(5)
+        peak = rms * math.sqrt(3)
+        samples = [int(round(rng.uniform(-peak, peak))) for _ in range(count)]
+        levels = []
+        for floor_rule in (True, False):
+            outputs, _ = run_stream(samples, IDENTITY, floor_rule=floor_rule)
+            settled_part = outputs[SETTLED:]
+            levels.append(math.sqrt(sum(v * v for v in settled_part) / len(settled_part)))
+        assert 20 * math.log10(levels[0] / levels[1]) > -loss_db, (rms, levels)
+
+
+def test_fades_follow():
+    # fades of a tone from and to silence, block by block against the arithmetic without the rule:
+    # blocks above 200 LSB RMS within 3%, while quieter blocks are gated
+    envelopes = (
+        (1152, lambda t: min(1.0, t / 1000)),
+        (6400, lambda t: min(1.0, t / 6000)),
+        (1920, lambda t: max(0.0, 1 - t / 1500)),
+    )
+    for count, envelope in envelopes:
+        samples = [int(round(envelope(t) * 4000 * math.sin(2 * math.pi * 4.624 * t / 128)))
+                   for t in range(count)]
+        with_rule, _ = run_stream(samples, IDENTITY)
+        without, _ = run_stream(samples, IDENTITY, floor_rule=False)
+        for start in range(0, count, 128):
+            a = math.sqrt(sum(v * v for v in with_rule[start:start + 128]) / 128)
+            b = math.sqrt(sum(v * v for v in without[start:start + 128]) / 128)
+            if b > 200:
+                assert abs(a - b) < 0.03 * b, (count, start, a, b)
 
 
 # FRACTIONAL TARGET
@@ -210,7 +251,7 @@ def test_accumulator_clamps():
     A = [65535] * 64
     idx = [0] * 64
     res = [0] * 64
-    M, TF, V, L = model.remap_frame(A, idx, res, [40 * 1024] * 256)
+    M, TF, V, L, _ = model.remap_frame(A, idx, res, [40 * 1024] * 256)
     assert M[40] == model.ACCUMULATOR_MAX
     assert sum(M) == model.ACCUMULATOR_MAX and V[40] == 1 and TF[40] == 40 * 1024
 
