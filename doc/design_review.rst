@@ -7,7 +7,8 @@ the specification, and each names the test or run that covers it. Bench runs are
 the ``+test=NAME`` entries of ``design.json``. A second set of cases (S1 to S5)
 came from a later reading of the plan, M1 and M2 from the reference model's own
 checks, and L1 to L7 from the routed chips. Where a test or run does not exist yet,
-the cell says so.
+the cell says so. Release 1.1's floor rule had a review of its own, F1 to F7
+below.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +249,94 @@ the cell says so.
      - every estimate takes sign-off's corner scaling and cut resistances,
        and repair at global route keeps slew, capacitance and setup margins
      - correlation of flow and sign-off figures in run R5's record
+
+Release 1.1 floor rule
+----------------------
+
+The floor rule (specification, section Floor rule) was reviewed by a reader
+given only the requirements, the specification and the change (the model, the
+RTL patch ``eco/01-floor-rule-rtl.patch`` and the new specification text), who
+tested each claim in the model and the patched ``remap`` in a unit simulation.
+The review found one fault of the rule, F1, which was fixed before the ECO was
+built. Figures are from the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The first rule rotated target bin 0 by source bin 0's sign whatever
+       fed it. Through a table that inverts the spectrum, 9,250 Hz moved to
+       98 Hz lost 5.6 dB and gained a DC line of 6,495; through a table two
+       bins down, 550 Hz moved to 50 Hz lost 12 dB; where source bin 0 won
+       bins 0 and 1 as a locked pair, a DC input was only half moved.
+     - serious
+     - the sign is used only where source bin 0 was the last to win target
+       bin 0 and bin 1 is not locked to it; the target accumulator records
+       the owner from the frame's first add
+     - model check ``test_bin0_sign_only_for_source_bin0`` (within 1% of
+       release 1.0, and failing with the first rule); the ``floor_rule``
+       vectors carry a two-bins-down table, an inverting table and a locked
+       pair on bin 0, and the bench run ``floor_rule`` compares them at the
+       ports
+   * - F2
+     - The rule also gates broadband input: white noise at 20 LSB RMS comes
+       out 15 dB lower than in release 1.0, at 40 LSB 3.8 dB lower, and
+       clicks of 100 LSB vanish. Soft fricatives are noise-like.
+     - moderate
+     - stated in the specification with its figures. Release 1.0's output at
+       those levels was 21 to 33 LSB RMS of its own floor lines whatever the
+       input. Whether the gate suits listeners is not settled by any
+       requirement and stays open
+     - model check ``test_quiet_noise_is_gated`` (noise at 160, 80 and 40 LSB
+       RMS)
+   * - F3
+     - The fade claim (within 1% from the first block) was too strong: the
+       first block of a fast fade-in was 37% lower, a slow fade's blocks at 13
+       to 84 LSB RMS 13% to 99% lower, and a fade-out ended 38 samples early.
+     - minor
+     - the specification gives the bound (3% for blocks above 200 LSB RMS)
+       and the quieter blocks' figures
+     - model check ``test_fades_follow`` (fast and slow fade-in, fade-out)
+   * - F4
+     - The specification's 100 Hz DC figure was read with a 512-sample
+       window, on which a perfect 100 Hz output itself reads 2,215 at DC.
+     - minor
+     - DC is the mean over whole periods of the tone; the 100 Hz figure was
+       removed
+     - model check ``test_low_tone_makes_no_dc`` (250, 100 and 62.5 Hz;
+       fails without the rule)
+   * - F5
+     - Wording: the rule cited the wrong analysis step, called the three new
+       flops "no register", called ``P[0]`` in the left half-plane a negative
+       real part also for ``X[0] = 0``, and said ``|X| = 1`` gives 2 (it gives
+       1 or 2).
+     - minor
+     - text corrected. ``FLOOR`` stays a literal in the model and in
+       ``freq_est``, not in the constants package
+     - the bench's bit-exact runs tie the two literals together
+   * - F6
+     - The RTL puts the bin 0 compare and a 16-bit multiplexer after
+       ``rot_phase_reg``, on the path from the remap to the CORDIC, which sit
+       on either side of a macro row.
+     - minor
+     - kept, because it leaves the phase adder's registers untouched and the
+       ECO small; the form with the multiplexer ahead of the register was not
+       built
+     - the ECO's sign-off timing (run record of release 1.1)
+   * - F7
+     - Outside the change: tones on a bin centre leave off frequency at some
+       levels in both releases (5,000 Hz at amplitude 6,000 comes out at
+       4,880 Hz; 15,000 Hz at 300 at 14,870 Hz). The estimate sits a
+       hundredth of a bin below the centre, so the pair lock toggles between
+       frames.
+     - serious
+     - not fixed in release 1.1; it needs a change to the pair rule of the
+       remap
+     - model check ``test_centred_tone_keeps_frequency``, a listed expected
+       miss

@@ -10,7 +10,14 @@ import nfc_model as model
 
 # Checks that the specified arithmetic fails. Each stays here, with its
 # failing case, until the specification is changed.
-EXPECTED_MISSES = {}
+EXPECTED_MISSES = {
+    "test_centred_tone_keeps_frequency": (
+        "tones on a bin centre leave off frequency at some levels in both releases: 5,000 Hz at "
+        "amplitude 6,000 at 4,880 Hz, 9,000 Hz at 3,000 at 8,874 Hz, 15,000 Hz at 300 at 14,870 Hz; "
+        "the estimate sits a hundredth of a bin below the centre, so the pair lock toggles between "
+        "frames"
+    ),
+}
 
 IDENTITY = [256 * i for i in range(256)]
 SETTLED = 288
@@ -86,6 +93,13 @@ def test_identity_keeps_tone():
         outputs, _ = run_stream(tone(bins, 8000, SETTLED + WINDOW), IDENTITY)
         measured = peak_frequency(settled(outputs), bins - 2, bins + 2)
         assert abs(measured - bins) < 0.01, (bins, measured)
+
+
+def test_centred_tone_keeps_frequency():
+    for bins, amplitude, phase in ((20.0, 6000, 0.7), (36.0, 3000, 0.0), (60.0, 300, 0.0)):
+        outputs, _ = run_stream(tone(bins, amplitude, SETTLED + WINDOW, phase), IDENTITY)
+        measured = peak_frequency(settled(outputs), bins - 2, bins + 2)
+        assert abs(measured - bins) < 0.05, (bins, amplitude, measured)
 
 
 def test_weak_bins_keep_tone():
