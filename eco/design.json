@@ -66,7 +66,8 @@
       "+test=chip_reset +cases=build/eco1/src/tests/cases/",
       "+test=sync_errors +cases=build/eco1/src/tests/cases/",
       "+test=bist +cases=build/eco1/src/tests/cases/",
-      "+test=test_mode +cases=build/eco1/src/tests/cases/"
+      "+test=test_mode +cases=build/eco1/src/tests/cases/",
+      "+test=floor_rule +cases=build/eco1/src/tests/cases/"
     ]
   },
   "spec": "doc/spec.rst",

@@ -159,8 +159,8 @@ def floor_case():
         (tone(1156, 8000), IDENTITY),                       # the floor lines' case
         (tone(4075, 300), IDENTITY),                        # weak tone, bins up to about 70
         (tone(4075, 6), IDENTITY),                          # strongest bin 2: silent
-        (tone(4075, 8), IDENTITY),                          # strongest bin 3: kept
-        (tone(2600, 7), IDENTITY),                          # bins of 2 and 3 from frame to frame
+        (tone(4075, 12), IDENTITY),                         # strongest bin 4 from event 81: kept
+        (tone(2600, 8), IDENTITY),                          # strongest bin 2 or 4 from frame to frame
         (tone(550, 8000), DOWN_2),                          # target bin 0 fed by source bins 1 to 3
         (tones(tone(1156, 8000), noise(3, 40)), IDENTITY),  # floor of noise around a tone
         (noise(5, 41), IDENTITY),                           # noise at the floor
