@@ -136,16 +136,20 @@ diff -ruN a/rtl/remap_accumulator.sv b/rtl/remap_accumulator.sv
  );
  
    localparam int PAIRS = 32;
-@@ -195,6 +196,31 @@
+@@ -195,6 +196,35 @@
      end
    end
  
 +  // TARGET BIN 0 OWNER
 +  // Source bin 0 is always the first add of a stream frame. Target bin 0 takes its sign only where that add was
-+  // the last to win bin 0 and bin 1 is not locked to it.
++  // the last to win bin 0 and bin 1 is not locked to it. The win is compared against bin 0's own sum, which the
++  // one-hot select makes equal to the read, so that the flag stays off the read multiplexer.
 +  logic first_pending_reg;
 +  logic first_add_reg;
 +  logic bin0_owned_reg;
++  logic bin0_wins;
++
++  assign bin0_wins = even_select_reg[0] & (20'(even_addend_reg) > even_sum_reg[0]);
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
@@ -157,7 +161,7 @@ diff -ruN a/rtl/remap_accumulator.sv b/rtl/remap_accumulator.sv
 +      first_add_reg <= first_pending_reg & add_valid;
 +      if (clear) begin
 +        bin0_owned_reg <= 1'b0;
-+      end else if (even_retune[0]) begin
++      end else if (bin0_wins) begin
 +        bin0_owned_reg <= first_add_reg;
 +      end
 +    end
