@@ -120,7 +120,7 @@ formal:
 	sby -f -d $(FORMAL_WORK)/hist_select tests/formal/hist_select.sby
 
 # CONTINUOUS INTEGRATION
-ci: model-check check-pinmap formal ci-signoff ci-flow reset-xcheck early
+ci: model-check eco-model-check check-pinmap formal ci-signoff eco-ci-signoff ci-flow reset-xcheck early
 
 # PROJECT CHECKS
 .PHONY: reset-xcheck
@@ -203,10 +203,35 @@ eco-model-check: eco-tree
 eco-bench: eco-tree
 	signoff run signoff/lowick_chip-eco1.toml --only lock,design,bench --out build/signoff/eco1-bench
 
+# Mutants and coverage of the patched copy run in its full sign-off under make signoff.
 eco-ci-signoff: eco-tree
 	signoff run signoff/lowick_chip-eco1.toml --only lock,design,bench --out build/signoff/eco1-ci
 
 # RELEASE 1.1 LAYOUT
+# The floor rule goes into a copy of the release's final database, with each stage's time in
+# $(ECO_WORK)/stage_times.txt. FLOW_WORK names the release's flow folder, which the ECO reads and never writes.
+ECO_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(THREADS)
+ECO_RESULTS = $(ECO_WORK)/flow/results/ihp-sg13g2/lowick_chip/eco1
+
+.PHONY: eco1 eco1-synth eco1-gds eco1-check-floorplan
+eco1:
+	FLOW_WORK=$(FLOW_WORK) ECO_WORK=$(ECO_WORK) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) scripts/eco1.sh
+
+eco1-synth: eco-tree
+	$(ECO_ORFS) WORK_HOME=$(CURDIR)/$(ECO_WORK)/synth VERILOG_FILES="$(addprefix $(CURDIR)/,$(ECO_FILES))" synth
+
+eco1-gds:
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
+	  -rd input=$(ECO_RESULTS)/6_final.gds -rd output=$(ECO_RESULTS)/6_2_seal.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(ECO_RESULTS)/6_3_metal_fill.gds \
+	  $(ECO_RESULTS)/6_2_seal.gds
+	klayout -zz -r flow/fill.py -rd input=$(ECO_RESULTS)/6_3_metal_fill.gds -rd output=$(ECO_RESULTS)/lowick_chip.gds \
+	  -rd size=$(OUTLINE) -rd plan=flow/plan.tcl
+
+eco1-check-floorplan:
+	FLOORPLAN_ODB=$(ECO_RESULTS)/6_final.odb FLOORPLAN_FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 # CHECKS BEYOND SIGN-OFF
 # The kit's extra DRC rules (over an hour on this die) and a stricter antenna deck, on the final GDS.
@@ -216,3 +241,9 @@ drc-extra:
 
 antenna-strict:
 	scripts/antenna_strict.sh $(FLOW_RESULTS)/lowick_chip.gds $(FLOW_REPORTS)/antenna_strict
+
+# Each strict-deck marker traced to its pin, net and the wires that make its ratio.
+.PHONY: antenna-trace
+antenna-trace:
+	openroad -python -no_init -threads 2 scripts/antenna_trace.py $(FLOW_REPORTS)/antenna_strict/antenna.lyrdb \
+	  $(FLOW_RESULTS)/6_final.odb
