@@ -1,0 +1,143 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+release=${FLOW_WORK:-build/flow}
+work=${ECO_WORK:-build/eco1}
+threads=${THREADS:-8}
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+release_results=$release/results/ihp-sg13g2/lowick_chip/base
+results=$work/flow/results/ihp-sg13g2/lowick_chip/eco1
+start=${ECO1_START:-$release_results/6_final.odb}
+netlist=$work/synth/results/ihp-sg13g2/lowick_chip/base/1_2_yosys.v
+mkdir -p "$work" "$results"
+times=$work/stage_times.txt
+
+# ECO1_FROM names the first stage to run; the stages before it keep their results from an earlier run.
+stages=(synth patch place route repair finish check)
+from=${ECO1_FROM:-synth}
+if [[ ! " ${stages[*]} " =~ " $from " ]]; then
+  echo "eco1: ECO1_FROM=$from is not one of ${stages[*]}" >&2
+  exit 1
+fi
+[ "$from" = synth ] && : > "$times"
+
+run_stage() {
+  local name=$1
+  shift
+  local start_time=$(date +%s)
+  echo "== $name: $*"
+  "$@" > "$work/eco1_$name.log" 2>&1
+  local status=$?
+  local seconds=$(( $(date +%s) - start_time ))
+  printf "%-16s %6d s  %s\n" "$name" "$seconds" "$([ $status -eq 0 ] && echo pass || echo FAIL)" | tee -a "$times"
+  if [ $status -ne 0 ]; then
+    echo "eco1: stopped at $name, see $work/eco1_$name.log"
+    tail -20 "$work/eco1_$name.log"
+    exit 1
+  fi
+}
+
+orfs() {
+  make --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG="$PWD/flow/config.mk" \
+    WORK_HOME="$PWD/$work/flow" FLOW_VARIANT=eco1 NUM_CORES="$threads" "$@"
+}
+
+# A step's result is removed first, so that a step which fails to write it cannot pass on an old one.
+expect() {
+  local file
+  for file in "$@"; do
+    if [ ! -s "$file" ]; then
+      echo "eco1: $file was not written" >&2
+      return 1
+    fi
+  done
+}
+
+# STAGES
+synth_stage() {
+  rm -f "$netlist"
+  make --no-print-directory ECO_WORK="$work" THREADS="$threads" eco1-synth && expect "$netlist"
+}
+
+patch_stage() {
+  for file in "$start" "$release_results/1_2_yosys.v" "${start%.odb}.sdc"; do
+    expect "$file" || return 1
+  done
+  rm -f "$results"/eco1_* "$results"/5_route.odb "$results"/6_*
+  cp "${start%.odb}.sdc" "$results/5_route.sdc"
+  ECO1_START=$start ECO1_RELEASE_NETLIST=$release_results/1_2_yosys.v ECO1_NETLIST=$netlist \
+    ECO1_ANTENNA_PINS=$PWD/eco/antenna_pins.txt \
+    orfs run RUN_SCRIPT="$PWD/flow/eco1_patch.py" RUN_LOG_NAME_STEM=eco1_1_patch &&
+    expect "$results/eco1_1_patch.odb" "$results/eco1_patch_cells.txt" "$results/eco1_patch_nets.txt"
+}
+
+place_stage() {
+  rm -f "$results/eco1_2_place.odb" runs/eco1_placed.png
+  orfs run RUN_SCRIPT="$PWD/flow/eco1_place.tcl" RUN_LOG_NAME_STEM=eco1_2_place &&
+    expect "$results/eco1_2_place.odb" &&
+    openroad -python -exit -no_init flow/eco1_snapshot.py "$results/eco1_2_place.odb" \
+      "$results/eco1_patch_cells.txt" runs/eco1_placed.png &&
+    expect runs/eco1_placed.png
+}
+
+route_stage() {
+  rm -f "$results/eco1_3_route.odb"
+  orfs run RUN_SCRIPT="$PWD/flow/eco1_route.tcl" RUN_LOG_NAME_STEM=eco1_3_route &&
+    expect "$results/eco1_3_route.odb"
+}
+
+# The release's own repair on extracted wires, run on the routed patch as on the release's routed database.
+repair_stage() {
+  rm -f "$results/5_route.odb"
+  cp "$results/eco1_3_route.odb" "$results/5_route.odb"
+  touch -d '1 minute ago' "$results/5_route.odb"
+  orfs run RUN_SCRIPT="$PWD/flow/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco &&
+    [ "$results/5_route.odb" -nt "$results/eco1_3_route.odb" ] &&
+    cp "$results/5_route.odb" "$results/eco1_4_repair.odb"
+}
+
+finish_stage() {
+  rm -f "$results"/6_* "$results/lowick_chip.gds"
+  cp "$results/5_route.odb" "$results/6_1_fill.odb"
+  cp "$results/5_route.sdc" "$results/6_1_fill.sdc"
+  orfs do-6_report do-6_final.sdc do-gds &&
+    expect "$results/6_final.odb" "$results/6_final.gds" &&
+    make --no-print-directory ECO_WORK="$work" THREADS="$threads" eco1-gds &&
+    expect "$results/lowick_chip.gds"
+}
+
+# The new flops stay off the scan chains, so the scan item of the floorplan check names them. That item passes here
+# when they are all it names; every other item must pass as it stands.
+check_stage() {
+  local report=$work/eco1_check_floorplan.txt
+  make --no-print-directory ECO_WORK="$work" THREADS="$threads" eco1-check-floorplan > "$report" 2>&1
+  cat "$report"
+  python3 - "$report" "$results/eco1_patch_cells.txt" <<'EOF'
+import re
+import sys
+
+report = open(sys.argv[1]).read()
+new_cells = {line.strip() for line in open(sys.argv[2]) if line.strip()}
+if not re.search(r"^floorplan check: \d+ passed", report, re.M):
+    sys.exit("eco1: the floorplan check did not finish")
+for item, text in re.findall(r"^FAIL (\S+): (.*)$", report, re.M):
+    off_chain = re.findall(r"(\S+) is no scan flop", text)
+    rest = re.sub(r"\S+ is no scan flop;? ?", "", text).strip()
+    if item != "scan_chains" or not set(off_chain) <= new_cells or not re.fullmatch(r"\d+ scan flops on chains of [\d, ]+", rest):
+        sys.exit(f"eco1: floorplan check fails {item}: {text}")
+    print(f"eco1: scan_chains names only the new flops, which stay off the chains: {' '.join(off_chain)}")
+EOF
+}
+
+running=0
+for stage in "${stages[@]}"; do
+  [ "$stage" = "$from" ] && running=1
+  if [ $running -eq 0 ]; then
+    echo "== $stage: kept from an earlier run (ECO1_FROM=$from)"
+    continue
+  fi
+  run_stage "$stage" "${stage}_stage"
+done
+
+echo "stage times in $times"
+cat "$times"
