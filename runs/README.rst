@@ -181,8 +181,26 @@ there only shows what the tree's repair must fix.
      - 0
      - not run
      - final routed database equal to R7's (``route_r7.rst``)
+   * - R10
+     - b0a5d43, ``make signoff``
+     - sign-off (full), SIGNOFF OPEN (``routing``: ``top_layer``, a ``tool:`` row); ``record`` 17 of 17
+     - +0.227 func; +1.502 shift (reset path), +3.774 ``scan_en``
+     - 0
+     - +0.096 slow, +0.020 fast (``shift``)
+     - 0
+     - router 0, deck 0 with density, LVS clean; strict antenna 44 markers on 10 gates, traced
+     - 63.3% final, 51,028 logic cells
+   * - E1
+     - release 1.1's ECO (``make eco1``) on R10's ``6_final.odb``, 12 threads from routing on
+     - patch and placement; routing stopped
+     - not reached
+     - not reached
+     - not reached
+     - 0 (incremental)
+     - 14 Metal5 shorts on two nets over ``table_mem0`` in every attempt
+     - 132 cells added, 32 removed; patched copy 51,324 logic cells
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

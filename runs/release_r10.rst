@@ -104,3 +104,59 @@ LEF's ``ANTENNAMAXAREACAR`` agrees) is far under 200. OpenROAD's ``check_antenna
 Metal1. A diode joined below the long run leaves a ratio under 4, so ``eco/antenna_pins.txt`` gives each of
 the five pins an ``sg13g2_antennanp`` in E1. Nine more SRAM pins lie between 190 and 200 on R10, and any
 reroute near them can push them over.
+
+E1: the floor rule on R10's final database
+------------------------------------------
+
+Synthesis of the patched copy gives 51,324 logic cells and 7,753 registers against the release's 51,028 and
+7,747 (``signoff run --only size`` on the ECO configuration). ABC maps the whole flat design again, so most of
+the 296 extra cells are the same logic in other gates; the patch copies only what changed.
+
+=================  ========  ==========================================================================
+Step               Time (s)  Outcome
+=================  ========  ==========================================================================
+synthesis          163       patched copy, the release's settings
+patch              350       19 changed registers, 6 new ones; 132 cells added, 32 removed, 0 resized;
+                             240 nets with changed pins
+place              6, 17     first try failed (``first_add_reg`` found no room); the second frees more
+                             decaps and places every new cell, average move 5.6 um, largest 125 um
+route              see below not finished: 14 Metal5 shorts on two nets
+repair, finish     not run
+=================  ========  ==========================================================================
+
+Patch. ``flow/eco1_patch.py`` compares the patched netlist with the release's, register by register. 5,040
+register inputs came out of ABC as different gates; 1,698 were proved equal for every input assignment and
+3,342 on 65,536 random ones, so they are not patched (sign-off's ``equiv`` is the proof of record). The registers
+whose logic changed are the CORDIC entry registers ``entry_z_reg[0..15]`` and ``entry_negate_reg`` and
+``est_mag_reg`` bits 0 and 1 (the other 14 bits are provably unchanged by a threshold of 3). The new registers
+are ``est_sign``, ``bin0_sign_reg``, ``pass_sign_reg``, ``bin0_owned_reg``, ``first_add_reg`` and
+``first_pending_reg``, plain ``sg13g2_dfrbpq_1`` cells on the clock leaf nets of neighbouring registers of the
+same unit, and off the scan chains. Each new cone was proved equal to the patched netlist by Yosys's SAT
+prover. The 118 new gates include 71 for the bin 0 owner's comparator. The five antenna diodes of
+``eco/antenna_pins.txt`` go in at this step. The first version of the RTL patch, whose owner flag read the
+accumulator's read multiplexer, needed 467 copied gates, and the patch was changed to compare bin 0's own sum
+before any layout was built.
+
+Placement. ``runs/eco1_placed.png`` shows four of the changed regions with the new cells in red. The new cells
+sit in gaps beside their logic in the channels of ``freq_est``, the remap and the CORDIC, with one exception:
+the owner comparator lies east of ``table_mem0`` while the bin 0 sum registers that feed it lie north of that
+macro row, 150 to 200 um away.
+
+Route. ``flow/eco1_route.tcl`` reroutes the 240 changed nets inside an incremental global route. Four attempts
+on 12 threads (the first on 4) all ended on the same two nets, ``even_sum_reg[629]`` and ``[630]`` (bits 9 and 10
+of bin 0's sum):
+
+- plain, 64 iterations and two reroutes of the nets on violations: 14 shorts, each a wrong-way Metal5 segment
+  across a VDD or VSS strap of the macro grid over ``table_mem0``;
+- with the Metal5 capacity over that region taken out of the global route: the same shorts;
+- with a Metal5 blockage over every SRAM while routing: 78 shorts against the blockage and the straps, so the
+  router keeps the nets' path over the macro whatever it finds there;
+- with a buffer for each net meant for the macro's north-east corner, which legalization placed 40 um lower,
+  beside the macro: EDIT-ROUTE4
+
+Over an SRAM only Metal5 is open, between the straps, and the straps leave no vertical way across. The cause is
+the comparator's place, south-east of the registers across a macro row. The fix that remains is to place the
+owner comparator north of the row beside the sum registers (or to hold a detour buffer at the corner with its
+own placement blockage), and then to run the repair, finish, sign-off and checks of E1. Until then release
+1.1 has no layout: no ECO sign-off, no ``make handoff`` from its database, and the pin map, power and
+integration notes keep R7's figures, which R10 reproduces.

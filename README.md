@@ -12,7 +12,8 @@ SG13G2: a QFN-52 pad ring, nine SRAMs and the core, clocked at 120 MHz.
 The picture shows the routed chip of run R7 with its seal ring and fill (pad
 ring, five SRAM rows, the empty north-east keep-out). R7 is the release run:
 `make signoff` from a clean checkout of commit 956d7e6
-(`runs/route_r7.rst`). Its sign-off run ended **SIGNOFF OPEN** with 29 checks passed. Setup
+(`runs/route_r7.rst`), and R10 repeated it from b0a5d43 with the same figures
+(`runs/release_r10.rst`). Its sign-off run ended **SIGNOFF OPEN** with 29 checks passed. Setup
 and hold are met in every mode at every corner on sign-off's extraction, and
 slew, capacitance, fanout, clock slew, IR drop, DRC and LVS pass. The one
 item that sign-off does not pass is the routing check's count of the 28 bond
@@ -71,9 +72,11 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, pin map check, `signoff run ... --only lock,design,bench,mutants,coverage`, the flow through placement with its floorplan check, the four-state reset check and `signoff run --early` on the placed database |
-| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (about 2.5 hours on 8 threads in R6, 3 hours in R7 beside another run); `SIGNOFF_RECORD=1` also records the figures in `runs/signoff.csv` |
+| `make ci` | the test command: model checks of both releases, pin map check, `signoff run ... --only lock,design,bench,mutants,coverage`, release 1.1's `--only lock,design,bench`, the flow through placement with its floorplan check, the four-state reset check and `signoff run --early` on the placed database |
+| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (2.6 hours on 8 threads in R10); then release 1.1's `make eco1`, its sign-off (`lowick_chip-eco1`) and the same checks on its layout, which have not yet run to the end (E1 stops in routing); `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | flow stages, each saving its database in `build/flow` |
+| `make eco-tree`, `eco-model-check`, `eco-bench` | release 1.1's patched copy in `build/eco1/src`, the model's checks with its vectors, and its bench |
+| `make eco1` | release 1.1's ECO on the release's final database (synthesis of the patched copy, patch, placement of new cells, routing of changed nets, repair, finish), each step's time in `build/eco1/stage_times.txt` |
 | `make check-floorplan`, `check-floorplan-final` | hold the placed or final database to the floorplan and scan targets |
 | `make reset-xcheck` | four-state reset check of the synthesized netlist in Icarus |
 | `make scan-shift` | shifts a pattern through all four scan chains of the routed netlist |
@@ -83,7 +86,7 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 | `make check-pinmap` | pad order and the pin map |
 | `make handoff` | the hand-off views of the final database (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode), each read back by its consumer |
 | `make pinmap-timing`, `power-report` | the pin map's I/O timing and the power note's figures from a sign-off run (`SIGNOFF_OUT`, `SIGNOFF_RUN`) |
-| `make drc-extra`, `antenna-strict` | the kit's extra DRC rules and a stricter antenna deck on the final GDS (not part of sign-off) |
+| `make drc-extra`, `antenna-strict`, `antenna-trace` | the kit's extra DRC rules and a stricter antenna deck on the final GDS (not part of sign-off), and the trace of each antenna marker to its pin, net and wires |
 | `make formal` | the proof that the one-hot history select equals the multiplexer it replaced |
 | `make model-check`, `vectors`, `constants` | the reference model's checks, the bench vectors and the constants package |
 
@@ -124,14 +127,69 @@ Open, each with its figure in `signoff/pending` or below:
   every 100 um (R4, 4.05 ns), every 200 um with far sinks regrouped (R6,
   R7), every 400 um (tree stage only), and a trunk with delay-balanced trees
   (R8, skew 1.111 ns but insertion 4.201 ns, `runs/clock_r8.rst`);
-- the stricter antenna deck marks 10 gate points (8 inside SRAMs, one delay
-  cell), and the kit's extra DRC rules mark 7,168 Metal1 pin shapes off the
+- the stricter antenna deck marks 10 gate points on R7's and R10's GDS (8 on
+  SRAM inputs, 2 on a delay cell). Traced in R10, every one comes from the
+  chip's wiring ahead of the driver, and E1 gives the five pins a diode, but
+  E1 has no GDS yet, so none is repaired in a layout. The kit's extra DRC rules mark 7,168 Metal1 pin shapes off the
   5 nm grid inside the kit's SRAM layouts, 1,329 places against recommended pad rules and 4
   end-cap enclosures inside the kit's 2-port SRAM decoder; none is repaired
   (`runs/route_r7.rst`);
-- a listed model miss: tones of 16 to 19 LSB at 0, 4, 8 and 12 kHz from
-  fixed-phase floor bins (`model/test_model.py`);
+- a listed model miss, in both releases: tones on a bin centre leave off
+  frequency at some levels (5,000 Hz at amplitude 6,000 comes out at
+  4,880 Hz), because the estimate sits a hundredth of a bin low and the pair
+  lock toggles (`test_centred_tone_keeps_frequency`, review F7);
+- release 1.1's floor rule also gates quiet broadband input (white noise at
+  20 LSB RMS comes out 15 dB lower than in release 1.0, whose output there was
+  its own floor lines); no requirement settles whether that suits listeners
+  (review F2);
+- the mutant bars are met with no margin in both releases (26 of 30 and 14 of
+  20); another draw (`--seed 2`) gives 25 of 30, all survivors in release 1.0
+  logic;
 - not available: scan patterns from ATPG and a fault coverage figure.
+
+## Release 1.1
+
+Release 1.1 adds the floor rule (`doc/spec.rst`, section Floor rule) to the
+frozen release 1.0. Release 1.0's output carried lines of 16 to 23 LSB at 0, 4,
+8 and 12 kHz under a 1,156 Hz tone, about 54 dB down and audible in quiet
+passages. Quiet bins kept a fixed-phase magnitude of 1 or 2 after the
+vectoring's guard bits and added up at the hop rate, and bin 0's leakage was
+rebuilt with one sign. In release 1.1 a source bin under magnitude 3 is silent,
+and target bin 0, where source bin 0 owns it, is rotated by that bin's sign.
+The model's `test_floor_makes_no_tones` now passes with no expected miss, and a
+250 Hz tone no longer carries a DC line of 3,415.
+
+The release's RTL, bench and vectors stay as they are, so that `make signoff`
+still rebuilds release 1.0. The change is kept as patches in `eco/` (RTL,
+bench, vectors), which `make eco-tree` applies to a copy in `build/eco1/src`,
+with its own sign-off configuration `signoff/lowick_chip-eco1.toml` (frozen
+start at the release's final database, its own size goals). The layout change
+is `make eco1` (`scripts/eco1.sh`), an ECO on the release's final database,
+and `make signoff` runs it after the release, with the ECO's sign-off and the
+project's checks.
+
+What stands, and which run gave it:
+
+- the model's checks (15, one listed expected miss, F7) and the patched
+  bench's 9 runs bit-exact against the committed model's vectors, with the
+  `floor_rule` run at the ports; the base bench passes unchanged on the frozen
+  RTL (`make eco-model-check`, `make eco-bench`, `make bench`);
+- mutants and coverage of the patched copy at the release's bars, 26 of 30,
+  14 of 20, 98.57% of lines and 97.75% of branches;
+- an independent review of the change, F1 to F7 in `doc/design_review.rst`;
+  F1 changed the rule before any layout was built;
+- R10, `make signoff` from a clean checkout of b0a5d43: release 1.0's verdict
+  and figures again, with the `record` check 17 of 17 (`runs/release_r10.rst`);
+- the strict antenna deck's 10 gate points traced on R10's GDS: all come from
+  the chip's routing, and the five pins get a diode in the ECO
+  (`make antenna-trace`).
+
+Open: E1, the ECO's layout on R10's final database, stopped in routing. The
+patch (132 cells added, 32 removed), placement and 238 of the 240 changed nets
+are done, but two of bin 0's sum nets cross `table_mem0` on Metal5 against its
+grid's straps (14 shorts) in every attempt (`runs/release_r10.rst`). So
+release 1.1 has no routed database yet, no ECO sign-off, no hand-off views,
+and the pin map, power and integration notes keep R7's figures.
 
 ## Release 1.0
 
