@@ -152,7 +152,11 @@ of bin 0's sum):
 - with a Metal5 blockage over every SRAM while routing: 78 shorts against the blockage and the straps, so the
   router keeps the nets' path over the macro whatever it finds there;
 - with a buffer for each net meant for the macro's north-east corner, which legalization placed 40 um lower,
-  beside the macro: EDIT-ROUTE4
+  beside the macro at (1171.7, 1958.0) um: 10 violations at the 15th iteration, now on the register-to-buffer
+  nets and on Metal4 against the straps at x 1070 to 1077 um; stopped at the 19th iteration.
+
+Each attempt took 13 to 15 minutes on 12 threads (33 minutes on 4). The scripted stage keeps the first form; the
+second, third and fourth were edits of ``flow/eco1_route.tcl`` that did not help and were taken out again.
 
 Over an SRAM only Metal5 is open, between the straps, and the straps leave no vertical way across. The cause is
 the comparator's place, south-east of the registers across a macro row. The fix that remains is to place the
