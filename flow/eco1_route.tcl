@@ -164,8 +164,8 @@ puts "eco1_route: $violations violations after detailed route"
 check_antennas -report_file $::env(REPORTS_DIR)/eco1_3_route_antennas.log
 
 # A failed route is kept under its own name for a look.
-if {![design_is_routed -verbose]} {
+if {![design_is_routed -verbose] || $violations > 0} {
   write_db $::env(RESULTS_DIR)/eco1_3_route_failed.odb
-  error "eco1_route.tcl: the design has unrouted nets"
+  error "eco1_route.tcl: the design has unrouted nets or $violations routing violations"
 }
 write_db $::env(RESULTS_DIR)/eco1_3_route.odb
