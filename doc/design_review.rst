@@ -253,10 +253,11 @@ below.
 Release 1.1 floor rule
 ----------------------
 
-The floor rule (specification, section Floor rule) was reviewed by a reader
-given only the requirements, the specification and the change (the model, the
-RTL patch ``eco/01-floor-rule-rtl.patch`` and the new specification text), who
-tested each claim in the model and the patched ``remap`` in a unit simulation.
+The floor rule (specification, section Floor rule) had an independent review
+that was given only the requirements, the specification and the change (the
+model, the RTL patch ``eco/01-floor-rule-rtl.patch`` and the new specification
+text). Each claim was tested in the model, and the patched ``remap`` in a unit
+simulation.
 The review found one fault of the rule, F1, which was fixed before the ECO was
 built. Figures are from the model.
 

@@ -18,7 +18,7 @@ R10 repeats R7. Its verdict and figures are R7's, and the ``record`` check compa
 
     SIGNOFF OPEN lowick_chip (not signed off): 28 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults
 
-R7 counted 29 passed. The difference is ``lock``, which found no ``../shared/lock`` beside the checkout in
+R7 counted 29 passed. The difference is ``lock``, which found no locked files beside the checkout in
 ``/var/cache`` and had nothing to compare. ``signoff run --only lock`` in the main checkout passes.
 ``routing`` is open on its ``top_layer`` item only. It was tried again with signoff 1.6d and still counts the 28
 bond pads on TopMetal2 as signal nets (the ``tool:`` row in ``signoff/pending``).
