@@ -2,11 +2,12 @@ Release 1.1 runs R10 and E1
 ===========================
 
 R10 rebuilds release 1.0 and E1 applies release 1.1's floor rule to R10's final database. Together they are
-what ``make signoff`` does at release 1.1: the release's stages, sign-off and checks, then the ECO, its own
-sign-off and the same checks. They were run as two steps in this session. R10 is ``make signoff`` from a clean
-checkout of b0a5d43, whose flow scripts, constraints, outline and RTL are the ones at release 1.1, on 8
-threads. E1 is ``make eco1`` (``scripts/eco1.sh``) in the main checkout on R10's database, on 4 threads while
-other runs shared the machine, followed by the ECO's sign-off and the project's checks.
+meant to be what ``make signoff`` does at release 1.1: the release's stages, sign-off and checks, then the ECO,
+its own sign-off and the same checks. They were run as two steps. R10 is ``make signoff`` from a clean checkout
+of b0a5d43, whose flow scripts, constraints, outline and RTL are the ones at release 1.1, on 8 threads. E1 is
+``make eco1`` (``scripts/eco1.sh``) in the main checkout on R10's database, on 4 threads up to placement and on
+12 threads for the later routing attempts. E1 did not get past routing, so the ECO's sign-off and the project's
+checks on its layout were not run.
 
 R10: release 1.0 rebuilt
 ------------------------
