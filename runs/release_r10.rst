@@ -156,6 +156,14 @@ of bin 0's sum):
   beside the macro at (1171.7, 1958.0) um: 10 violations at the 15th iteration, now on the register-to-buffer
   nets and on Metal4 against the straps at x 1070 to 1077 um; stopped at the 19th iteration.
 
+A fifth trial outside the stage moved the owner comparator's 72 cells north of the row beside the sum
+registers, with 344 decaps there removed to make room. The two sum nets then routed, but 37 violations at the
+35th iteration moved to the comparator's other inputs (``even_addend_reg[5]`` and an internal net), which now
+had to cross the row from the other side. The comparator reads registers on both sides of ``table_mem0``, so
+some of its nets must pass the row, and in this incremental route they are taken across the macro rather than
+around it. Finding why the global route sends them over the macro (with Metal2 to Metal4 blocked there) is the
+next step; the full route of the release never had to do this for a new net.
+
 Each attempt took 13 to 15 minutes on 12 threads (33 minutes on 4). The scripted stage keeps the first form; the
 second, third and fourth were edits of ``flow/eco1_route.tcl`` that did not help and were taken out again.
 

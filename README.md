@@ -187,7 +187,9 @@ What stands, and which run gave it:
 Open: E1, the ECO's layout on R10's final database, stopped in routing. The
 patch (132 cells added, 32 removed), placement and 238 of the 240 changed nets
 are done, but two of bin 0's sum nets cross `table_mem0` on Metal5 against its
-grid's straps (14 shorts) in every attempt (`runs/release_r10.rst`). So
+grid's straps (14 shorts) in every attempt, and a trial with the comparator
+moved beside those registers moved the crossing to its other inputs
+(`runs/release_r10.rst`). So
 release 1.1 has no routed database yet, no ECO sign-off, no hand-off views,
 and the pin map, power and integration notes keep R7's figures.
 
