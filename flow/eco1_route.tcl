@@ -10,15 +10,12 @@ proc read_names {path} {
   return $names
 }
 
-# The pins changed in an earlier session, so the incremental global router does not know these nets. One pin of each
-# is connected again inside the incremental window, which marks the net for a new global route; without that the
-# detailed router keeps the old guides, which miss the new pins.
+# A net loses its wire before the global route. On a routed database the global router routes only the nets that
+# have no wire, with the wires of all other nets taken from its capacity (E1: "Routed nets: 240"), so the changed nets
+# get guides that go round the SRAMs. The incremental form (-start_incremental and -end_incremental) left the
+# release's guides in place when the database was read from disk, and the detailed router then joined the new pins by
+# straight patches across table_mem0, against the straps of its grid (E1, four routing attempts).
 proc destroy_wire {net} {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -49,12 +46,11 @@ foreach name [read_names $::env(RESULTS_DIR)/eco1_patch_cells.txt] {
 }
 
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 set destroyed 0
 dict for {name net} $nets {
   incr destroyed [destroy_wire $net]
 }
-global_route -end_incremental
+global_route -congestion_iterations 30 -verbose
 puts "eco1_route: [dict size $nets] nets to route, $destroyed of them lost a wire"
 
 # DETAILED ROUTING
@@ -83,7 +79,6 @@ proc route_detailed {} {
       return
     }
     set cleared 0
-    global_route -start_incremental
     foreach pin [regexp -all -inline {[^\s/()]+/[^\s/()]+} $message] {
       set slash [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
@@ -95,7 +90,7 @@ proc route_detailed {} {
         incr cleared [destroy_wire [$iterm getNet]]
       }
     }
-    global_route -end_incremental
+    global_route -congestion_iterations 30 -verbose
     if {$attempt >= 3 || $cleared == 0} {
       error "eco1_route.tcl: detailed_route failed: $message"
     }
@@ -145,7 +140,6 @@ for {set round 1} {$round <= 2} {incr round} {
     break
   }
   set names [concat $names $open]
-  global_route -start_incremental
   set cleared 0
   foreach name $names {
     set net [$block findNet $name]
@@ -154,7 +148,7 @@ for {set round 1} {$round <= 2} {incr round} {
       incr cleared
     }
   }
-  global_route -end_incremental
+  global_route -congestion_iterations 30 -verbose
   puts "eco1_route: $count violations, the wires of $cleared nets on them are routed again with [llength $open] nets\
     that have none"
   route_detailed
