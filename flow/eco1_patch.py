@@ -238,13 +238,17 @@ def through_buffers(net):
 
 
 # NEW REGISTERS
-# New flops take the netlist's plain cell and stay off the scan chains; their reset pin is tied as the release ties
-# its own, with a tie cell each.
+# New flops become scan flops, as the release's flow swaps every plain flop of the netlist for its scan twin
+# (flow/scan_swap.tcl), and join a scan chain below. Their reset pin is tied as the release ties its own, with a tie
+# cell each.
+SCAN_TWIN = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1"}
 ties = []
 created_registers = {}
 for name in new_registers:
     cell = patched_registers[name]
-    inst = odb.dbInst.create(block, db.findMaster(cell.master), escape(cell.name))
+    if cell.master not in SCAN_TWIN:
+        fail(f"{cell.name} is a {cell.master}, which has no scan twin here")
+    inst = odb.dbInst.create(block, db.findMaster(SCAN_TWIN[cell.master]), escape(cell.name))
     if inst is None:
         fail(f"cannot create {cell.name}")
     q_net = new_net(escape(cell.pins["Q"]))
@@ -252,7 +256,7 @@ for name in new_registers:
     created_registers[name] = inst
     registers_in_db[name] = inst
     added_cells.append(inst)
-say(f"{len(created_registers)} new flops, left off the scan chains")
+say(f"{len(created_registers)} new flops")
 
 # NEW CONES
 # Each changed register's D cone is copied from the patched netlist down to register outputs, ports, macro pins and
@@ -611,8 +615,10 @@ def neighbour_net(name, inst, pin, limit):
     fail(f"no {pin} net with room for {name}")
 
 
+clock_neighbours = {}
 for name, inst in created_registers.items():
     distance, net, other = neighbour_net(name, inst, "CLK", 8)
+    clock_neighbours[name] = other
     inst.findITerm("CLK").connect(net)
     touched.add(net.getName())
     say(f"{name}: clock from {net.getName()} beside {other} ({distance / dbu:.1f} um)")
@@ -625,6 +631,58 @@ for name, inst in created_registers.items():
     inst.findITerm("RESET_B").connect(net)
     touched.add(net.getName())
     say(f"{name}: reset from {net.getName()} beside {other} ({distance / dbu:.1f} um)")
+
+# SCAN CHAINS
+# A new flop joins the chain right after the register whose clock leaf it shares: that register's Q now feeds the new
+# flop's scan data pin, and the scan element that it fed before (a scan flop, a lockup latch or a chain's output gate)
+# takes the new flop's Q. Scan enable comes from the same net as the neighbour's. The chain order file of the release
+# (flow/scan_stitch.tcl) is written again with the new flops in their places, for the scan shift check.
+
+
+def scan_successor(net):
+    found = []
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        if ((master.startswith("sg13g2_sdfrbpq") and pin == "SCD") or (master == "sg13g2_dllrq_1" and pin == "D")
+                or (iterm.getInst().getName().startswith("scan_out_gate_") and pin == "A")):
+            found.append(iterm)
+    return found
+
+
+chain_file = os.path.join(os.path.dirname(start_odb), "lowick_scan_chains.txt")
+if not os.path.exists(chain_file):
+    fail(f"no chain order file {chain_file}")
+chain_lines = [line.split() for line in open(chain_file) if line.strip()]
+chain_index = {words[0]: number for number, words in enumerate(chain_lines)}
+inserted = collections.defaultdict(list)
+for name in sorted(created_registers):
+    inst = created_registers[name]
+    other = registers_in_db[clock_neighbours[name]]
+    q_net = other.findITerm("Q").getNet()
+    successors = scan_successor(q_net) if q_net is not None else []
+    if len(successors) != 1:
+        fail(f"{other.getName()} drives {len(successors)} scan elements directly, so {name} cannot follow it")
+    if other.getName() not in chain_index:
+        fail(f"{other.getName()} is not in {chain_file}")
+    successor = successors[0]
+    successor.disconnect()
+    successor.connect(inst.findITerm("Q").getNet())
+    inst.findITerm("SCD").connect(q_net)
+    scan_enable = other.findITerm("SCE").getNet()
+    inst.findITerm("SCE").connect(scan_enable)
+    touched.update({q_net.getName(), scan_enable.getName()})
+    words = chain_lines[chain_index[other.getName()]]
+    # A later flop behind the same register goes in front of an earlier one.
+    inserted[other.getName()].insert(0, [inst.getName(), words[1]])
+    say(f"{name}: on chain {words[1]} after {other.getName()}, before "
+        f"{successor.getInst().getName()}/{successor.getMTerm().getName()}")
+with open(os.path.join(results, "lowick_scan_chains.txt"), "w") as listing:
+    for words in chain_lines:
+        listing.write(" ".join(words) + "\n")
+        for new_words in inserted.get(words[0], []):
+            listing.write(" ".join(new_words) + "\n")
+say(f"chain order with {sum(len(v) for v in inserted.values())} new flops written to lowick_scan_chains.txt")
 
 for inst, near in ties:
     x, y, orient = legal_spot(*near.getLocation(), inst.getMaster().getWidth())

@@ -106,27 +106,10 @@ finish_stage() {
     expect "$results/lowick_chip.gds"
 }
 
-# The new flops stay off the scan chains, so the scan item of the floorplan check names them. That item passes here
-# when they are all it names; every other item must pass as it stands.
+# The project's floorplan check on the final database, every item as for the release; the new flops are on the scan
+# chains, so the scan item follows them too.
 check_stage() {
-  local report=$work/eco1_check_floorplan.txt
-  make --no-print-directory ECO_WORK="$work" THREADS="$threads" eco1-check-floorplan > "$report" 2>&1
-  cat "$report"
-  python3 - "$report" "$results/eco1_patch_cells.txt" <<'EOF'
-import re
-import sys
-
-report = open(sys.argv[1]).read()
-new_cells = {line.strip() for line in open(sys.argv[2]) if line.strip()}
-if not re.search(r"^floorplan check: \d+ passed", report, re.M):
-    sys.exit("eco1: the floorplan check did not finish")
-for item, text in re.findall(r"^FAIL (\S+): (.*)$", report, re.M):
-    off_chain = re.findall(r"(\S+) is no scan flop", text)
-    rest = re.sub(r"\S+ is no scan flop;? ?", "", text).strip()
-    if item != "scan_chains" or not set(off_chain) <= new_cells or not re.fullmatch(r"\d+ scan flops on chains of [\d, ]+", rest):
-        sys.exit(f"eco1: floorplan check fails {item}: {text}")
-    print(f"eco1: scan_chains names only the new flops, which stay off the chains: {' '.join(off_chain)}")
-EOF
+  make --no-print-directory ECO_WORK="$work" THREADS="$threads" eco1-check-floorplan
 }
 
 running=0

@@ -45,6 +45,7 @@ done
 # among its checks) and the same project checks on its layout.
 eco_work=${ECO_WORK:-build/eco1}
 eco_results=$eco_work/flow/results/ihp-sg13g2/lowick_chip/eco1
+eco_reports=$eco_work/flow/reports/ihp-sg13g2/lowick_chip/eco1
 eco_out=$eco_work/signoff_full
 if ! run_stage eco1 make --no-print-directory $MAKE_ARGS ECO_WORK=$eco_work eco1; then
   echo "make_signoff: stopped at eco1, see $work/make_eco1.log"
@@ -52,7 +53,10 @@ if ! run_stage eco1 make --no-print-directory $MAKE_ARGS ECO_WORK=$eco_work eco1
   exit 1
 fi
 run_stage eco1-signoff signoff run signoff/lowick_chip-eco1.toml -D work=$work -D eco=$eco_work --out $eco_out || failed=1
-ECO_MAKE_ARGS="$MAKE_ARGS FLOW_RESULTS=$eco_results SIGNOFF_OUT=$eco_out"
+# The checks read the ECO's results and write their reports beside the ECO's, never over the release's.
+mkdir -p "$eco_reports"
+export CLOCK_REPORT=$eco_reports/lowick_clock.rpt
+ECO_MAKE_ARGS="$MAKE_ARGS FLOW_RESULTS=$eco_results FLOW_REPORTS=$eco_reports SIGNOFF_OUT=$eco_out"
 run_stage eco1-check-floorplan-final make --no-print-directory $ECO_MAKE_ARGS check-floorplan-final || failed=1
 run_stage eco1-reset-xcheck scripts/reset_xcheck.sh $eco_work/synth/results/ihp-sg13g2/lowick_chip/base/1_2_yosys.v || failed=1
 for check in scan-shift check-keepout check-current clock-report; do
