@@ -233,6 +233,17 @@ eco1-gds:
 eco1-check-floorplan:
 	FLOORPLAN_ODB=$(ECO_RESULTS)/6_final.odb FLOORPLAN_FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl
 
+# Release 1.1's hand-off views from the ECO's database and its sign-off run, each read back, and the strict antenna
+# deck with its trace on the ECO's GDS.
+ECO_REPORTS = $(ECO_WORK)/flow/reports/ihp-sg13g2/lowick_chip/eco1
+.PHONY: eco1-handoff eco1-antenna-strict
+eco1-handoff:
+	$(MAKE) --no-print-directory handoff FLOW_RESULTS=$(ECO_RESULTS) SIGNOFF_OUT=$(ECO_WORK)/signoff_full \
+	  HANDOFF=build/handoff-1.1
+
+eco1-antenna-strict:
+	$(MAKE) --no-print-directory antenna-strict antenna-trace FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS)
+
 # CHECKS BEYOND SIGN-OFF
 # The kit's extra DRC rules (over an hour on this die) and a stricter antenna deck, on the final GDS.
 .PHONY: drc-extra antenna-strict

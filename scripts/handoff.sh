@@ -30,8 +30,33 @@ python3 - > "$work/libraries.txt" <<'EOF'
 import os
 import tomllib
 
-with open("signoff/lowick_chip.toml", "rb") as file:
-    config = tomllib.load(file)
+# The configuration takes its corners and macros from the files that it includes; entries of a table list with the
+# same name are one entry.
+def merge(into, config):
+    for key, value in config.items():
+        if isinstance(value, list) and value and all(isinstance(item, dict) and "name" in item for item in value):
+            entries = into.setdefault(key, [])
+            for item in value:
+                same = [entry for entry in entries if entry["name"] == item["name"]]
+                if same:
+                    same[0].update(item)
+                else:
+                    entries.append(dict(item))
+        else:
+            into[key] = value
+
+
+def load(path):
+    with open(path, "rb") as file:
+        config = tomllib.load(file)
+    merged = {}
+    for included in config.pop("include", []):
+        merge(merged, load(included))
+    merge(merged, config)
+    return merged
+
+
+config = load("signoff/lowick_chip.toml")
 roles = {"slow": "slow", "typ": "typical", "fast": "fast"}
 for corner in config["corner"]:
     name = corner["name"]
