@@ -650,6 +650,31 @@ def scan_successor(net):
     return found
 
 
+# The scan enable tree's leaf nets drive up to 8 pins, the kit's fanout limit, so the new flop takes the nearest
+# leaf net with room among the scan flops of its neighbour's clock leaf, then among all scan flops.
+def scan_enable_net(inst, other):
+    x, y = inst.getLocation()
+    clock = other.findITerm("CLK").getNet()
+    for same_leaf in (True, False):
+        best = None
+        for flop in block.getInsts():
+            if not flop.getMaster().getName().startswith("sg13g2_sdfrbpq") or flop.getName() in created_names:
+                continue
+            if same_leaf and flop.findITerm("CLK").getNet() != clock:
+                continue
+            net = flop.findITerm("SCE").getNet()
+            if net is None or sink_count(net) >= 8:
+                continue
+            fx, fy = flop.getLocation()
+            distance = abs(fx - x) + abs(fy - y)
+            if best is None or distance < best[0]:
+                best = (distance, net)
+        if best is not None:
+            return best[1]
+    fail(f"no scan enable net with room for {inst.getName()}")
+
+
+created_names = {inst.getName() for inst in created_registers.values()}
 chain_file = os.path.join(os.path.dirname(start_odb), "lowick_scan_chains.txt")
 if not os.path.exists(chain_file):
     fail(f"no chain order file {chain_file}")
@@ -669,14 +694,15 @@ for name in sorted(created_registers):
     successor.disconnect()
     successor.connect(inst.findITerm("Q").getNet())
     inst.findITerm("SCD").connect(q_net)
-    scan_enable = other.findITerm("SCE").getNet()
+    scan_enable = scan_enable_net(inst, other)
     inst.findITerm("SCE").connect(scan_enable)
     touched.update({q_net.getName(), scan_enable.getName()})
     words = chain_lines[chain_index[other.getName()]]
     # A later flop behind the same register goes in front of an earlier one.
     inserted[other.getName()].insert(0, [inst.getName(), words[1]])
     say(f"{name}: on chain {words[1]} after {other.getName()}, before "
-        f"{successor.getInst().getName()}/{successor.getMTerm().getName()}")
+        f"{successor.getInst().getName()}/{successor.getMTerm().getName()}, scan enable from {scan_enable.getName()} "
+        f"({sink_count(scan_enable)} pins)")
 with open(os.path.join(results, "lowick_scan_chains.txt"), "w") as listing:
     for words in chain_lines:
         listing.write(" ".join(words) + "\n")
