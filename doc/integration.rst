@@ -256,6 +256,11 @@ flops, so it shifts in one period less than its length.
      - 0
      - 1,936
 
+Release 1.1 adds six registers, each a scan flop placed in chain 2 directly behind the register whose clock leaf
+it shares (``flow/eco1_patch.py``), so that chain 2 holds 1,943 flops and shifts in 1,943 cycles; chains 0, 1
+and 3 keep the figures above. The chain order file of release 1.1 is written beside its final database, and the
+scan shift check passed on all four chains of run E3.
+
 The shift protocol at 25 MHz is as follows:
 
 1. Hold ``rst_n`` high and ``tdm_bclk`` and ``ring_clk`` static, then set ``test_mode`` to 1.

@@ -10,6 +10,41 @@ Every figure below comes from run R7 and its full sign-off run (mode ``func``, c
 The drop maps, the pad currents and the power by unit are computed by ``scripts/power_report.py`` from the
 sign-off output, and the current density by ``make check-current``.
 
+Release 1.1
+-----------
+
+Release 1.1 (the floor rule, an ECO of 140 cells on release 1.0's layout) was measured in run E3 in the same way.
+Its figures differ from R7's by under 0.5%, so the tables below keep R7's. The changes:
+
+.. list-table:: Release 1.0 (R7, again in R10) against release 1.1 (E3)
+   :header-rows: 1
+
+   * - Figure
+     - R7
+     - E3
+   * - Total power
+     - 60.21 mW
+     - 59.99 mW
+   * - Clock, sequential, combinational
+     - 35.061, 18.645, 3.482 mW
+     - 35.070, 18.563, 3.345 mW
+   * - SRAMs, pads
+     - 2.820, 0.200 mW
+     - 2.810, 0.198 mW
+   * - Current of each rail through its eight pads
+     - 49.95 mA
+     - 49.77 mA
+   * - Worst static drop, ``VDD``
+     - 4.52 mV (0.377%)
+     - 4.51 mV (0.376%)
+   * - Worst static drop, ``VSS``
+     - 2.96 mV (0.247%)
+     - 2.95 mV (0.246%)
+
+The worst points are the same cells as in R7, and ``make check-current`` passes on E3's drop analysis. The
+power is taken with sign-off's own activity of the patched design. Of the 0.22 mW difference, 0.10 mW is
+switching power (14.807 to 14.709 mW) and 0.12 mW internal power; which signals switch less was not traced.
+
 Supply pads
 -----------
 

@@ -167,6 +167,12 @@ next step; the full route of the release never had to do this for a new net.
 Each attempt took 13 to 15 minutes on 12 threads (33 minutes on 4). The scripted stage keeps the first form; the
 second, third and fourth were edits of ``flow/eco1_route.tcl`` that did not help and were taken out again.
 
+Correction, from the next record (``release_r11.rst``): the cause was not the comparator's place. The
+incremental global route of this stage changed no guide when the database had been read from disk, so the
+detailed router joined the new pins by straight patches of its own, across the macro. A plain global route
+after the wires are removed routes only the changed nets, round the SRAMs, and E2 and E3 route clean with the
+comparator where it is. The paragraph below is kept as it was written.
+
 Over an SRAM only Metal5 is open, between the straps, and the straps leave no vertical way across. The cause is
 the comparator's place, south-east of the registers across a macro row. The fix that remains is to place the
 owner comparator north of the row beside the sum registers (or to hold a detour buffer at the corner with its
