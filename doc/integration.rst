@@ -44,7 +44,7 @@ The supply pads are these:
 
 The current that each supply pad carries, the grid and the drop are in the power note (Power and supply). In
 run R7 the chip used 60.2 mW at the typical corner with the workload's activity, and the static drop was 0.38%
-on ``VDD`` and 0.25% on ``VSS``.
+on ``VDD`` and 0.25% on ``VSS``. Release 1.1 (run E3) uses 60.0 mW, with the same drops to two places.
 
 The inputs are timed with the drive of an ``sg13g2_buf_4`` and every output into 10 pF. That load is above the
 output pad's Liberty limit but inside its delay tables, as the Package pin map explains in its section Output
@@ -188,7 +188,7 @@ derates delays by 5%. Minimum budgets are 0 ns throughout.
      - ``clk`` rising
      - zero budget, the ports carry nothing outside ``shift``
 
-In run R7 every budget was met at every corner and in every mode.
+In run R7 every budget was met at every corner and in every mode, and so it was in release 1.1's run E3 (the pin map's tables are E3's).
 
 Test mode and scan
 ------------------
@@ -404,6 +404,13 @@ The views of run R7 took 223 s on two threads, and the read-back gave these figu
 
 The ``func`` slacks equal those of the R7 sign-off run.
 
+Release 1.1's views come from run E3's final database and sign-off output (``make eco1-handoff``, into
+``build/handoff-1.1``, 203 s). The read-back found 68,806 cells in the netlist and 188,692 in the power netlist,
+188,648 of them on ``VDD`` and on ``VSS``, as in the layout; ``func`` setup +0.231,
++3.379 and +5.090 ns and hold +0.095, +0.092 and +0.075 ns at slow, typical and fast; ``shift`` at slow setup
++1.499 ns and hold +0.095 ns. The GDS is 139.3 MB, the SPEF 61.6 MB each, and the LEF, Liberty and SDC keep
+release 1.0's pins and sizes.
+
 Known limitations
 -----------------
 
@@ -418,8 +425,8 @@ which is a fault of the check. Setup and hold are met in every mode at every cor
   includes both, and the SRAM clock leads (0.410 to 0.676 ns) are inside their window. The cause is given in
   the specification, section Clock tree.
 - Release 1.0's arithmetic, and so this chip, puts tones of 16 to 23 LSB at 0, 4, 8 and 12 kHz from fixed-phase
-  floor bins and from bin 0's lost sign (model checks). Release 1.1's floor rule removes them in the model and
-  in its RTL patch; its layout is not yet built.
+  floor bins and from bin 0's lost sign (model checks). Release 1.1's floor rule removes them in the model, in its RTL
+  patch and in its layout (run E3).
 - Tones on a bin centre leave off frequency at some levels (5,000 Hz at amplitude 6,000 comes out at 4,880 Hz),
   in both releases (model check, a listed miss).
 - The kit's extra DRC rules, run once on the release GDS, mark 7,168 Metal1 pin shapes off the 5 nm grid inside the
@@ -427,6 +434,7 @@ which is a fault of the check. Setup and hold are met in every mode at every cor
   and 4 Metal2 end-cap enclosures inside the kit's 2-port SRAM row decoder. None is repaired. The
   stricter antenna deck marks 10 gate points, 8 on SRAM inputs and 2 on one delay cell's input (R7's and R10's
   GDS). Traced on R10's GDS, each comes from the chip's wire ahead of the driver (ratios 202.6 to 251.7, the
-  kit's own share 3.9 to 69.3), so a diode beside the pin repairs it; that diode is in release 1.1's ECO.
+  kit's own share 3.9 to 69.3), so a diode beside the pin repairs it. Release 1.1's ECO puts one beside each of the five pins, and the
+  stricter deck finds no marker on its GDS (run E3).
 - Not available: scan patterns from ATPG and a fault coverage figure. Scan is checked only by shifting
   through the chains in simulation (R7).
