@@ -10,49 +10,59 @@ SG13G2: a QFN-52 pad ring, nine SRAMs and the core, clocked at 120 MHz.
 ![routed chip](runs/route_r7.png)
 
 The picture shows the routed chip of run R7 with its seal ring and fill (pad
-ring, five SRAM rows, the empty north-east keep-out). R7 is the release run:
+ring, five SRAM rows, the empty north-east keep-out). R7 is release 1.0's run:
 `make signoff` from a clean checkout of commit 956d7e6
 (`runs/route_r7.rst`), and R10 repeated it from b0a5d43 with the same figures
-(`runs/release_r10.rst`). Its sign-off run ended **SIGNOFF OPEN** with 29 checks passed. Setup
-and hold are met in every mode at every corner on sign-off's extraction, and
-slew, capacitance, fanout, clock slew, IR drop, DRC and LVS pass. The one
-item that sign-off does not pass is the routing check's count of the 28 bond
-pads as signal nets above Metal5, which is a fault of the check (a `tool:`
-row in `signoff/pending`). The project's clock report still misses two of
-its own targets, `clk` insertion and register skew. The chip is therefore
-**not signed off**, and the open items below stand with their figures.
+(`runs/release_r10.rst`). Release 1.1 adds the floor rule as an ECO on that
+layout: run E3 (`runs/release_r11.rst`) is `make eco1` on R10's final
+database with 135 cells added and 32 removed, and its sign-off ended
+**SIGNOFF OPEN** with 28 checks passed. Setup and hold are met in every mode
+at every corner on sign-off's extraction; slew, capacitance, fanout, clock
+slew, IR drop, DRC, LVS, the frozen-layout comparison and the equivalence
+with the patched RTL pass, and the strict antenna deck finds no marker. Two
+items stay open: the routing check's count of the 28 bond pads as signal nets
+above Metal5, which is a fault of the check (a `tool:` row in
+`signoff/pending`), and the ECO's own goal for rerouted nets (424 against a
+planned 400). The project's clock report still misses two of its own targets,
+`clk` insertion and register skew. The chip is therefore **not signed off**,
+and the open items below stand with their figures.
 
 ## Targets and results
 
+Figures are release 1.1's (run E3) unless the run column says otherwise.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | +0.227 ns WNS, 0 TNS in `func` and `bist`, routed and extracted (met); +3.379 ns at typical | R7 |
-| Hold at slow, typical and fast | met | +0.096, +0.093 and +0.020 ns, worst mode at each corner (met) | R7 |
-| Scan shift at 25 MHz | met | setup +3.774 ns at slow (met); four chains shift in simulation | R7 |
-| Board budgets through the pads | TDM 55/60 ns, ring 40/50 ns, status 50 ns, scan 16 ns | met at slow and fast in `func` and `shift` (`doc/pinmap.rst`) | R7 |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over at every corner in every mode (met) | R7 |
-| Clock slew | 150 ps at typical | 95.9 ps worst of 7,749 clock pins (met) | R7 |
-| Clock tree | insertion at most 3.0 ns, register skew at most 1.0 ns, SRAM lead 0.3 to 0.7 ns | 3.600 ns and 1.463 ns (open); leads 0.410 to 0.676 ns (met) | R7 |
-| Stream frame | at most 1,024 cycles | 780 cycles | R7 bench |
-| Busiest hop | at most 16,384 cycles | 13,094 cycles | R7 bench |
-| Output against model | bit-exact | bit-exact on every slot of 200 frames, 16 streams | R7 bench |
-| Mutants | 70% overall and in control | 86.7% and 70.0% | R7 |
-| Coverage | 90% of lines and branches | 98.6% and 97.7% | R7 |
-| Starting utilization | 53% | 53.1% of the frozen core at synthesis; 63.3% at the end | R7 |
-| Die and core | square, core-limited, frozen | core 1893.60 x 1893.78 um, die 2658 um square (`flow/outline.mk`) | R7 |
-| North-east keep-out | 250 x 250 um empty on every layer | empty on every layer of the final GDS (`make check-keepout`) | R7 |
-| Pads | 52, TDM south, ring in west and out east | 52 in pin order, checked | R7 |
-| Standard cells | about 51,000 logic cells (corrected from 32,000) | 51,028 logic cells (99,798 with ABC buffers) | R7 |
-| Power | reported | 60.2 mW at typical with the workload's activity | R7 |
-| Static IR drop | 3% per rail | 0.377% `VDD`, 0.247% `VSS` | R7 |
-| DC current density | technology LEF limits | within limits (`make check-current`) | R7 |
-| Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | R7 |
-| GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean | R7 |
-| Extra DRC rules, strict antenna deck | not part of sign-off | extra rules: 8,501 markers, 7,168 of them Metal1 pin shapes off grid, 1,329 recommended pad rules, 4 inside the kit's SRAM decoder (listed); strict antenna deck 44 markers on 10 gates (listed) | R7's GDS |
+| Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | +0.231 ns WNS, 0 TNS in `func` and `bist`, routed and extracted (met); +3.379 ns at typical | E3 |
+| Hold at slow, typical and fast | met | +0.095, +0.092 and +0.023 ns, worst mode at each corner (met) | E3 |
+| Scan shift at 25 MHz | met | setup +3.775 ns at slow (met); four chains shift in simulation | E3 |
+| Board budgets through the pads | TDM 55/60 ns, ring 40/50 ns, status 50 ns, scan 16 ns | met at slow and fast in `func` and `shift` (`doc/pinmap.rst`) | E3 |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over at every corner in every mode (met) | E3 |
+| Clock slew | 150 ps at typical | 96.2 ps worst of 7,755 clock pins (met) | E3 |
+| Clock tree | insertion at most 3.0 ns, register skew at most 1.0 ns, SRAM lead 0.3 to 0.7 ns | 3.599 ns and 1.460 ns (open); leads 0.411 to 0.675 ns (met) | E3 |
+| Stream frame | at most 1,024 cycles | 780 cycles | E3 bench |
+| Busiest hop | at most 16,384 cycles | 13,094 cycles | E3 bench |
+| Output against model | bit-exact | bit-exact in all 9 runs of the patched bench, the floor rule's 72 events at the ports included | E3 bench |
+| Mutants | 85% overall, 70% in control | 86.7% and 70.0% of the patched copy | E3 |
+| Coverage | 90% of lines and branches | 98.6% and 97.8% | E3 |
+| Starting utilization | 53% | 53.1% of the frozen core at synthesis (R7); 63.3% at the end | R7, E3 |
+| Die and core | square, core-limited, frozen | core 1893.60 x 1893.78 um, die 2658 um square (`flow/outline.mk`), unchanged by the ECO | E3 |
+| North-east keep-out | 250 x 250 um empty on every layer | empty on every layer of the final GDS (`make check-keepout`) | E3 |
+| Pads | 52, TDM south, ring in west and out east | 52 in pin order, checked; pins unchanged by the ECO | E3 |
+| Standard cells | about 51,000 logic cells (corrected from 32,000) | 51,324 logic cells in the patched copy's synthesis (release 1.0: 51,028) | E3 |
+| Power | reported | 60.0 mW at typical with the workload's activity (release 1.0: 60.2 mW) | E3 |
+| Static IR drop | 3% per rail | 0.376% `VDD`, 0.246% `VSS` | E3 |
+| DC current density | technology LEF limits | within limits (`make check-current`) | E3 |
+| Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | E3 |
+| GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean | E3 |
+| ECO size (own goals) | cells added 150, removed 80, resized 40, moved 0, nets rerouted 400 | 135, 32, 0, 0 and 424 (the last open) | E3 |
+| Strict antenna deck | not part of sign-off | 0 markers (release 1.0: 44 markers on 10 gates) | E3's GDS |
+| Extra DRC rules | not part of sign-off | 8,501 markers, 7,168 of them Metal1 pin shapes off grid, 1,329 recommended pad rules, 4 inside the kit's SRAM decoder (listed); not run on E3's GDS | R7's GDS |
 
 Runs are listed in `runs/README.rst`, each with its commit. R7's record is
-`runs/route_r7.rst`, and R8, a rejected clock tree trial, is
-`runs/clock_r8.rst`.
+`runs/route_r7.rst`, R8, a rejected clock tree trial, is
+`runs/clock_r8.rst`, and release 1.1's runs are in `runs/release_r10.rst`
+(R10, E1) and `runs/release_r11.rst` (E2, E3, R11).
 
 ## RTL freeze
 
@@ -73,10 +83,11 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks of both releases, pin map check, `signoff run ... --only lock,design,bench,mutants,coverage`, release 1.1's `--only lock,design,bench`, the flow through placement with its floorplan check, the four-state reset check and `signoff run --early` on the placed database |
-| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (2.6 hours on 8 threads in R10); then release 1.1's `make eco1`, its sign-off (`lowick_chip-eco1`) and the same checks on its layout, which have not yet run to the end (E1 stops in routing); `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv` |
+| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (2.6 hours on 8 threads in R10); then release 1.1's `make eco1` (about 1 hour in E3), its sign-off (`lowick_chip-eco1`, 31 minutes) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | flow stages, each saving its database in `build/flow` |
 | `make eco-tree`, `eco-model-check`, `eco-bench` | release 1.1's patched copy in `build/eco1/src`, the model's checks with its vectors, and its bench |
 | `make eco1` | release 1.1's ECO on the release's final database (synthesis of the patched copy, patch, placement of new cells, routing of changed nets, repair, finish), each step's time in `build/eco1/stage_times.txt` |
+| `make eco1-handoff`, `eco1-antenna-strict` | release 1.1's hand-off views (into `build/handoff-1.1`) and the strict antenna deck with its trace on its GDS |
 | `make check-floorplan`, `check-floorplan-final` | hold the placed or final database to the floorplan and scan targets |
 | `make reset-xcheck` | four-state reset check of the synthesized netlist in Icarus |
 | `make scan-shift` | shifts a pattern through all four scan chains of the routed netlist |
@@ -95,44 +106,50 @@ made a link to a cache folder before the first run.
 
 ## What is closed and what is open
 
-Closed in R7:
+Closed in R7 (release 1.0) and again in E3 (release 1.1):
 
-- the specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the
-  review table (`doc/design_review.rst`), the pin map with flat I/O timing
-  (`doc/pinmap.rst`), the power note (`doc/power.rst`) and the integration
-  note (`doc/integration.rst`), each with R7's figures;
-- the bit-exact reference model with its own checks and the bench vectors;
+- the specification (`doc/spec.rst`, with the floor rule), the interface
+  (`doc/interface.rst`), the review table (`doc/design_review.rst`), the pin
+  map with flat I/O timing (`doc/pinmap.rst`, E3's figures), the power note
+  (`doc/power.rst`, R7's tables with E3's figures beside them) and the
+  integration note (`doc/integration.rst`);
+- the bit-exact reference model with its own checks and the bench vectors of
+  both releases;
 - the RTL, which sign-off's `rtl` check pairs with the final netlist register
-  by register, and the formal proof of the one change since freeze;
+  by register (release 1.1: the patched copy), and the formal proof of the
+  one change since freeze;
 - the self-checking testbench with mutants at 86.7% overall and 70.0% in
-  control logic (the six equivalent survivors are argued in
-  `runs/mutants_m4.rst`), and coverage in CI;
+  control logic in both releases (release 1.0's six equivalent survivors are
+  argued in `runs/mutants_m4.rst`), and coverage in CI;
 - setup and hold in every mode at every corner on sign-off's extraction, slew,
-  capacitance, fanout and clock slew; the ECO stage routes clean and its
+  capacitance, fanout and clock slew; the ECO stages route clean and their
   extraction equals sign-off's;
-- the SRAM clock leads (0.410 to 0.676 ns), IR drop, current density, DRC with
-  density, LVS, antennas, the keep-out, floorplan, four-state reset, scan shift
-  on four chains, the pin map, and the hand-off views (`make handoff`, 13
-  views read back).
+- the SRAM clock leads, IR drop, current density, DRC with density, LVS,
+  antennas (the strict deck too, in E3), the keep-out, floorplan, four-state
+  reset, scan shift on four chains, the pin map, and the hand-off views
+  (`make handoff`, `make eco1-handoff`, 13 views each read back).
 
 Open, each with its figure in `signoff/pending` or below:
 
 - sign-off's `routing` check counts the 28 bond pads on TopMetal2 as signal
-  nets above Metal5 (a `tool:` row, seen again with signoff 1.6d in R7); no
-  signal wire lies above Metal5, which the project's floorplan check
-  (`routing_layers`) shows on the final database;
-- the clock report's targets: `clk` insertion 3.600 ns against 3.0 and
-  register skew 1.463 ns against 1.0 (R7), from the tree's depth and the
-  separate trees behind the clock gates. Four attempts missed them: a buffer
-  every 100 um (R4, 4.05 ns), every 200 um with far sinks regrouped (R6,
-  R7), every 400 um (tree stage only), and a trunk with delay-balanced trees
-  (R8, skew 1.111 ns but insertion 4.201 ns, `runs/clock_r8.rst`);
-- the stricter antenna deck marks 10 gate points on R7's and R10's GDS (8 on
-  SRAM inputs, 2 on a delay cell). Traced in R10, every one comes from the
-  chip's wiring ahead of the driver, and E1 gives the five pins a diode, but
-  E1 has no GDS yet, so none is repaired in a layout. The kit's extra DRC rules mark 7,168 Metal1 pin shapes off the
-  5 nm grid inside the kit's SRAM layouts, 1,329 places against recommended pad rules and 4
-  end-cap enclosures inside the kit's 2-port SRAM decoder; none is repaired
+  nets above Metal5 (a `tool:` row, seen again with signoff 1.6d in R7, R10
+  and E3); no signal wire lies above Metal5, which the project's floorplan
+  check (`routing_layers`) shows on the final database;
+- the clock report's targets: `clk` insertion 3.599 ns against 3.0 and
+  register skew 1.460 ns against 1.0 (E3; R7 3.600 and 1.463 ns), from the
+  tree's depth and the separate trees behind the clock gates. Four attempts
+  missed them: a buffer every 100 um (R4, 4.05 ns), every 200 um with far
+  sinks regrouped (R6, R7), every 400 um (tree stage only), and a trunk with
+  delay-balanced trees (R8, skew 1.111 ns but insertion 4.201 ns,
+  `runs/clock_r8.rst`);
+- release 1.1's own goal for rerouted nets: 424 against the 400 planned
+  before the first run (E3). The detailed router moves neighbouring nets
+  while it clears the new wires (127 of E2's 433); the goal stands and is a
+  pending row;
+- the kit's extra DRC rules mark 7,168 Metal1 pin shapes off the 5 nm grid
+  inside the kit's SRAM layouts, 1,329 places against recommended pad rules
+  and 4 end-cap enclosures inside the kit's 2-port SRAM decoder on R7's GDS;
+  none is repaired, and the deck was not run on E3's GDS
   (`runs/route_r7.rst`);
 - a listed model miss, in both releases: tones on a bin centre leave off
   frequency at some levels (5,000 Hz at amplitude 6,000 comes out at
@@ -145,6 +162,8 @@ Open, each with its figure in `signoff/pending` or below:
 - the mutant bars are met with no margin in both releases (26 of 30 and 14 of
   20); another draw (`--seed 2`) gives 25 of 30, all survivors in release 1.0
   logic;
+- `make signoff` from one clean checkout has not yet run the release and the
+  ECO to the end in one go: see R11 in `runs/release_r11.rst`;
 - not available: scan patterns from ATPG and a fault coverage figure.
 
 ## Release 1.1
@@ -164,9 +183,15 @@ still rebuilds release 1.0. The change is kept as patches in `eco/` (RTL,
 bench, vectors), which `make eco-tree` applies to a copy in `build/eco1/src`,
 with its own sign-off configuration `signoff/lowick_chip-eco1.toml` (frozen
 start at the release's final database, its own size goals). The layout change
-is `make eco1` (`scripts/eco1.sh`), an ECO on the release's final database,
-and `make signoff` runs it after the release, with the ECO's sign-off and the
-project's checks.
+is `make eco1` (`scripts/eco1.sh`): synthesis of the patched copy, the patch
+into a copy of the release's final database (changed logic copied with
+register names kept, dead gates removed, the six new flops put on scan chain
+2, five antenna diodes), placement of the new cells only, routing of the
+changed nets only, the release's repair on extracted wires, GDS with seal ring
+and fill, and the floorplan check, with a database after each step. `make
+signoff` runs it after the release, with the ECO's sign-off and the project's
+checks; `make eco1-handoff` and `make eco1-antenna-strict` give its hand-off
+views and the strict antenna deck.
 
 What stands, and which run gave it:
 
@@ -174,24 +199,19 @@ What stands, and which run gave it:
   bench's 9 runs bit-exact against the committed model's vectors, with the
   `floor_rule` run at the ports; the base bench passes unchanged on the frozen
   RTL (`make eco-model-check`, `make eco-bench`, `make bench`);
-- mutants and coverage of the patched copy at the release's bars, 26 of 30,
-  14 of 20, 98.57% of lines and 97.75% of branches;
 - an independent review of the change, F1 to F7 in `doc/design_review.rst`;
   F1 changed the rule before any layout was built;
-- R10, `make signoff` from a clean checkout of b0a5d43: release 1.0's verdict
-  and figures again, with the `record` check 17 of 17 (`runs/release_r10.rst`);
-- the strict antenna deck's 10 gate points traced on R10's GDS: all come from
-  the chip's routing, and the five pins get a diode in the ECO
-  (`make antenna-trace`).
-
-Open: E1, the ECO's layout on R10's final database, stopped in routing. The
-patch (132 cells added, 32 removed), placement and 238 of the 240 changed nets
-are done, but two of bin 0's sum nets cross `table_mem0` on Metal5 against its
-grid's straps (14 shorts) in every attempt, and a trial with the comparator
-moved beside those registers moved the crossing to its other inputs
-(`runs/release_r10.rst`). So
-release 1.1 has no routed database yet, no ECO sign-off, no hand-off views,
-and the pin map, power and integration notes keep R7's figures.
+- E3, the ECO on R10's final database (`runs/release_r11.rst`): SIGNOFF OPEN
+  with 28 passed and only the `routing` tool row and the rerouted-nets goal
+  open; `frozen`, `equiv` and `rtl` pass; setup +0.231 ns, hold +0.023 ns,
+  59.99 mW; every project check passes but the clock report; the strict
+  antenna deck finds none of release 1.0's 10 gate points, each of which was
+  traced to the chip's routing on R10's GDS (`make antenna-trace`) and got a
+  diode in the patch; the hand-off views read back;
+- E1's routing failure had one cause: the incremental global route left the
+  release's guides on a database read from disk, and the detailed router's
+  own patches crossed `table_mem0`. A plain global route of the changed nets
+  fixed it (`runs/release_r11.rst`).
 
 ## Release 1.0
 
