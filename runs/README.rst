@@ -199,8 +199,26 @@ there only shows what the tree's repair must fix.
      - 0 (incremental)
      - 14 Metal5 shorts on two nets over ``table_mem0`` in every attempt
      - 132 cells added, 32 removed; patched copy 51,324 logic cells
+   * - E2
+     - release 1.1's ECO, scripts of 1ab6dbd, on R10's ``6_final.odb``, 8 threads
+     - sign-off (full), SIGNOFF FAIL: ``electrical`` (6 scan enable buffers at fanout 9 in ``shift``), ``goals`` (433 rerouted nets), ``record`` (no row yet)
+     - +0.232 func; +1.499 shift (reset path)
+     - 0
+     - +0.023 fast (``shift``)
+     - 0 (global route of the changed nets only)
+     - router 0, deck 0 with density, LVS clean
+     - 135 cells added, 32 removed by sign-off's count
+   * - E3
+     - release 1.1's ECO, scripts of 5d77bb0, on R10's ``6_final.odb``, 8 threads
+     - sign-off (full, ``--record``), SIGNOFF OPEN (``routing``: ``top_layer``, a ``tool:`` row; ``goals``: 424 rerouted nets against 400, pending); ``frozen``, ``equiv``, ``rtl`` pass
+     - +0.231 func; +1.499 shift (reset path), +3.775 ``scan_en``
+     - 0
+     - +0.095 slow, +0.023 fast (``shift``)
+     - 0 (global route of the changed nets only)
+     - router 0, deck 0 with density, LVS clean; strict antenna 0 markers
+     - 63.3% final, 51,324 logic cells; 135 cells added, 32 removed
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.
