@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_WORK = build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/lowick_chip/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/lowick_chip/base
