@@ -217,6 +217,15 @@ there only shows what the tree's repair must fix.
      - 0 (global route of the changed nets only)
      - router 0, deck 0 with density, LVS clean; strict antenna 0 markers
      - 63.3% final, 51,324 logic cells; 135 cells added, 32 removed
+   * - R11
+     - ``make signoff`` in a clean clone, started at 1ab6dbd and moved to d2a9aca before the ECO part (release scripts unchanged between them), 8 threads
+     - release: sign-off (full), SIGNOFF OPEN (``routing`` tool row), ``record`` 17 of 17; ECO: SIGNOFF OPEN (``routing`` tool row, ``goals`` 424 rerouted nets), ``record`` 17 of 17 against E3
+     - +0.227 release, +0.231 ECO (func)
+     - 0
+     - +0.020 release, +0.023 ECO (``shift``, fast)
+     - 0
+     - router 0, deck 0 with density, LVS clean in both
+     - release ``6_final.odb`` equal to R10's, ECO ``6_final.odb`` equal to E3's
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
 ``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11). B2 and M2 come from a CI run on a

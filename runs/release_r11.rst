@@ -166,7 +166,29 @@ sign-off           1,989     SIGNOFF OPEN, 28 passed; open ``routing`` (``top_la
 byte again. The GDS's sum differs from R10's (01c7ac732452a773389ee5622fee880d against
 dd41c173ccfa593ac1a87eab49dbb041); its content was not compared.
 
-ECO part: R11_ECO
+ECO part (d2a9aca's scripts, on R11's own ``6_final.odb``):
+
+=============================  ========  ================================================================
+Stage                          Time (s)  Outcome
+=============================  ========  ================================================================
+``make eco1``                  4,139     synthesis 209, patch 423, place 14, route 998, repair 1,650,
+                                         finish 820, floorplan check 25 (10 of 10)
+ECO sign-off                   1,947     SIGNOFF OPEN, 28 passed; open ``routing`` (``top_layer``) and
+                                         ``goals`` (``nets_rerouted`` 424); ``record`` 17 of 17 against E3
+floorplan check (final)        21        pass, chains of 1,937, 1,937, 1,943 and 1,936
+four-state reset               16        pass
+scan shift                     200       pass, 4 chains
+keep-out                       4         pass
+current density                19        pass
+clock report                   28        fail, ``clk`` insertion 3.599 ns, register skew 1.460 ns
+pin map timing                 143       pass
+=============================  ========  ================================================================
+
+The ECO's databases after patch, placement, routing and repair, and its final database, have E3's MD5 sums
+(final ``6_final.odb`` 207fde2fe842b4f1ed753656e631df23), and its sign-off figures equal E3's row in
+``runs/signoff.csv`` (the ``record`` check). ``lock`` was not applicable outside the project folder, as in R10.
+The whole ``make signoff`` ran from 06:18 to 10:54 UTC (4.6 hours on 8 threads) and exited 1, because the clock
+report fails in both parts; every other stage and check passed.
 
 What failed or was not checked
 ------------------------------

@@ -162,8 +162,11 @@ Open, each with its figure in `signoff/pending` or below:
 - the mutant bars are met with no margin in both releases (26 of 30 and 14 of
   20); another draw (`--seed 2`) gives 25 of 30, all survivors in release 1.0
   logic;
-- `make signoff` from one clean checkout has not yet run the release and the
-  ECO to the end in one go: see R11 in `runs/release_r11.rst`;
+- R11 ran `make signoff` in a clean clone through the release and the ECO
+  with the figures above (the ECO's databases byte for byte E3's, both
+  `record` checks passing), but the clone was moved from 1ab6dbd to d2a9aca
+  while the release part ran, so no single commit has yet been run from end
+  to end (`runs/release_r11.rst`);
 - not available: scan patterns from ATPG and a fault coverage figure.
 
 ## Release 1.1
@@ -208,6 +211,10 @@ What stands, and which run gave it:
   antenna deck finds none of release 1.0's 10 gate points, each of which was
   traced to the chip's routing on R10's GDS (`make antenna-trace`) and got a
   diode in the patch; the hand-off views read back;
+- R11, `make signoff` in a clean clone (4.6 hours on 8 threads): release
+  1.0's database byte for byte R10's and its `record` check 17 of 17, then
+  the ECO with E3's databases and figures (`record` 17 of 17 against E3's
+  row) and the same project checks, all passing but the clock report;
 - E1's routing failure had one cause: the incremental global route left the
   release's guides on a database read from disk, and the detailed router's
   own patches crossed `table_mem0`. A plain global route of the changed nets
