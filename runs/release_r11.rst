@@ -198,3 +198,6 @@ What failed or was not checked
 - E2 and E3 ran from E1's synthesis of the patched copy, in the main checkout; the patched copy's sources have not
   changed since.
 - The clock report misses its insertion and skew targets as in release 1.0.
+- The kit's extra DRC deck (``make drc-extra``) was started on E3's GDS on 4 threads and was stopped unfinished
+  after 2.6 hours, with its per-table runs done and the combined deck still running; it has no result, so the
+  extra rules have figures only for R7's GDS.
