@@ -226,8 +226,35 @@ there only shows what the tree's repair must fix.
      - 0
      - router 0, deck 0 with density, LVS clean in both
      - release ``6_final.odb`` equal to R10's, ECO ``6_final.odb`` equal to E3's
+   * - R12
+     - ``make signoff`` in a clean clone of b2a2541, end to end, 8 threads
+     - release: sign-off (full), SIGNOFF OPEN (``routing`` tool row), ``record`` 17 of 17; ECO: SIGNOFF OPEN (``routing`` tool row, ``goals`` 424 rerouted nets), ``record`` 17 of 17 against E3
+     - +0.227 release, +0.231 ECO (func)
+     - 0
+     - +0.020 release, +0.023 ECO (``shift``, fast)
+     - 0
+     - router 0, deck 0 with density, LVS clean in both
+     - release ``6_final.odb`` equal to R10's, ECO ``6_final.odb`` equal to E3's
+   * - H1 to H5
+     - route step of the ECO with held wires (``flow/eco1_hold.tcl``), on E3's placed database, 6 threads
+     - detailed route, not converged (stopped); not adopted
+     -
+     -
+     -
+     - 0
+     - router: DRT-0218 stop (H1, H2); 199, 302 and 87 left (H3 to H5)
+     -
+   * - E4
+     - release 1.1's ECO with diodes on five more pins in the patch, b33b03b, on R10's ``6_final.odb``, 8 threads
+     - sign-off (full), SIGNOFF OPEN (``routing`` tool row; ``goals``: 421 rerouted nets against 400); ``frozen``, ``equiv``, ``rtl`` pass; not adopted
+     - +0.231 func
+     - 0
+     - +0.024 fast (``shift``)
+     - 0
+     - router 0, deck 0 with density, LVS clean
+     - 135 cells added, 32 removed (sign-off); 59.99 mW
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

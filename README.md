@@ -16,7 +16,9 @@ ring, five SRAM rows, the empty north-east keep-out). R7 is release 1.0's run:
 (`runs/release_r10.rst`). Release 1.1 adds the floor rule as an ECO on that
 layout: run E3 (`runs/release_r11.rst`) is `make eco1` on R10's final
 database with 135 cells added and 32 removed, and its sign-off ended
-**SIGNOFF OPEN** with 28 checks passed. Setup and hold are met in every mode
+**SIGNOFF OPEN** with 28 checks passed. R12 (`runs/release_r12.rst`) ran
+`make signoff` end to end from a clean clone of one commit (b2a2541) and gave
+both releases the same databases and figures. Setup and hold are met in every mode
 at every corner on sign-off's extraction; slew, capacitance, fanout, clock
 slew, IR drop, DRC, LVS, the frozen-layout comparison and the equivalence
 with the patched RTL pass, and the strict antenna deck finds no marker. Two
@@ -62,7 +64,8 @@ Figures are release 1.1's (run E3) unless the run column says otherwise.
 Runs are listed in `runs/README.rst`, each with its commit. R7's record is
 `runs/route_r7.rst`, R8, a rejected clock tree trial, is
 `runs/clock_r8.rst`, and release 1.1's runs are in `runs/release_r10.rst`
-(R10, E1) and `runs/release_r11.rst` (E2, E3, R11).
+(R10, E1), `runs/release_r11.rst` (E2, E3, R11) and `runs/release_r12.rst`
+(R12, the held-wire trials H1 to H5, E4).
 
 ## RTL freeze
 
@@ -143,9 +146,12 @@ Open, each with its figure in `signoff/pending` or below:
   delay-balanced trees (R8, skew 1.111 ns but insertion 4.201 ns,
   `runs/clock_r8.rst`);
 - release 1.1's own goal for rerouted nets: 424 against the 400 planned
-  before the first run (E3). The detailed router moves neighbouring nets
-  while it clears the new wires (127 of E2's 433); the goal stands and is a
-  pending row;
+  before the first run (E3, again in R12). The detailed router moves
+  neighbouring nets while it clears the new wires (127 of E2's 433); the goal
+  stands and is a pending row. Two attempts did not reach it: route steps that
+  hold every other net's wire as a special net (H1 to H5) did not converge,
+  and diodes in the patch on the five nets that the repair step's antenna
+  round had reworked (E4) removed few moves (`runs/release_r12.rst`);
 - the kit's extra DRC rules mark 7,168 Metal1 pin shapes off the 5 nm grid
   inside the kit's SRAM layouts, 1,329 places against recommended pad rules
   and 4 end-cap enclosures inside the kit's 2-port SRAM decoder on R7's GDS;
@@ -162,11 +168,10 @@ Open, each with its figure in `signoff/pending` or below:
 - the mutant bars are met with no margin in both releases (26 of 30 and 14 of
   20); another draw (`--seed 2`) gives 25 of 30, all survivors in release 1.0
   logic;
-- R11 ran `make signoff` in a clean clone through the release and the ECO
-  with the figures above (the ECO's databases byte for byte E3's, both
-  `record` checks passing), but the clone was moved from 1ab6dbd to d2a9aca
-  while the release part ran, so no single commit has yet been run from end
-  to end (`runs/release_r11.rst`);
+- R12 ran `make signoff` from a clean clone of b2a2541 end to end (4.5
+  hours on 8 threads) with the figures above; the commits after b2a2541
+  add the held-wire trial script, which no make target uses, and records,
+  and set the ECO's antenna list back to b2a2541's after E4;
 - not available: scan patterns from ATPG and a fault coverage figure.
 
 ## Release 1.1
@@ -211,6 +216,11 @@ What stands, and which run gave it:
   antenna deck finds none of release 1.0's 10 gate points, each of which was
   traced to the chip's routing on R10's GDS (`make antenna-trace`) and got a
   diode in the patch; the hand-off views read back;
+- R12, `make signoff` from a clean clone of b2a2541 (4.5 hours on 8
+  threads), the same as R11 without its mid-run move between commits: release
+  1.0's database byte for byte R10's, `record` 17 of 17, and the ECO's
+  databases byte for byte E3's, `record` 17 of 17, all project checks passing
+  but the clock report in both parts;
 - R11, `make signoff` in a clean clone (4.6 hours on 8 threads): release
   1.0's database byte for byte R10's and its `record` check 17 of 17, then
   the ECO with E3's databases and figures (`record` 17 of 17 against E3's
