@@ -1,5 +1,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco1_2_place.odb 5_route.sdc
+
+# The route step runs in two sessions (ECO1_ROUTE_PART), since the router reads the design once per session and keeps
+# what it read for its later routes. The part "fixed" routes the changed nets once with every other net fixed
+# (flow/eco1_fix.tcl), so that no neighbouring net moves, and writes eco1_3_fixed.odb; the part "rest" reads that
+# database and lets the router clear what the fixed route left, ripping up only where violations remain, with the
+# rounds below. In E6 the fixed route changed the wires of the 250 changed nets only and left 175 violations beside
+# the new cells; the router's own route read 244 on the database from disk, cleared them in its 4th and 5th
+# iterations (35, then 0) and moved 97 other nets, where E3's single route moved 131.
+set part [expr {[info exists ::env(ECO1_ROUTE_PART)] ? $::env(ECO1_ROUTE_PART) : "rest"}]
+if {$part eq "fixed"} {
+  load_design eco1_2_place.odb 5_route.sdc
+} elseif {$part eq "rest"} {
+  load_design eco1_3_fixed.odb 5_route.sdc
+} else {
+  error "eco1_route.tcl: ECO1_ROUTE_PART is $part, not fixed or rest"
+}
 
 set block [ord::get_db_block]
 
@@ -46,16 +61,18 @@ foreach name [read_names $::env(RESULTS_DIR)/eco1_patch_cells.txt] {
 }
 
 source $::env(FASTROUTE_TCL)
-set destroyed 0
-dict for {name net} $nets {
-  incr destroyed [destroy_wire $net]
-}
-global_route -congestion_iterations 30 -verbose
-puts "eco1_route: [dict size $nets] nets to route, $destroyed of them lost a wire"
+if {$part eq "fixed"} {
+  set destroyed 0
+  dict for {name net} $nets {
+    incr destroyed [destroy_wire $net]
+  }
+  global_route -congestion_iterations 30 -verbose
+  puts "eco1_route: [dict size $nets] nets to route, $destroyed of them lost a wire"
 
-# DETAILED ROUTING
-# The decaps go back into the freed rows first, as in the main route.
-source $::env(PRE_DETAIL_ROUTE_TCL)
+  # DETAILED ROUTING
+  # The decaps go back into the freed rows first, as in the main route.
+  source $::env(PRE_DETAIL_ROUTE_TCL)
+}
 
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
@@ -96,6 +113,13 @@ proc route_detailed {} {
     }
     puts "eco1_route: detailed_route stopped ($message), $cleared more nets lose their wires"
   }
+}
+if {$part eq "fixed"} {
+  source [file join [file dirname [file normalize [info script]]] eco1_fix.tcl]
+  eco1_fix_install
+  route_detailed
+  write_db $::env(RESULTS_DIR)/eco1_3_fixed.odb
+  exit 0
 }
 route_detailed
 

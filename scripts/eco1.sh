@@ -80,9 +80,13 @@ place_stage() {
     expect runs/eco1_placed.png
 }
 
+# Two sessions (flow/eco1_route.tcl): the changed nets routed with every other net fixed, then the router's own route
+# of what that left.
 route_stage() {
-  rm -f "$results/eco1_3_route.odb"
-  orfs run RUN_SCRIPT="$PWD/flow/eco1_route.tcl" RUN_LOG_NAME_STEM=eco1_3_route &&
+  rm -f "$results/eco1_3_fixed.odb" "$results/eco1_3_route.odb"
+  ECO1_ROUTE_PART=fixed orfs run RUN_SCRIPT="$PWD/flow/eco1_route.tcl" RUN_LOG_NAME_STEM=eco1_3_fixed &&
+    expect "$results/eco1_3_fixed.odb" &&
+    ECO1_ROUTE_PART=rest orfs run RUN_SCRIPT="$PWD/flow/eco1_route.tcl" RUN_LOG_NAME_STEM=eco1_3_route &&
     expect "$results/eco1_3_route.odb"
 }
 
