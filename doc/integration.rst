@@ -188,7 +188,7 @@ derates delays by 5%. Minimum budgets are 0 ns throughout.
      - ``clk`` rising
      - zero budget, the ports carry nothing outside ``shift``
 
-In run R7 every budget was met at every corner and in every mode, and so it was in release 1.1's run E3 (the pin map's tables are E3's).
+In run R7 every budget was met at every corner and in every mode, and so it was in release 1.1's runs E3 and E6 (the pin map's tables are E6's).
 
 Test mode and scan
 ------------------
@@ -259,7 +259,7 @@ flops, so it shifts in one period less than its length.
 Release 1.1 adds six registers, each a scan flop placed in chain 2 directly behind the register whose clock leaf
 it shares (``flow/eco1_patch.py``), so that chain 2 holds 1,943 flops and shifts in 1,943 cycles; chains 0, 1
 and 3 keep the figures above. The chain order file of release 1.1 is written beside its final database, and the
-scan shift check passed on all four chains of run E3.
+scan shift check passed on all four chains of runs E3 and E6.
 
 The shift protocol at 25 MHz is as follows:
 
@@ -404,12 +404,13 @@ The views of run R7 took 223 s on two threads, and the read-back gave these figu
 
 The ``func`` slacks equal those of the R7 sign-off run.
 
-Release 1.1's views come from run E3's final database and sign-off output (``make eco1-handoff``, into
-``build/handoff-1.1``, 203 s). The read-back found 68,806 cells in the netlist and 188,692 in the power netlist,
-188,648 of them on ``VDD`` and on ``VSS``, as in the layout; ``func`` setup +0.231,
+Release 1.1's views come from run E6's final database and sign-off output (``make eco1-handoff``, into
+``build/handoff-1.1``, 194 s). The read-back found 68,805 cells in the netlist and 188,693 in the power netlist,
+188,649 of them on ``VDD`` and on ``VSS``, as in the layout; ``func`` setup +0.231,
 +3.379 and +5.090 ns and hold +0.095, +0.092 and +0.075 ns at slow, typical and fast; ``shift`` at slow setup
 +1.499 ns and hold +0.095 ns. The GDS is 139.3 MB, the SPEF 61.6 MB each, and the LEF, Liberty and SDC keep
-release 1.0's pins and sizes.
+release 1.0's pins and sizes. Run E3's views, made with its plain route step, read back with the same slacks
+(68,806 cells in the netlist and 188,692 in the power netlist).
 
 Known limitations
 -----------------

@@ -253,8 +253,26 @@ there only shows what the tree's repair must fix.
      - 0
      - router 0, deck 0 with density, LVS clean
      - 135 cells added, 32 removed (sign-off); 59.99 mW
+   * - E5
+     - route step of the ECO with every other net's wire fixed, in rounds in one session (scripts before 51efea4, not committed), on E3's placed database, 8 threads
+     - detailed route, three starts stopped (the router keeps a session's first reading, so later rounds repeat the first one's fixed nets); not adopted
+     -
+     -
+     -
+     - 0
+     - router: 169, 210 and 177 left
+     -
+   * - E6
+     - release 1.1's ECO with the two-session route step, 51efea4, from the route step on E3's placed database, R10's release results, 8 threads
+     - sign-off (full, ``--record``), SIGNOFF OPEN (``routing``: ``top_layer``, a ``tool:`` row); ``goals`` pass with 387 rerouted nets against 400; ``frozen``, ``equiv``, ``rtl`` pass
+     - +0.231 func; +3.775 ``scan_en``
+     - 0
+     - +0.095 slow, +0.023 fast (``shift``)
+     - 0 (global route of the changed nets only)
+     - router 0, deck 0 with density, LVS clean
+     - 135 cells added, 32 removed; 59.99 mW; project checks pass but the clock report
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

@@ -14,58 +14,61 @@ ring, five SRAM rows, the empty north-east keep-out). R7 is release 1.0's run:
 `make signoff` from a clean checkout of commit 956d7e6
 (`runs/route_r7.rst`), and R10 repeated it from b0a5d43 with the same figures
 (`runs/release_r10.rst`). Release 1.1 adds the floor rule as an ECO on that
-layout: run E3 (`runs/release_r11.rst`) is `make eco1` on R10's final
-database with 135 cells added and 32 removed, and its sign-off ended
-**SIGNOFF OPEN** with 28 checks passed. R12 (`runs/release_r12.rst`) ran
-`make signoff` end to end from a clean clone of one commit (b2a2541) and gave
-both releases the same databases and figures. Setup and hold are met in every mode
+layout: run E6 (`runs/release_e6.rst`) is `make eco1` on R10's final
+database with 135 cells added and 32 removed and 387 nets rerouted, and its
+sign-off ended **SIGNOFF OPEN** with 29 checks passed. Its route step routes
+the changed nets first with every other net's wire fixed; E3
+(`runs/release_r11.rst`), with a plain route step, rerouted 424. R12
+(`runs/release_r12.rst`) ran `make signoff` end to end from a clean clone of
+one commit (b2a2541, E3's route step) and gave both releases E3's databases
+and figures; no such run has yet been made with E6's route step. Setup and hold are met in every mode
 at every corner on sign-off's extraction; slew, capacitance, fanout, clock
 slew, IR drop, DRC, LVS, the frozen-layout comparison and the equivalence
-with the patched RTL pass, and the strict antenna deck finds no marker. Two
-items stay open: the routing check's count of the 28 bond pads as signal nets
-above Metal5, which is a fault of the check (a `tool:` row in
-`signoff/pending`), and the ECO's own goal for rerouted nets (424 against a
-planned 400). The project's clock report still misses two of its own targets,
+with the patched RTL pass, and the strict antenna deck finds no marker. One
+item stays open in sign-off: the routing check's count of the 28 bond pads as
+signal nets above Metal5, which is a fault of the check (a `tool:` row in
+`signoff/pending`). The project's clock report still misses two of its own targets,
 `clk` insertion and register skew. The chip is therefore **not signed off**,
 and the open items below stand with their figures.
 
 ## Targets and results
 
-Figures are release 1.1's (run E3) unless the run column says otherwise.
+Figures are release 1.1's (run E6) unless the run column says otherwise. E6's figures equal
+E3's where both are given to the digits shown.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | +0.231 ns WNS, 0 TNS in `func` and `bist`, routed and extracted (met); +3.379 ns at typical | E3 |
-| Hold at slow, typical and fast | met | +0.095, +0.092 and +0.023 ns, worst mode at each corner (met) | E3 |
-| Scan shift at 25 MHz | met | setup +3.775 ns at slow (met); four chains shift in simulation | E3 |
-| Board budgets through the pads | TDM 55/60 ns, ring 40/50 ns, status 50 ns, scan 16 ns | met at slow and fast in `func` and `shift` (`doc/pinmap.rst`) | E3 |
-| Slew, capacitance, fanout | Liberty limits | 0 pins over at every corner in every mode (met) | E3 |
-| Clock slew | 150 ps at typical | 96.2 ps worst of 7,755 clock pins (met) | E3 |
-| Clock tree | insertion at most 3.0 ns, register skew at most 1.0 ns, SRAM lead 0.3 to 0.7 ns | 3.599 ns and 1.460 ns (open); leads 0.411 to 0.675 ns (met) | E3 |
+| Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | +0.231 ns WNS, 0 TNS in `func` and `bist`, routed and extracted (met); +3.379 ns at typical | E6 |
+| Hold at slow, typical and fast | met | +0.095, +0.092 and +0.023 ns, worst mode at each corner (met) | E6 |
+| Scan shift at 25 MHz | met | setup +3.775 ns at slow (met); four chains shift in simulation | E6 |
+| Board budgets through the pads | TDM 55/60 ns, ring 40/50 ns, status 50 ns, scan 16 ns | met at slow and fast in `func` and `shift` (`doc/pinmap.rst`) | E6 |
+| Slew, capacitance, fanout | Liberty limits | 0 pins over at every corner in every mode (met) | E6 |
+| Clock slew | 150 ps at typical | 96.2 ps worst of 7,755 clock pins (met) | E6 |
+| Clock tree | insertion at most 3.0 ns, register skew at most 1.0 ns, SRAM lead 0.3 to 0.7 ns | 3.599 ns and 1.460 ns (open); leads 0.411 to 0.675 ns (met) | E6 |
 | Stream frame | at most 1,024 cycles | 780 cycles | E3 bench |
 | Busiest hop | at most 16,384 cycles | 13,094 cycles | E3 bench |
 | Output against model | bit-exact | bit-exact in all 9 runs of the patched bench, the floor rule's 72 events at the ports included | E3 bench |
-| Mutants | 85% overall, 70% in control | 86.7% and 70.0% of the patched copy | E3 |
-| Coverage | 90% of lines and branches | 98.6% and 97.8% | E3 |
-| Starting utilization | 53% | 53.1% of the frozen core at synthesis (R7); 63.3% at the end | R7, E3 |
-| Die and core | square, core-limited, frozen | core 1893.60 x 1893.78 um, die 2658 um square (`flow/outline.mk`), unchanged by the ECO | E3 |
-| North-east keep-out | 250 x 250 um empty on every layer | empty on every layer of the final GDS (`make check-keepout`) | E3 |
-| Pads | 52, TDM south, ring in west and out east | 52 in pin order, checked; pins unchanged by the ECO | E3 |
+| Mutants | 85% overall, 70% in control | 86.7% and 70.0% of the patched copy | E6 |
+| Coverage | 90% of lines and branches | 98.6% and 97.8% | E6 |
+| Starting utilization | 53% | 53.1% of the frozen core at synthesis (R7); 63.3% at the end | R7, E6 |
+| Die and core | square, core-limited, frozen | core 1893.60 x 1893.78 um, die 2658 um square (`flow/outline.mk`), unchanged by the ECO | E6 |
+| North-east keep-out | 250 x 250 um empty on every layer | empty on every layer of the final GDS (`make check-keepout`) | E6 |
+| Pads | 52, TDM south, ring in west and out east | 52 in pin order, checked; pins unchanged by the ECO | E6 |
 | Standard cells | about 51,000 logic cells (corrected from 32,000) | 51,324 logic cells in the patched copy's synthesis (release 1.0: 51,028) | E3 |
-| Power | reported | 60.0 mW at typical with the workload's activity (release 1.0: 60.2 mW) | E3 |
-| Static IR drop | 3% per rail | 0.376% `VDD`, 0.246% `VSS` | E3 |
-| DC current density | technology LEF limits | within limits (`make check-current`) | E3 |
-| Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | E3 |
-| GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean | E3 |
-| ECO size (own goals) | cells added 150, removed 80, resized 40, moved 0, nets rerouted 400 | 135, 32, 0, 0 and 424 (the last open) | E3 |
-| Strict antenna deck | not part of sign-off | 0 markers (release 1.0: 44 markers on 10 gates) | E3's GDS |
-| Extra DRC rules | not part of sign-off | 8,501 markers, 7,168 of them Metal1 pin shapes off grid, 1,329 recommended pad rules, 4 inside the kit's SRAM decoder (listed); not run on E3's GDS | R7's GDS |
+| Power | reported | 60.0 mW at typical with the workload's activity (release 1.0: 60.2 mW) | E6 |
+| Static IR drop | 3% per rail | 0.376% `VDD`, 0.246% `VSS` | E6 |
+| DC current density | technology LEF limits | within limits (`make check-current`) | E6 |
+| Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | E6 |
+| GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean | E6 |
+| ECO size (own goals) | cells added 150, removed 80, resized 40, moved 0, nets rerouted 400 | 135, 32, 0, 0 and 387 (met; E3 424) | E6 |
+| Strict antenna deck | not part of sign-off | 0 markers (release 1.0: 44 markers on 10 gates) | E3's and E6's GDS |
+| Extra DRC rules | not part of sign-off | 8,501 markers, 7,168 of them Metal1 pin shapes off grid, 1,329 recommended pad rules, 4 inside the kit's SRAM decoder (listed); not run on E3's or E6's GDS | R7's GDS |
 
 Runs are listed in `runs/README.rst`, each with its commit. R7's record is
 `runs/route_r7.rst`, R8, a rejected clock tree trial, is
 `runs/clock_r8.rst`, and release 1.1's runs are in `runs/release_r10.rst`
-(R10, E1), `runs/release_r11.rst` (E2, E3, R11) and `runs/release_r12.rst`
-(R12, the held-wire trials H1 to H5, E4).
+(R10, E1), `runs/release_r11.rst` (E2, E3, R11), `runs/release_r12.rst`
+(R12, the held-wire trials H1 to H5, E4) and `runs/release_e6.rst` (E5, E6).
 
 ## RTL freeze
 
@@ -109,11 +112,11 @@ made a link to a cache folder before the first run.
 
 ## What is closed and what is open
 
-Closed in R7 (release 1.0) and again in E3 (release 1.1):
+Closed in R7 (release 1.0) and again in E3 and E6 (release 1.1):
 
 - the specification (`doc/spec.rst`, with the floor rule), the interface
   (`doc/interface.rst`), the review table (`doc/design_review.rst`), the pin
-  map with flat I/O timing (`doc/pinmap.rst`, E3's figures), the power note
+  map with flat I/O timing (`doc/pinmap.rst`, E6's figures), the power note
   (`doc/power.rst`, R7's tables with E3's figures beside them) and the
   integration note (`doc/integration.rst`);
 - the bit-exact reference model with its own checks and the bench vectors of
@@ -126,9 +129,10 @@ Closed in R7 (release 1.0) and again in E3 (release 1.1):
   argued in `runs/mutants_m4.rst`), and coverage in CI;
 - setup and hold in every mode at every corner on sign-off's extraction, slew,
   capacitance, fanout and clock slew; the ECO stages route clean and their
-  extraction equals sign-off's;
+  extraction equals sign-off's; release 1.1's own size goals, 387 nets
+  rerouted against 400 in E6;
 - the SRAM clock leads, IR drop, current density, DRC with density, LVS,
-  antennas (the strict deck too, in E3), the keep-out, floorplan, four-state
+  antennas (the strict deck too, in E3 and E6), the keep-out, floorplan, four-state
   reset, scan shift on four chains, the pin map, and the hand-off views
   (`make handoff`, `make eco1-handoff`, 13 views each read back).
 
@@ -145,13 +149,6 @@ Open, each with its figure in `signoff/pending` or below:
   sinks regrouped (R6, R7), every 400 um (tree stage only), and a trunk with
   delay-balanced trees (R8, skew 1.111 ns but insertion 4.201 ns,
   `runs/clock_r8.rst`);
-- release 1.1's own goal for rerouted nets: 424 against the 400 planned
-  before the first run (E3, again in R12). The detailed router moves
-  neighbouring nets while it clears the new wires (127 of E2's 433); the goal
-  stands and is a pending row. Two attempts did not reach it: route steps that
-  hold every other net's wire as a special net (H1 to H5) did not converge,
-  and diodes in the patch on the five nets that the repair step's antenna
-  round had reworked (E4) removed few moves (`runs/release_r12.rst`);
 - the kit's extra DRC rules mark 7,168 Metal1 pin shapes off the 5 nm grid
   inside the kit's SRAM layouts, 1,329 places against recommended pad rules
   and 4 end-cap enclosures inside the kit's 2-port SRAM decoder on R7's GDS;
@@ -168,10 +165,14 @@ Open, each with its figure in `signoff/pending` or below:
 - the mutant bars are met with no margin in both releases (26 of 30 and 14 of
   20); another draw (`--seed 2`) gives 25 of 30, all survivors in release 1.0
   logic;
-- R12 ran `make signoff` from a clean clone of b2a2541 end to end (4.5
-  hours on 8 threads) with the figures above; the commits after b2a2541
-  add the held-wire trial script, which no make target uses, and records,
-  and set the ECO's antenna list back to b2a2541's after E4;
+- `make signoff` has not yet run end to end at a commit with the ECO's
+  two-session route step (51efea4 and later). R12 ran it from a clean clone
+  of b2a2541 (4.5 hours on 8 threads), whose route step was E3's, and gave
+  E3's databases; E6 ran `make eco1` from the route step on E3's placed
+  database, which R12 rebuilt byte for byte, with R10's release results,
+  which R12 also rebuilt byte for byte. Sign-off's rerouted-nets goal was met
+  only in E6 (387; E3 and R12 424);
+- the kit's extra DRC deck was not run on E6's GDS either;
 - not available: scan patterns from ATPG and a fault coverage figure.
 
 ## Release 1.1
@@ -196,7 +197,11 @@ into a copy of the release's final database (changed logic copied with
 register names kept, dead gates removed, the six new flops put on scan chain
 2, five antenna diodes), placement of the new cells only, routing of the
 changed nets only, the release's repair on extracted wires, GDS with seal ring
-and fill, and the floorplan check, with a database after each step. `make
+and fill, and the floorplan check, with a database after each step. The route
+step runs in two OpenROAD sessions (`flow/eco1_route.tcl`): the changed nets
+are routed once with every other net's wire fixed (`flow/eco1_fix.tcl`), so
+that the detailed router moves no neighbour, and the router's own route then
+clears what that left, ripping up only where violations remain. `make
 signoff` runs it after the release, with the ECO's sign-off and the project's
 checks; `make eco1-handoff` and `make eco1-antenna-strict` give its hand-off
 views and the strict antenna deck.
@@ -209,6 +214,13 @@ What stands, and which run gave it:
   RTL (`make eco-model-check`, `make eco-bench`, `make bench`);
 - an independent review of the change, F1 to F7 in `doc/design_review.rst`;
   F1 changed the rule before any layout was built;
+- E6, the ECO of record, on R10's final database with the two-session route
+  step (`runs/release_e6.rst`): SIGNOFF OPEN with 29 passed and only the
+  `routing` tool row open; its own goals met, 387 nets rerouted against 400
+  (E3 424); `frozen`, `equiv` and `rtl` pass; setup +0.231 ns, hold
+  +0.023 ns, 59.99 mW, the same as E3's to the digits shown; every project
+  check passes but the clock report (3.599 and 1.460 ns, as in E3); the
+  strict antenna deck finds no marker; the hand-off views read back;
 - E3, the ECO on R10's final database (`runs/release_r11.rst`): SIGNOFF OPEN
   with 28 passed and only the `routing` tool row and the rerouted-nets goal
   open; `frozen`, `equiv` and `rtl` pass; setup +0.231 ns, hold +0.023 ns,
