@@ -89,7 +89,7 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks of both releases, pin map check, `signoff run ... --only lock,design,bench,mutants,coverage`, release 1.1's `--only lock,design,bench`, the flow through placement with its floorplan check, the four-state reset check and `signoff run --early` on the placed database |
-| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (2.6 hours on 8 threads in R10); then release 1.1's `make eco1` (about 1 hour in E3), its sign-off (`lowick_chip-eco1`, 31 minutes) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv` |
+| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (2.6 hours on 8 threads in R10); then release 1.1's `make eco1` (about 1 hour in E3, whose route step took 13 minutes; E6's two-session route step took 34), its sign-off (`lowick_chip-eco1`, 31 minutes) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | flow stages, each saving its database in `build/flow` |
 | `make eco-tree`, `eco-model-check`, `eco-bench` | release 1.1's patched copy in `build/eco1/src`, the model's checks with its vectors, and its bench |
 | `make eco1` | release 1.1's ECO on the release's final database (synthesis of the patched copy, patch, placement of new cells, routing of changed nets, repair, finish), each step's time in `build/eco1/stage_times.txt` |
