@@ -44,7 +44,7 @@ The supply pads are these:
 
 The current that each supply pad carries, the grid and the drop are in the power note (Power and supply). In
 run R7 the chip used 60.2 mW at the typical corner with the workload's activity, and the static drop was 0.38%
-on ``VDD`` and 0.25% on ``VSS``. Release 1.1 (run E3) uses 60.0 mW, with the same drops to two places.
+on ``VDD`` and 0.25% on ``VSS``. Release 1.1 (runs E3 and E6) uses 60.0 mW, with the same drops to two places.
 
 The inputs are timed with the drive of an ``sg13g2_buf_4`` and every output into 10 pF. That load is above the
 output pad's Liberty limit but inside its delay tables, as the Package pin map explains in its section Output

@@ -13,15 +13,16 @@ sign-off output, and the current density by ``make check-current``.
 Release 1.1
 -----------
 
-Release 1.1 (the floor rule, an ECO of 140 cells on release 1.0's layout) was measured in run E3 in the same way.
-Its figures differ from R7's by under 0.5%, so the tables below keep R7's. The changes:
+Release 1.1 (the floor rule, an ECO of 140 cells on release 1.0's layout) was measured in run E6, its ECO of
+record, in the same way (``scripts/power_report.py`` on E6's full sign-off output). Its figures differ from R7's by
+under 0.5%, so the tables below keep R7's. The changes:
 
-.. list-table:: Release 1.0 (R7, again in R10) against release 1.1 (E3)
+.. list-table:: Release 1.0 (R7, again in R10) against release 1.1 (E6)
    :header-rows: 1
 
    * - Figure
      - R7
-     - E3
+     - E6
    * - Total power
      - 60.21 mW
      - 59.99 mW
@@ -41,9 +42,12 @@ Its figures differ from R7's by under 0.5%, so the tables below keep R7's. The c
      - 2.96 mV (0.247%)
      - 2.95 mV (0.246%)
 
-The worst points are the same cells as in R7, and ``make check-current`` passes on E3's drop analysis. The
-power is taken with sign-off's own activity of the patched design. Of the 0.22 mW difference, 0.10 mW is
-switching power (14.807 to 14.709 mW) and 0.12 mW internal power; which signals switch less was not traced.
+The worst points are the same cells as in release 1.0 (read on R12's sign-off output, whose database has R7's
+bytes): ``FILLER_50_2272`` on ``VDD``, ``clkbuf_leaf_301_core_clk_regs``
+on ``VSS``. ``make check-current`` passes on E6's drop analysis. The power is taken with sign-off's own
+activity of the patched design. Of the 0.22 mW difference, 0.10 mW is switching power (14.807 to 14.708 mW) and
+0.12 mW internal power; which signals switch less was not traced. Run E3, the same ECO with a plain route step,
+gave every figure of the table to the digits shown (switching power 14.709 mW).
 
 Supply pads
 -----------
