@@ -427,15 +427,16 @@ which is a fault of the check. Setup and hold are met in every mode at every cor
   the specification, section Clock tree.
 - Release 1.0's arithmetic, and so this chip, puts tones of 16 to 23 LSB at 0, 4, 8 and 12 kHz from fixed-phase
   floor bins and from bin 0's lost sign (model checks). Release 1.1's floor rule removes them in the model, in its RTL
-  patch and in its layout (run E3).
+  patch and in its layout (runs E3 and E6).
 - Tones on a bin centre leave off frequency at some levels (5,000 Hz at amplitude 6,000 comes out at 4,880 Hz),
   in both releases (model check, a listed miss).
-- The kit's extra DRC rules, run once on the release GDS, mark 7,168 Metal1 pin shapes off the 5 nm grid inside the
-  kit's SRAM layouts, 1,329 places against recommended pad rules (exit length, TopVia2 under the pad, pad to Activ space)
-  and 4 Metal2 end-cap enclosures inside the kit's 2-port SRAM row decoder. None is repaired. The
+- The kit's extra DRC rules mark 7,168 Metal1 pin shapes off the 5 nm grid inside the kit's SRAM layouts, 1,329
+  places against recommended pad rules (exit length, TopVia2 under the pad, pad to Activ space) and 4 Metal2 end-cap
+  enclosures inside the kit's 2-port SRAM row decoder, on release 1.0's GDS (R7) and, with the same count for each
+  rule, on release 1.1's (E6). None is repaired. The
   stricter antenna deck marks 10 gate points, 8 on SRAM inputs and 2 on one delay cell's input (R7's and R10's
   GDS). Traced on R10's GDS, each comes from the chip's wire ahead of the driver (ratios 202.6 to 251.7, the
   kit's own share 3.9 to 69.3), so a diode beside the pin repairs it. Release 1.1's ECO puts one beside each of the five pins, and the
-  stricter deck finds no marker on its GDS (run E3).
+  stricter deck finds no marker on its GDS (runs E3 and E6).
 - Not available: scan patterns from ATPG and a fault coverage figure. Scan is checked only by shifting
   through the chains in simulation (R7).

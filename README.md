@@ -62,7 +62,7 @@ E3's where both are given to the digits shown.
 | GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean | E6 |
 | ECO size (own goals) | cells added 150, removed 80, resized 40, moved 0, nets rerouted 400 | 135, 32, 0, 0 and 387 (met; E3 424) | E6 |
 | Strict antenna deck | not part of sign-off | 0 markers (release 1.0: 44 markers on 10 gates) | E3's and E6's GDS |
-| Extra DRC rules | not part of sign-off | 8,501 markers, 7,168 of them Metal1 pin shapes off grid, 1,329 recommended pad rules, 4 inside the kit's SRAM decoder (listed); not run on E3's or E6's GDS | R7's GDS |
+| Extra DRC rules | not part of sign-off | 8,501 markers, 7,168 of them Metal1 pin shapes off grid, 1,329 recommended pad rules, 4 inside the kit's SRAM decoder (listed); the same count for each rule on R7's GDS | E6's GDS |
 
 Runs are listed in `runs/README.rst`, each with its commit. R7's record is
 `runs/route_r7.rst`, R8, a rejected clock tree trial, is
@@ -151,9 +151,9 @@ Open, each with its figure in `signoff/pending` or below:
   `runs/clock_r8.rst`);
 - the kit's extra DRC rules mark 7,168 Metal1 pin shapes off the 5 nm grid
   inside the kit's SRAM layouts, 1,329 places against recommended pad rules
-  and 4 end-cap enclosures inside the kit's 2-port SRAM decoder on R7's GDS;
-  none is repaired, and the deck was not run on E3's GDS
-  (`runs/route_r7.rst`);
+  and 4 end-cap enclosures inside the kit's 2-port SRAM decoder, on R7's GDS
+  and with the same count for each rule on E6's; none is repaired
+  (`runs/route_r7.rst`, `runs/release_r13.rst`);
 - a listed model miss, in both releases: tones on a bin centre leave off
   frequency at some levels (5,000 Hz at amplitude 6,000 comes out at
   4,880 Hz), because the estimate sits a hundredth of a bin low and the pair
@@ -172,7 +172,6 @@ Open, each with its figure in `signoff/pending` or below:
   database, which R12 rebuilt byte for byte, with R10's release results,
   which R12 also rebuilt byte for byte. Sign-off's rerouted-nets goal was met
   only in E6 (387; E3 and R12 424);
-- the kit's extra DRC deck was not run on E6's GDS either;
 - not available: scan patterns from ATPG and a fault coverage figure.
 
 ## Release 1.1
