@@ -271,8 +271,17 @@ there only shows what the tree's repair must fix.
      - 0 (global route of the changed nets only)
      - router 0, deck 0 with density, LVS clean
      - 135 cells added, 32 removed; 59.99 mW; project checks pass but the clock report
+   * - R13
+     - ``make signoff`` in a clean clone of 45712b8 (the two-session route step), end to end, 8 threads
+     - release: sign-off (full), SIGNOFF OPEN (``routing`` tool row), ``record`` 17 of 17; ECO: SIGNOFF OPEN (``routing`` tool row), ``goals`` pass with 387 rerouted nets, ``frozen``, ``equiv``, ``rtl`` pass, ``record`` 17 of 17 against E6
+     - +0.227 release, +0.231 ECO (func)
+     - 0
+     - +0.020 release, +0.023 ECO (``shift``, fast)
+     - 0
+     - router 0, deck 0 with density, LVS clean in both; extra rules on E6's GDS 8,501 markers, as on R7's (listed)
+     - release ``6_final.odb`` equal to R10's, ECO ``6_final.odb`` equal to E6's; clock report fails in both
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

@@ -123,7 +123,8 @@ figure more than 0.008 ns from E3's).
 the power netlist, ``func`` setup +0.231, +3.379, +5.090 ns and hold +0.095, +0.092, +0.075 ns at slow, typical and
 fast. ``make eco1-antenna-strict`` on E6's GDS: **0 markers on 0 gates** (38 minutes, beside the sign-off).
 ``doc/power.rst`` keeps E3's tables: E6's sign-off gives the same total (59.99 mW) and drops (0.376% ``VDD``,
-0.246% ``VSS``), and the power report was not run on E6.
+0.246% ``VSS``), and the power report was not run on E6 here; it was run on E6's sign-off output afterwards, and
+``doc/power.rst`` now gives E6's column.
 
 What was not done
 -----------------
@@ -132,8 +133,11 @@ What was not done
   E3's route step. E6 ran ``make eco1`` from the route step on E3's placed database, which R12 rebuilt byte for byte,
   with R10's release results, which R12 also rebuilt byte for byte; the steps before the route and the release's
   scripts are unchanged since b2a2541. A run from a clean clone is the check that remains (about 4.5 hours on 8
-  threads).
-- E6's databases were not compared with a second build of the same commit.
-- The kit's extra DRC deck was not run on E6's GDS (about 3.4 hours in one run set on R7's).
+  threads). R13 (``runs/release_r13.rst``) made that run afterwards, from a clean clone of
+  45712b8, and gave E6's databases and figures.
+- E6's databases were not compared with a second build of the same commit here; R13's build of 45712b8 afterwards
+  gave the same databases (MD5 sums equal).
+- The kit's extra DRC deck was not run on E6's GDS (about 3.4 hours in one run set on R7's). It ran afterwards, beside
+  R13 (``runs/release_r13.rst``): 8,501 markers, the same count for each rule as on R7's GDS.
 - The fixed route stops after 7 iterations by design; why 175 violations remain beside the new cells with every
   other net fixed (shorts on Metal2 against fixed wires over or beside the new pins) was not traced net by net.

@@ -18,10 +18,10 @@ layout: run E6 (`runs/release_e6.rst`) is `make eco1` on R10's final
 database with 135 cells added and 32 removed and 387 nets rerouted, and its
 sign-off ended **SIGNOFF OPEN** with 29 checks passed. Its route step routes
 the changed nets first with every other net's wire fixed; E3
-(`runs/release_r11.rst`), with a plain route step, rerouted 424. R12
-(`runs/release_r12.rst`) ran `make signoff` end to end from a clean clone of
-one commit (b2a2541, E3's route step) and gave both releases E3's databases
-and figures; no such run has yet been made with E6's route step. Setup and hold are met in every mode
+(`runs/release_r11.rst`), with a plain route step, rerouted 424. R13
+(`runs/release_r13.rst`) ran `make signoff` end to end from a clean clone of
+45712b8, which has E6's route step: release 1.0 came out as R10's database
+and release 1.1 as E6's, with sign-off's `record` check 17 of 17 in both. Setup and hold are met in every mode
 at every corner on sign-off's extraction; slew, capacitance, fanout, clock
 slew, IR drop, DRC, LVS, the frozen-layout comparison and the equivalence
 with the patched RTL pass, and the strict antenna deck finds no marker. One
@@ -68,7 +68,8 @@ Runs are listed in `runs/README.rst`, each with its commit. R7's record is
 `runs/route_r7.rst`, R8, a rejected clock tree trial, is
 `runs/clock_r8.rst`, and release 1.1's runs are in `runs/release_r10.rst`
 (R10, E1), `runs/release_r11.rst` (E2, E3, R11), `runs/release_r12.rst`
-(R12, the held-wire trials H1 to H5, E4) and `runs/release_e6.rst` (E5, E6).
+(R12, the held-wire trials H1 to H5, E4), `runs/release_e6.rst` (E5, E6) and
+`runs/release_r13.rst` (R13, the extra DRC rules on E6's GDS).
 
 ## RTL freeze
 
@@ -89,7 +90,7 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks of both releases, pin map check, `signoff run ... --only lock,design,bench,mutants,coverage`, release 1.1's `--only lock,design,bench`, the flow through placement with its floorplan check, the four-state reset check and `signoff run --early` on the placed database |
-| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (2.6 hours on 8 threads in R10); then release 1.1's `make eco1` (about 1 hour in E3, whose route step took 13 minutes; E6's two-session route step took 34), its sign-off (`lowick_chip-eco1`, 31 minutes) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv` |
+| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (2.6 hours on 8 threads in R10, 3.0 in R13); then release 1.1's `make eco1` (1.5 hours in R13, whose two-session route step took 35 minutes; about 1 hour in E3, whose plain route step took 13), its sign-off (`lowick_chip-eco1`, 28 minutes in R13) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | flow stages, each saving its database in `build/flow` |
 | `make eco-tree`, `eco-model-check`, `eco-bench` | release 1.1's patched copy in `build/eco1/src`, the model's checks with its vectors, and its bench |
 | `make eco1` | release 1.1's ECO on the release's final database (synthesis of the patched copy, patch, placement of new cells, routing of changed nets, repair, finish), each step's time in `build/eco1/stage_times.txt` |
@@ -112,12 +113,12 @@ made a link to a cache folder before the first run.
 
 ## What is closed and what is open
 
-Closed in R7 (release 1.0) and again in E3 and E6 (release 1.1):
+Closed in R7 (release 1.0) and again in E3, E6 and R13 (release 1.1):
 
 - the specification (`doc/spec.rst`, with the floor rule), the interface
   (`doc/interface.rst`), the review table (`doc/design_review.rst`), the pin
   map with flat I/O timing (`doc/pinmap.rst`, E6's figures), the power note
-  (`doc/power.rst`, R7's tables with E3's figures beside them) and the
+  (`doc/power.rst`, R7's tables with E6's figures beside them) and the
   integration note (`doc/integration.rst`);
 - the bit-exact reference model with its own checks and the bench vectors of
   both releases;
@@ -139,8 +140,8 @@ Closed in R7 (release 1.0) and again in E3 and E6 (release 1.1):
 Open, each with its figure in `signoff/pending` or below:
 
 - sign-off's `routing` check counts the 28 bond pads on TopMetal2 as signal
-  nets above Metal5 (a `tool:` row, seen again with signoff 1.6d in R7, R10
-  and E3); no signal wire lies above Metal5, which the project's floorplan
+  nets above Metal5 (a `tool:` row, seen again with signoff 1.6d in R7, R10,
+  E3 and R13); no signal wire lies above Metal5, which the project's floorplan
   check (`routing_layers`) shows on the final database;
 - the clock report's targets: `clk` insertion 3.599 ns against 3.0 and
   register skew 1.460 ns against 1.0 (E3; R7 3.600 and 1.463 ns), from the
@@ -165,13 +166,6 @@ Open, each with its figure in `signoff/pending` or below:
 - the mutant bars are met with no margin in both releases (26 of 30 and 14 of
   20); another draw (`--seed 2`) gives 25 of 30, all survivors in release 1.0
   logic;
-- `make signoff` has not yet run end to end at a commit with the ECO's
-  two-session route step (51efea4 and later). R12 ran it from a clean clone
-  of b2a2541 (4.5 hours on 8 threads), whose route step was E3's, and gave
-  E3's databases; E6 ran `make eco1` from the route step on E3's placed
-  database, which R12 rebuilt byte for byte, with R10's release results,
-  which R12 also rebuilt byte for byte. Sign-off's rerouted-nets goal was met
-  only in E6 (387; E3 and R12 424);
 - not available: scan patterns from ATPG and a fault coverage figure.
 
 ## Release 1.1
@@ -220,6 +214,14 @@ What stands, and which run gave it:
   +0.023 ns, 59.99 mW, the same as E3's to the digits shown; every project
   check passes but the clock report (3.599 and 1.460 ns, as in E3); the
   strict antenna deck finds no marker; the hand-off views read back;
+- R13, `make signoff` from a clean clone of 45712b8 (5.1 hours on 8
+  threads, `runs/release_r13.rst`): release 1.0's database byte for byte
+  R10's, SIGNOFF OPEN with only the `routing` tool row open and `record` 17
+  of 17; then `make eco1` with the two-session route step, whose databases
+  are byte for byte E6's, and the ECO's sign-off, SIGNOFF OPEN with 29
+  passed, only the `routing` tool row open, `goals` met with 387 rerouted
+  nets, `frozen`, `equiv` and `rtl` passing and `record` 17 of 17 against
+  E6's row; every project check passes on both but the clock report;
 - E3, the ECO on R10's final database (`runs/release_r11.rst`): SIGNOFF OPEN
   with 28 passed and only the `routing` tool row and the rerouted-nets goal
   open; `frozen`, `equiv` and `rtl` pass; setup +0.231 ns, hold +0.023 ns,
