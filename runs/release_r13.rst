@@ -71,7 +71,7 @@ every digit that sign-off prints (setup 0.23059 ns, hold 0.022993 ns, 59.986 mW,
 ``record`` check passed 17 of 17 against E6's row in ``runs/signoff.csv``. The worst paths of each mode are E6's
 (``runs/release_e6.rst``), since the database is the same.
 
-With R13 every done-when item of release 1.1 has one run from one commit: the release's verdict and figures with
+So R13 gives, from one commit and one run, the release's verdict and figures with
 ``record`` passing, the ECO's SIGNOFF OPEN with only the release's own open rows (the ``routing`` ``tool:`` row, and
 the clock report among the project's checks), ``frozen``, ``equiv`` and ``rtl`` passing, and the project's checks
 passing on both but for the clock report. The commits after 45712b8 change only documents and run records.
