@@ -353,9 +353,13 @@ For each target bin ``b = 0..63`` in order, with ``R[b]`` the synthesis phase
 that the stream's previous frame stored (0 after the memory clear):
 
 * Frequency ``g = TF[b]`` if ``V[b]``, else ``1024 b``.
-* Phase ``R'[b] = (R[b] + 4 g) mod 65536``, except that if ``L[b]``:
+* Phase ``R'[b] = (R[b] + 4 g) mod 65536``, with two exceptions. If ``L[b]``:
   ``R'[b] = (R'[b-1] + 0x8000) mod 65536``, half a turn from the lower bin
-  of its pair so that the pair does not cancel. ``R[b]`` is replaced by
+  of its pair so that the pair does not cancel. If ``U[b]``:
+  ``R'[b] = (R[b+1] + 4 g + 0x8000) mod 65536``, so that the pair advances
+  from the stored phase of its upper bin. ``U[b]`` holds where ``L[b+1]``,
+  ``TF[b] >> 10 = b`` and ``TF[b] & 1023 >= 768`` all hold (release 1.2, see
+  `Pair rule`_; release 1.0 and 1.1 have no ``U``). ``R[b]`` is replaced by
   ``R'[b]``.
 * Rotation phase ``r[b] = R'[b]``, except for target bin 0 where source bin 0
   was the last source bin to win it (``w0`` with ``b0 = 0``) and ``L[1] = 0``.
@@ -402,7 +406,10 @@ that the stream's previous frame stored (0 after the memory clear):
 
 A tone keeps its frequency through an identity table (``T[i] = 256 i``, the
 table entry in 1/1024 bin for quarter bin ``i``), because the synthesis phase
-of each target bin advances by the estimated frequency.
+of the target bin that carries most of it advances by the estimated frequency,
+whichever pair the estimate falls in from frame to frame. This holds from
+release 1.2 on. Release 1.0 and 1.1 move a tone that sits on a bin centre (see
+`Pair rule`_).
 
 Floor rule
 ~~~~~~~~~~
@@ -482,6 +489,47 @@ it to the rotation request of target bin 0. The target accumulator records
 whether source bin 0, always the frame's first add, was the last to win target
 bin 0. Neither step adds a pipeline stage, a memory access or a cycle to the
 frame.
+
+Pair rule
+~~~~~~~~~
+
+Release 1.2 changes which bin of a locked pair sets the pair's phase. Where
+the lower bin of the pair holds a target in the upper quarter of the pair
+(``fr >= 768``, so that the upper bin carries at least three quarters of the
+splat), the lower bin starts from the stored phase of the upper bin, half a
+turn on, and the upper bin, locked half a turn above it, advances from its own
+stored phase by the target frequency. Elsewhere the lower bin leads, as in
+release 1.0 and 1.1. The rule is fixed: no register sets it.
+
+Reason. The estimate of a tone on a bin centre moves by about a hundredth of a
+bin from frame to frame. A 9,000 Hz tone (bin 36) at amplitude 3,000 gave
+``tgt`` of 35.99, 36.00 and 36.01 bins. At 35.99 bins the tone's source bin
+36 adds 7 to bin 35 and 741 to bin 36, and bin 35 wins, since it held nothing
+yet. Release 1.1 therefore locked bin 36, the tone's own bin, half a turn from
+bin 35, which carried 1% of the tone and had advanced by other frequencies in
+earlier frames. The pair changed from frame to frame, so the tone's phase
+jumped. Through an identity table release 1.1 moved 5,000 Hz at amplitude 6,000
+to 4,874 Hz, 9,000 Hz at 3,000 to 8,874 Hz and 15,000 Hz at 300 to 14,871 Hz
+(release 1.0: 4,882, 8,837 and 14,871 Hz). Release 1.2 keeps the three within
+0.5 Hz (``test_centred_tone_keeps_frequency``). Over 135 tones from 0.2 bins
+below to 0.2 bins above five bin centres, at amplitudes of 300 to 12,000, the
+largest error is 131 Hz in release 1.1 and 5 Hz in release 1.2
+(``test_tones_near_centre_keep_frequency``).
+
+Threshold. The upper bin leads from ``fr = 768`` on, not from the middle of
+the pair. A tone between bins then keeps release 1.1's output, and the floor
+rule's figures relative to release 1.0 (fades, the bin 0 sign, the compressing
+tables) hold as stated. With the lead changing at ``fr = 512`` the model's
+fade check fails, by up to 15% in the first blocks after a memory clear. The
+estimate of a tone on a centre would have to move by a quarter of a bin between
+frames to change the leading bin.
+
+Where it acts. The flags of the target accumulator are those of release 1.1.
+In the synthesis pass the accumulator reads the lock flag of the bin above the
+one it reads, and the remap starts the phase advance of a bin with ``U`` from
+the stored phase of the bin above. For the last bin of a phase word that phase
+is lane 0 of the next word, which the memory's output register already holds
+in that cycle. No pipeline stage, memory access or cycle is added.
 
 Schedule
 --------

@@ -26,6 +26,9 @@ MANY_TO_PAIR = [(0, 20992, 0, 256)]                   # bins 20 and 21 at half w
 LAST_ENTRY = [(0, 0, 256, 254), (254, 60000, 0, 1), (255, 50000, 0, 1)]
 DOWN_2 = [(0, 0, 0, 8), (8, 256, 256, 248)]            # two bins down, the lowest two to bin 0
 UP_HALF = [(0, 512, 256, 256)]                        # half a bin up, clips at 65535
+TO_10_0 = [(0, 0, 256, 32), (32, 8192, 64, 224)]      # bin 16 to 10.0
+TO_10_85 = [(0, 0, 256, 32), (32, 8192, 91, 224)]     # bin 16 to 10.84
+UP_0_78 = [(0, 800, 256, 256)]                        # 0.78 bins up, clips at 65535
 
 
 # SIGNALS
@@ -77,7 +80,7 @@ def silence():
 
 # SCENARIOS (name, frames, enables, streams of (signal, table))
 
-def scenarios(floor_rule=False):
+def scenarios(release="1.0"):
     workload = [
         (tone(1156, 8000), IDENTITY),
         (tone(4000, 12000), TO_10_5),
@@ -142,8 +145,10 @@ def scenarios(floor_rule=False):
         ("weak_bins", 200, 0xFFFF, weak),
         ("index_saturation", 160, 0xFFFF, edge),
     ]
-    if floor_rule:
+    if release != "1.0":
         cases.append(("floor_rule", 200, 0xFFFF, floor_case()))
+    if release == "1.2":
+        cases.append(("pair_rule", 200, 0xFFFF, pair_case()))
     return cases
 
 
@@ -175,6 +180,31 @@ def floor_case():
     ]
 
 
+def pair_case():
+    """Release 1.2's pair rule at the ports: tones on bin centres whose pairs change between frames,
+    with the lower bin of the pair in each lane of its phase word, tones in the upper quarter of a
+    pair, a centre reached through a compressing table, the top pair, pairs that share a bin from
+    bin 0 up, noise and a glide across a centre."""
+    return [
+        (tone(5000, 6000, 0.7), IDENTITY),                  # bin 20.0, pairs (19, 20) and (20, 21)
+        (tone(9000, 3000), IDENTITY),                       # bin 36.0
+        (tone(15000, 300), IDENTITY),                       # bin 60.0, a weak tone
+        (tone(2500, 4000), IDENTITY),                       # bin 10.0, lower bin in lane 1
+        (tone(6750, 4000), IDENTITY),                       # bin 27.0, lane 2
+        (tone(11250, 4000), IDENTITY),                      # bin 45.0, lane 0
+        (tone(5450, 8000), IDENTITY),                       # bin 21.8, upper quarter
+        (tone(5712.5, 8000), IDENTITY),                     # bin 22.85
+        (tone(5975, 8000), IDENTITY),                       # bin 23.9
+        (tone(4000, 8000), TO_10_0),                        # bin 16 to a centre
+        (tone(4000, 8000), TO_10_85),                       # bin 16 to 10.84
+        (tone(15850, 8000), IDENTITY),                      # bin 63.4, the top pair
+        (tones(lambda t: 4000.0, noise(3000, 51)), UP_0_78),  # every pair led by its upper bin
+        (tones(tone(3200, 6000), tone(3450, 6000)), IDENTITY),  # bins 12.8 and 13.8
+        (noise(2000, 50), IDENTITY),
+        (glide(8750, 9250, 6000, 200), IDENTITY),           # across bin 36
+    ]
+
+
 # FILES
 
 def hex16(value):
@@ -192,8 +222,8 @@ def write_lines(path, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-def generate(name, frames, enables, streams, folder, floor_rule=False):
-    chip = model.Chip(floor_rule=floor_rule)
+def generate(name, frames, enables, streams, folder, release="1.0"):
+    chip = model.Chip(release=release)
     fills = []
     for stream, (_, segments) in enumerate(streams):
         for entry, start, step, count in segments:
@@ -227,14 +257,20 @@ def generate(name, frames, enables, streams, folder, floor_rule=False):
 
 
 def main():
-    # gen_vectors.py [FOLDER] [--floor-rule]: release 1.0's vectors into tests/cases, or with
-    # --floor-rule release 1.1's (the ECO's), which add the floor_rule case
-    args = [a for a in sys.argv[1:] if a != "--floor-rule"]
-    floor_rule = "--floor-rule" in sys.argv[1:]
+    # gen_vectors.py [FOLDER] [--release R]: release 1.0's vectors into tests/cases, or those of
+    # release 1.1 (which adds the floor_rule case) or 1.2 (which adds the pair_rule case)
+    args = sys.argv[1:]
+    release = "1.0"
+    if "--release" in args:
+        at = args.index("--release")
+        release = args[at + 1]
+        del args[at:at + 2]
+    if release not in model.RELEASES:
+        raise SystemExit("gen_vectors: release %s is not one of %s" % (release, ", ".join(model.RELEASES)))
     folder = args[0] if args else os.path.join(ROOT, "tests", "cases")
     os.makedirs(folder, exist_ok=True)
-    for name, frames, enables, streams in scenarios(floor_rule):
-        generate(name, frames, enables, streams, folder, floor_rule)
+    for name, frames, enables, streams in scenarios(release):
+        generate(name, frames, enables, streams, folder, release)
 
 
 if __name__ == "__main__":

@@ -20,6 +20,13 @@ ACCUMULATOR_MAX = (1 << 20) - 1
 # remap, and target bin 0 is rotated by the sign of source bin 0. Release 1.0 has neither.
 FLOOR = 3
 
+# Pair rule (release 1.2): a locked pair whose lower bin holds a target in the upper quarter of
+# the pair (fr >= UPPER_LEAD) follows its upper bin.
+UPPER_LEAD = 768
+
+# Arithmetic of each release: (floor rule, pair rule)
+RELEASES = {"1.0": (False, False), "1.1": (True, False), "1.2": (True, True)}
+
 BIT_REVERSE = [int(format(i, "06b")[::-1], 2) for i in range(64)]
 
 
@@ -153,17 +160,18 @@ def interpolate(table256, idx, res):
     return low + (((high - low) * res + 128) >> 8)
 
 
-def remap_frame(A, idx, res, table256):
+def remap_frame(A, idx, res, table256, pair_rule=True):
     """Accumulate the 64 source bins of one stream frame in increasing k.
 
-    Returns the accumulator M, the target frequencies TF and the flags V and L,
-    each a list of 64 target bins, and the source bin that last won target bin 0
-    (None if none did).
+    Returns the accumulator M, the target frequencies TF and the flags V, L and
+    U, each a list of 64 target bins, and the source bin that last won target
+    bin 0 (None if none did). Without the pair rule U stays 0.
     """
     M = [0] * BINS
     TF = [0] * BINS
     V = [0] * BINS
     L = [0] * BINS
+    U = [0] * BINS
     owner0 = None
     for k in range(BINS):
         tgt = interpolate(table256, idx[k], res[k])
@@ -186,17 +194,24 @@ def remap_frame(A, idx, res, table256):
                 owner0 = k
         if w1:
             TF[b1], V[b1], L[b1] = tgt, 1, int(w0)
-    return M, TF, V, L, owner0
+
+    # the lower bin of a locked pair, written as a lower bin with its target in the upper quarter
+    if pair_rule:
+        for b in range(BINS - 1):
+            U[b] = int(L[b + 1] and V[b] and TF[b] >> 10 == b and TF[b] & 1023 >= UPPER_LEAD)
+    return M, TF, V, L, U, owner0
 
 
 # SYNTHESIS
 
-def synth_phases(M, TF, V, L, R_prev):
+def synth_phases(M, TF, V, L, U, R_prev):
     R_new = [0] * BINS
     for b in range(BINS):
         g = TF[b] if V[b] else 1024 * b
         if L[b]:
             R_new[b] = (R_new[b - 1] + 0x8000) % 65536
+        elif U[b]:
+            R_new[b] = (R_prev[b + 1] + 4 * g + 0x8000) % 65536
         else:
             R_new[b] = (R_prev[b] + 4 * g) % 65536
     return R_new, [satu16(m) for m in M]
@@ -256,14 +271,15 @@ def synth_window(v):
 
 # ONE STREAM FRAME
 
-def stream_frame(x128, table256, Q, R, iterations=ITERATIONS, floor_rule=True):
+def stream_frame(x128, table256, Q, R, iterations=ITERATIONS, release="1.2"):
     """Run one stream frame from the 128 history samples to the windowed output.
 
     Q and R are the analysis and synthesis phases stored by the stream's
     previous frame. The result holds every intermediate value by name, with the
-    new phases in "Q" and "R" and the overlap-add addends in "w". floor_rule
-    False gives release 1.0's arithmetic.
+    new phases in "Q" and "R" and the overlap-add addends in "w". release
+    names the arithmetic, a key of RELEASES.
     """
+    floor_rule, pair_rule = RELEASES[release]
     z = window_pack(x128)
     Z = fft64(z)
     X = split(Z)
@@ -281,8 +297,8 @@ def stream_frame(x128, table256, Q, R, iterations=ITERATIONS, floor_rule=True):
         res.append(residual)
         fq.append(frequency)
 
-    M, TF, V, L, owner0 = remap_frame(A, idx, res, table256)
-    R_new, mags = synth_phases(M, TF, V, L, R)
+    M, TF, V, L, U, owner0 = remap_frame(A, idx, res, table256, pair_rule)
+    R_new, mags = synth_phases(M, TF, V, L, U, R)
     rot = rotation_phases(R_new, bin0_sign(P[0]), owner0, L) if floor_rule else R_new
     Y = [cordic_rotate(mags[b], rot[b], iterations) for b in range(BINS)]
     Zp = merge(Y)
@@ -291,7 +307,7 @@ def stream_frame(x128, table256, Q, R, iterations=ITERATIONS, floor_rule=True):
     w = synth_window(v)
     return {
         "z": z, "Z": Z, "X": X, "A_vec": A_vec, "A": A, "P": P, "idx": idx, "res": res,
-        "fq": fq, "rot": rot, "M": M, "TF": TF, "V": V, "L": L, "mags": mags, "Y": Y,
+        "fq": fq, "rot": rot, "M": M, "TF": TF, "V": V, "L": L, "U": U, "mags": mags, "Y": Y,
         "Zp": Zp, "zp": zp, "v": v, "w": w, "Q": P, "R": R_new,
     }
 
@@ -299,9 +315,9 @@ def stream_frame(x128, table256, Q, R, iterations=ITERATIONS, floor_rule=True):
 # CHIP
 
 class Chip:
-    def __init__(self, iterations=ITERATIONS, floor_rule=True):
+    def __init__(self, iterations=ITERATIONS, release="1.2"):
         self.iterations = iterations
-        self.floor_rule = floor_rule
+        self.release = release
         self.enables = 0
         self.tables = [[0] * 256 for _ in range(STREAMS)]
         self.frame = 0
@@ -352,7 +368,7 @@ class Chip:
         history = self.history[s]
         x128 = [history[(F + 1 + n) % FRAME] for n in range(FRAME)]
         result = stream_frame(x128, self.tables[s], self.analysis_phases[s],
-                              self.synthesis_phases[s], self.iterations, self.floor_rule)
+                              self.synthesis_phases[s], self.iterations, self.release)
         self.analysis_phases[s] = result["Q"]
         self.synthesis_phases[s] = result["R"]
         sums = self.overlap_add[s]

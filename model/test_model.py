@@ -10,14 +10,7 @@ import nfc_model as model
 
 # Checks that the specified arithmetic fails. Each stays here, with its
 # failing case, until the specification is changed.
-EXPECTED_MISSES = {
-    "test_centred_tone_keeps_frequency": (
-        "tones on a bin centre leave off frequency at some levels in both releases: 5,000 Hz at "
-        "amplitude 6,000 at 4,880 Hz, 9,000 Hz at 3,000 at 8,874 Hz, 15,000 Hz at 300 at 14,870 Hz; "
-        "the estimate sits a hundredth of a bin below the centre, so the pair lock toggles between "
-        "frames"
-    ),
-}
+EXPECTED_MISSES = {}
 
 IDENTITY = [256 * i for i in range(256)]
 SETTLED = 288
@@ -31,8 +24,8 @@ def tone(bins, amplitude, count, phase=0.0):
             for t in range(count)]
 
 
-def run_stream(samples, table, stream=0, floor_rule=True):
-    chip = model.Chip(floor_rule=floor_rule)
+def run_stream(samples, table, stream=0, release="1.2"):
+    chip = model.Chip(release=release)
     chip.enables = 1 << stream
     chip.tables[stream] = list(table)
     outputs = []
@@ -96,10 +89,52 @@ def test_identity_keeps_tone():
 
 
 def test_centred_tone_keeps_frequency():
-    for bins, amplitude, phase in ((20.0, 6000, 0.7), (36.0, 3000, 0.0), (60.0, 300, 0.0)):
-        outputs, _ = run_stream(tone(bins, amplitude, SETTLED + WINDOW, phase), IDENTITY)
-        measured = peak_frequency(settled(outputs), bins - 2, bins + 2)
-        assert abs(measured - bins) < 0.05, (bins, amplitude, measured)
+    # the estimate of a tone on a bin centre jitters by a hundredth of a bin, so its pair changes
+    # from frame to frame; release 1.1's pair rule moves the tone by half a bin
+    cases = ((20.0, 6000, 0.7), (36.0, 3000, 0.0), (60.0, 300, 0.0))
+    for release in ("1.1", "1.2"):
+        errors = []
+        for bins, amplitude, phase in cases:
+            outputs, _ = run_stream(tone(bins, amplitude, SETTLED + WINDOW, phase), IDENTITY, release=release)
+            errors.append(abs(peak_frequency(settled(outputs), bins - 2, bins + 2) - bins))
+        if release == "1.2":
+            assert max(errors) < 0.05, errors
+        else:
+            assert max(errors) > 0.4, errors
+
+
+def test_tones_near_centre_keep_frequency():
+    # tones from 0.2 bins below to 0.2 bins above five centres: within 0.02 bins (5 Hz) in release
+    # 1.2, while release 1.1 moves some by half a bin
+    worst = {}
+    for release in ("1.1", "1.2"):
+        errors = []
+        for centre in (8, 20, 36, 50, 60):
+            for offset in (-0.2, -0.1, -0.05, -0.02, 0.0, 0.02, 0.05, 0.1, 0.2):
+                for amplitude in (300, 3000, 12000):
+                    bins = centre + offset
+                    outputs, _ = run_stream(tone(bins, amplitude, SETTLED + WINDOW, 0.3), IDENTITY, release=release)
+                    errors.append(abs(peak_frequency(settled(outputs), bins - 2, bins + 2) - bins))
+        worst[release] = max(errors)
+    assert worst["1.2"] < 0.02 and worst["1.1"] > 0.4, worst
+
+
+def test_pair_lead_bin():
+    # one source bin at 35.99 bins: the pair (35, 36) follows bin 36, which advances by the
+    # estimate as if alone; at 36.01 bins, and at 35.6 bins, the pair follows its lower bin
+    R_prev = [1000 * b for b in range(64)]
+    for target, lead, lock in ((36 * 1024 - 10, 35, 36), (36 * 1024 + 10, 36, 37), (35 * 1024 + 614, 35, 36)):
+        for release in ("1.1", "1.2"):
+            pair_rule = model.RELEASES[release][1]
+            A = [0] * 64
+            A[36] = 749
+            M, TF, V, L, U, _ = model.remap_frame(A, [0] * 64, [0] * 64, [target] * 256, pair_rule)
+            R_new, _ = model.synth_phases(M, TF, V, L, U, R_prev)
+            assert V[lead] and V[lock] and L[lock] and not L[lead]
+            assert U[lead] == int(pair_rule and target % 1024 >= model.UPPER_LEAD)
+            free = lock if U[lead] else lead
+            assert R_new[free] == (R_prev[free] + 4 * target) % 65536, (release, target)
+            assert R_new[lock] == (R_new[lead] + 0x8000) % 65536
 
 
 def test_weak_bins_keep_tone():
@@ -145,8 +180,8 @@ def test_bin0_sign_only_for_source_bin0():
     )
     for table, samples, target in cases:
         levels = []
-        for floor_rule in (False, True):
-            outputs, _ = run_stream(samples, table, floor_rule=floor_rule)
+        for release in ("1.0", "1.2"):
+            outputs, _ = run_stream(samples, table, release=release)
             levels.append(amplitude_at(outputs[SETTLED:], target))
         assert abs(levels[1] - levels[0]) < 0.01 * levels[0], (target, levels)
 
@@ -160,8 +195,8 @@ def test_quiet_noise_is_gated():
         peak = rms * math.sqrt(3)
         samples = [int(round(rng.uniform(-peak, peak))) for _ in range(count)]
         levels = []
-        for floor_rule in (True, False):
-            outputs, _ = run_stream(samples, IDENTITY, floor_rule=floor_rule)
+        for release in ("1.2", "1.0"):
+            outputs, _ = run_stream(samples, IDENTITY, release=release)
             settled_part = outputs[SETTLED:]
             levels.append(math.sqrt(sum(v * v for v in settled_part) / len(settled_part)))
         assert 20 * math.log10(levels[0] / levels[1]) > -loss_db, (rms, levels)
@@ -179,7 +214,7 @@ def test_fades_follow():
         samples = [int(round(envelope(t) * 4000 * math.sin(2 * math.pi * 4.624 * t / 128)))
                    for t in range(count)]
         with_rule, _ = run_stream(samples, IDENTITY)
-        without, _ = run_stream(samples, IDENTITY, floor_rule=False)
+        without, _ = run_stream(samples, IDENTITY, release="1.0")
         for start in range(0, count, 128):
             a = math.sqrt(sum(v * v for v in with_rule[start:start + 128]) / 128)
             b = math.sqrt(sum(v * v for v in without[start:start + 128]) / 128)
@@ -265,7 +300,7 @@ def test_accumulator_clamps():
     A = [65535] * 64
     idx = [0] * 64
     res = [0] * 64
-    M, TF, V, L, _ = model.remap_frame(A, idx, res, [40 * 1024] * 256)
+    M, TF, V, L, U, _ = model.remap_frame(A, idx, res, [40 * 1024] * 256)
     assert M[40] == model.ACCUMULATOR_MAX
     assert sum(M) == model.ACCUMULATOR_MAX and V[40] == 1 and TF[40] == 40 * 1024
 
@@ -304,27 +339,27 @@ def read_hex(path, signed=False):
 
 
 def vector_sets():
-    """The committed vectors are release 1.0's, made without the floor rule. NFC_ECO_VECTORS names
-    a folder of release 1.1's vectors (the ECO's patched copy), which are checked with the rule."""
+    """The committed vectors are release 1.0's. NFC_ECO_VECTORS names a folder of release 1.2's
+    vectors (the ECO's patched copy)."""
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    sets = [(os.path.join(root, "tests", "cases"), False)]
+    sets = [(os.path.join(root, "tests", "cases"), "1.0")]
     if os.environ.get("NFC_ECO_VECTORS"):
-        sets.append((os.environ["NFC_ECO_VECTORS"], True))
+        sets.append((os.environ["NFC_ECO_VECTORS"], "1.2"))
     return sets
 
 
 def test_vectors_match_model():
-    for folder, floor_rule in vector_sets():
-        check_vectors(folder, floor_rule)
+    for folder, release in vector_sets():
+        check_vectors(folder, release)
 
 
-def check_vectors(folder, floor_rule):
+def check_vectors(folder, release):
     names = sorted(entry[:-len(".cfg.hex")] for entry in os.listdir(folder) if entry.endswith(".cfg.hex"))
     assert names
     for name in names:
         prefix = os.path.join(folder, name)
         frames, enables, iterations = read_hex(prefix + ".cfg.hex")
-        chip = model.Chip(iterations, floor_rule)
+        chip = model.Chip(iterations, release)
         chip.enables = enables
         for word in read_hex(prefix + ".fill.hex"):
             count = word >> 48
