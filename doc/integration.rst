@@ -71,19 +71,21 @@ synchronizer (``reset_sync``), so each clock must keep running after ``rst_n`` r
    * - ``rst_n`` (pin 11)
      - all three domains (the tables must be loaded again)
      - 1 us low
-     - ring after 2 ``ring_clk`` edges, TDM after 4 ``tdm_bclk`` edges (two synchronizers in a row), core after
-       3 ``clk`` cycles and then its 512-cycle memory clear
+     - ring after 2 ``ring_clk`` edges, TDM after 4 ``tdm_bclk`` edges (two synchronizers in a row, so the fifth
+       rising edge is the first that can take a frame sync), core after 3 ``clk`` cycles and then its 512-cycle
+       memory clear
    * - ``CORE_RESET`` (``CONTROL`` bit 0)
      - the core domain, tables kept
-     - two ring frames (98 ``ring_clk`` edges)
+     - one ring frame (49 ``ring_clk`` edges), so the next command may clear it
      - 3 ``clk`` cycles to leave reset, then the memory clear before the core reports ready
    * - ``TDM_RESET`` (``CONTROL`` bit 1)
      - ``tdm_rx`` and ``tdm_tx``
-     - two ring frames (98 ``ring_clk`` edges)
-     - 4 ``tdm_bclk`` edges, then the receiver waits for the next frame sync
+     - one ring frame (49 ``ring_clk`` edges), so the next command may clear it
+     - 4 ``tdm_bclk`` edges after the frame edge that clears it; the fifth rising edge is the first that can
+       take a frame sync
 
 The 1 us of ``rst_n`` covers four ``tdm_bclk`` periods, ten ``ring_clk`` periods and the two-stage release in
-every domain. A soft reset lasts as long as its bit is 1, and the rule of two ring frames is the host's
+every domain. A soft reset lasts as long as its bit is 1, and the rule of one ring frame is the host's
 requirement from the Lowick-NFC specification (section Resets). The domains themselves need far less.
 ``CORE_RESET`` needs 4 ``clk`` cycles for its synchronizer and the cycle in which the SRAM enables drop.
 ``TDM_RESET`` needs two ``tdm_bclk`` periods to pass its synchronizer, so ``tdm_bclk`` must run while it is

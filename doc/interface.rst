@@ -159,7 +159,8 @@ input's bin 0.
      - RO
      - 1
      - bit 0 core ready, bit 1 BIST running, bit 2 BIST done, bit 3 BIST
-       passed, bit 4 TDM ready
+       passed, bit 4 TDM ready; done clears when a BIST starts, and passed
+       shows the last completed BIST
    * - 0x2004
      - ``IRQ_STATUS``
      - RW1C
@@ -181,8 +182,9 @@ input's bin 0.
      - ``HOP_CYCLES``
      - RW
      - 0
-     - largest busy cycle count of a hop; a write clears it and
-       ``FRAME_CYCLES``
+     - largest busy cycle count of a hop, busy from each frame event until
+       its last stream ends, the event's own read-and-clear, the wait for the
+       output copy and the history write included; a write clears it and ``FRAME_CYCLES``
    * - 0x2008
      - ``FILL_COUNT``
      - RW
@@ -205,7 +207,9 @@ input's bin 0.
      - 0
      - bits 8:0 fail flag per SRAM (``hist_mem``, ``fft_buf0``, ``fft_buf1``,
        ``ana_phase_mem``, ``syn_phase_mem``, ``table_mem0``, ``table_mem1``,
-       ``ola_mem0``, ``ola_mem1``), bit 16 done, bit 17 passed
+       ``ola_mem0``, ``ola_mem1``), bit 16 done, bit 17 passed; done clears
+       when a BIST starts, and passed and the fail flags show the last
+       completed BIST
    * - 0x200C
      - ``FRAME_COUNT``
      - RO
@@ -213,8 +217,11 @@ input's bin 0.
      - frame events taken since the core became ready
 
 ``OVERRUN`` is set when a frame event arrives while the previous event's
-streams are still being processed. The event is then taken after the current
-stream ends, and the output of that frame is late.
+streams are still being processed, which needs a ``clk`` slow enough for a
+pair of stream frames to outlast a 31.25 us frame (below about 53 MHz, see the
+specification, section Schedule). It is never set at 120 MHz. The event waits
+until the previous event's streams have ended, and the output of that frame is
+late. A further event that arrives meanwhile is lost.
 
 Where requests meet
 -------------------
@@ -241,6 +248,9 @@ Where requests meet
      - stream enables are cleared and BIST counts as running from the write,
        so table accesses answer ``ERROR`` at once; the March starts when the
        current stream frame has ended
+   * - ``BIST_CONTROL`` write while BIST runs
+     - answered ``OK`` and ignored; BIST does not restart and the stream
+       enables are not cleared again
    * - table access during BIST
      - answered ``ERROR``, nothing written
    * - any core command while the core is in reset or clearing

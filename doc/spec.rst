@@ -23,7 +23,7 @@ Clocks, resets and modes
      - Rate
      - Clocks
    * - ``clk``
-     - 120 MHz (8.333 ns)
+     - 120 MHz (8.333 ns), at least 53 MHz (see Schedule)
      - the whole datapath, the scheduler, the configuration registers and BIST
    * - ``tdm_bclk``
      - 4.096 MHz (244.14 ns)
@@ -59,10 +59,10 @@ interface document):
   the next frame sync.
 
 A soft reset lasts as long as its bit is 1. The host must hold it for at least
-two ``ring_clk`` frames' worth of edges (in practice one ring command sets it
-and a later one clears it, which is always longer). The minimum length is set
-by the core's release path: 4 ``clk`` cycles for the request synchronizer and
-quiesce cycle, then the core's ready level rises only after its memory clear.
+one ring frame (49 ``ring_clk`` edges), so the command after the one that sets
+it may clear it. ``CORE_RESET`` needs 4 ``clk`` cycles of it for the request
+synchronizer and quiesce cycle, and ``TDM_RESET`` two ``tdm_bclk`` periods.
+The core's ready level rises only after its memory clear.
 
 Because ``rst_n`` clears the core asynchronously, an SRAM access in flight can
 be cut. After ``rst_n`` the host must therefore reload the tables. After
@@ -141,9 +141,11 @@ without a second error.
 rising edge ``j`` at which the receiver samples it. At the falling edge that
 launches bit 0 it copies all 16 samples of the output holding register into
 its shift registers, if the core has written them since the last copy, and
-changes its copy toggle. Otherwise the frame carries zeros. The first frame after
-a TDM reset or a sync error carries zeros, and a TDM reset cuts the frame being
-sent.
+changes its copy toggle. Otherwise the frame carries zeros. A frame that
+carries zeros does not take the holding register, so the samples in it leave in
+the next frame. The first frame after a TDM reset or a sync error carries zeros,
+except bit 0 of a frame that starts at a misplaced frame sync, which carries the
+interrupted frame's bit. A TDM reset cuts the frame being sent.
 
 Frame events and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,7 +206,8 @@ cycles and may need a no-operation frame between it and the next command. A
 command to an address that does not exist, a write to a read-only register, a
 segment fill to a register address and a table access while BIST runs are
 answered ``ERROR`` and change nothing. The response to a no-operation is status
-``OK`` with zero address and data. ``NOT_READY``, ``ERROR`` and ``BUSY``
+``OK`` with zero address and data, and the first response after ``rst_n`` is
+that of a no-operation. ``NOT_READY``, ``ERROR`` and ``BUSY``
 answers carry the command's own address and data.
 
 A core command is answered ``BUSY`` when its response has not come back by the
@@ -590,7 +593,18 @@ as it is read out, so those passes overlap their neighbours.
 
 ``FRAME_CYCLES`` holds the longest stream frame and ``HOP_CYCLES`` the
 largest number of busy cycles in any hop (8 consecutive frame events starting
-at ``F mod 8 = 0``) since reset or since they were last written. The workload
+at ``F mod 8 = 0``) since reset or since they were last written. The core is
+busy from each frame event until the last of its streams ends, the event's own
+read-and-clear, the wait for the output copy and the history write included.
+
+Each frame event's work must end within a frame (31.25 us). With all 16
+streams enabled a hop keeps the core busy for 13,094 cycles (``HOP_CYCLES`` of
+the workload bench run), about 1,640 cycles an event, so ``clk`` must run at 53
+MHz or more for every event to end within its frame and for the latency of 130
+frames to hold. The part is specified and signed off at 120 MHz, where that work
+takes 44% of the hop. With a slower ``clk``, where a pair of stream frames
+outlasts a frame, ``OVERRUN`` is set (interface document) and output samples
+leave late. The workload
 bench reads both and prints them as ``FIGURE frame_cycles`` and
 ``FIGURE hop_cycles``.
 
@@ -647,7 +661,8 @@ functional ``MEN`` and ``BIST_MEN`` are held low for one cycle before and after
 ``BIST_EN`` changes. With the scheduler idle, ``BIST_DONE`` is set 5,120 March
 cycles (10 operations on each of 512 addresses) plus at most 16 cycles of entry
 and exit after the core executes the ``BIST_CONTROL`` write. While BIST runs,
-table accesses are answered ``ERROR`` and frames are dropped. When it ends,
+table accesses are answered ``ERROR`` and frames are dropped, and sync errors
+are still counted. When it ends,
 ``BIST_RESULT`` holds a fail bit for each SRAM, ``BIST_DONE`` and ``BIST_PASS``
 are set, ``BIST_DONE`` raises the interrupt if enabled, and the scheduler
 clears the working memories. March C- leaves the tables at zero, so the host

@@ -40,7 +40,7 @@ E3's where both are given to the digits shown.
 |---|---|---|---|
 | Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | +0.231 ns WNS, 0 TNS in `func` and `bist`, routed and extracted (met); +3.379 ns at typical | E6 |
 | Hold at slow, typical and fast | met | +0.095, +0.092 and +0.023 ns, worst mode at each corner (met) | E6 |
-| Scan shift at 25 MHz | met | setup +3.775 ns at slow (met); four chains shift in simulation | E6 |
+| Scan shift at 25 MHz | met | setup +1.499 ns at slow (`rst_n`, the worst shift path); four chains shift in simulation | E6 |
 | Board budgets through the pads | TDM 55/60 ns, ring 40/50 ns, status 50 ns, scan 16 ns | met at slow and fast in `func` and `shift` (`doc/pinmap.rst`) | E6 |
 | Slew, capacitance, fanout | Liberty limits | 0 pins over at every corner in every mode (met) | E6 |
 | Clock slew | 150 ps at typical | 96.2 ps worst of 7,755 clock pins (met) | E6 |
