@@ -186,9 +186,9 @@ HANDOFF = build/handoff
 handoff:
 	FLOW_RESULTS=$(FLOW_RESULTS) SIGNOFF_OUT=$(SIGNOFF_OUT) HANDOFF=$(HANDOFF) scripts/handoff.sh
 
-# RELEASE 1.1 (ECO)
-# The floor rule as patches in eco/ on a copy of the release's RTL, bench and vectors, checked by the model and
-# by its own sign-off configuration.
+# RELEASE 1.2 (ECO)
+# The floor rule and the pair rule as patches in eco/ on a copy of the release's RTL, bench and vectors, checked by
+# the model and by its own sign-off configuration.
 ECO_WORK = build/eco1
 
 .PHONY: eco-tree eco-vectors-patch eco-model-check eco-bench eco-ci-signoff
@@ -208,8 +208,8 @@ eco-bench: eco-tree
 eco-ci-signoff: eco-tree
 	signoff run signoff/lowick_chip-eco1.toml --only lock,design,bench --out build/signoff/eco1-ci
 
-# RELEASE 1.1 LAYOUT
-# The floor rule goes into a copy of the release's final database, with each stage's time in
+# RELEASE 1.2 LAYOUT
+# Both rules go into a copy of the release's final database, with each stage's time in
 # $(ECO_WORK)/stage_times.txt. FLOW_WORK names the release's flow folder, which the ECO reads and never writes.
 ECO_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -234,13 +234,13 @@ eco1-gds:
 eco1-check-floorplan:
 	FLOORPLAN_ODB=$(ECO_RESULTS)/6_final.odb FLOORPLAN_FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl
 
-# Release 1.1's hand-off views from the ECO's database and its sign-off run, each read back, and the strict antenna
+# Release 1.2's hand-off views from the ECO's database and its sign-off run, each read back, and the strict antenna
 # deck with its trace on the ECO's GDS.
 ECO_REPORTS = $(ECO_WORK)/flow/reports/ihp-sg13g2/lowick_chip/eco1
 .PHONY: eco1-handoff eco1-antenna-strict
 eco1-handoff:
 	$(MAKE) --no-print-directory handoff FLOW_RESULTS=$(ECO_RESULTS) SIGNOFF_OUT=$(ECO_WORK)/signoff_full \
-	  HANDOFF=build/handoff-1.1
+	  HANDOFF=build/handoff-1.2
 
 eco1-antenna-strict:
 	$(MAKE) --no-print-directory antenna-strict antenna-trace FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS)

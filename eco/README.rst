@@ -1,10 +1,11 @@
-Release 1.1 patches
+Release 1.2 patches
 ===================
 
-Release 1.1 adds the floor rule (specification, section Floor rule) to the
-frozen release 1.0 design. The release's RTL, bench and vectors stay as they
-are, so that ``make signoff`` still rebuilds release 1.0's database, and the
-change is kept here as patches. ``make eco-tree`` copies ``rtl/``, ``tb/`` and
+Release 1.2 adds the floor rule and the pair rule (specification, sections
+Floor rule and Pair rule) to the frozen release 1.0 design. Release 1.1 had the
+floor rule alone. The release's RTL, bench and vectors stay as they are, so
+that ``make signoff`` still rebuilds release 1.0's database, and the changes
+are kept here as patches. ``make eco-tree`` copies ``rtl/``, ``tb/`` and
 ``tests/cases/`` to ``build/eco1/src`` and applies the patches in the order of
 their numbers, with no fuzz.
 
@@ -25,6 +26,19 @@ their numbers, with no fuzz.
    * - ``03-floor-rule-vectors.patch``
      - Release 1.1's vectors, written by ``scripts/eco_vectors_patch.sh`` from
        the committed model. Generated; it is not edited by hand.
+   * - ``04-pair-rule-rtl.patch``
+     - The target accumulator also reads the lock flag of the bin above the
+       one it reads for synthesis, and ``remap`` starts the phase advance of
+       the lower bin of a locked pair whose target lies in the pair's upper
+       quarter from the stored phase of the bin above. No pipeline stage,
+       memory access or cycle is added.
+   * - ``05-pair-rule-bench.patch``
+     - The bench gains the ``pair_rule`` run (the scenario's vectors at the
+       ports) and the ``centred_tones`` run (three tones on bin centres, each
+       output frequency within 20 Hz).
+   * - ``06-pair-rule-vectors.patch``
+     - Release 1.2's vectors, written by ``scripts/eco_vectors_patch.sh``.
+       Generated; it is not edited by hand.
 
 ``eco/design.json`` describes the patched copy for sign-off's configuration
 ``signoff/lowick_chip-eco1.toml``. ``eco/antenna_pins.txt`` lists the input

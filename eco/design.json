@@ -67,7 +67,9 @@
       "+test=sync_errors +cases=build/eco1/src/tests/cases/",
       "+test=bist +cases=build/eco1/src/tests/cases/",
       "+test=test_mode +cases=build/eco1/src/tests/cases/",
-      "+test=floor_rule +cases=build/eco1/src/tests/cases/"
+      "+test=floor_rule +cases=build/eco1/src/tests/cases/",
+      "+test=pair_rule +cases=build/eco1/src/tests/cases/",
+      "+test=centred_tones +cases=build/eco1/src/tests/cases/"
     ]
   },
   "spec": "doc/spec.rst",

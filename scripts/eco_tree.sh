@@ -1,5 +1,5 @@
 #!/bin/bash
-# Release 1.1's patched copy: the release's RTL, bench and vectors copied into build/eco1/src,
+# Release 1.2's patched copy: the release's RTL, bench and vectors copied into build/eco1/src,
 # with the patches of eco/ applied in the order of their numbers. A patch that does not apply
 # exactly (no fuzz, no offset beyond what patch reports) stops the copy.
 set -euo pipefail

@@ -40,8 +40,8 @@ for check in check-floorplan-final reset-xcheck scan-shift check-keepout check-c
   run_stage $check make --no-print-directory $MAKE_ARGS SIGNOFF_OUT=$work/signoff_full $check || failed=1
 done
 
-# RELEASE 1.1
-# The floor rule's ECO on the release's final database, its own sign-off (mutants and coverage of the patched copy
+# RELEASE 1.2
+# The ECO of the floor rule and the pair rule on the release's final database, its own sign-off (mutants and coverage of the patched copy
 # among its checks) and the same project checks on its layout.
 eco_work=${ECO_WORK:-build/eco1}
 eco_results=$eco_work/flow/results/ihp-sg13g2/lowick_chip/eco1
