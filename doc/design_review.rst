@@ -8,7 +8,7 @@ the ``+test=NAME`` entries of ``design.json``. A second set of cases (S1 to S5)
 came from a later reading of the plan, M1 and M2 from the reference model's own
 checks, and L1 to L7 from the routed chips. Where a test or run does not exist yet,
 the cell says so. Release 1.1's floor rule had a review of its own, F1 to F7
-below.
+below, and release 1.2's pair rule another, P1 to P7.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +337,87 @@ built. Figures are from the model.
        hundredth of a bin below the centre, so the pair lock toggles between
        frames.
      - serious
-     - not fixed in release 1.1; it needs a change to the pair rule of the
-       remap
-     - model check ``test_centred_tone_keeps_frequency``, a listed expected
-       miss
+     - fixed in release 1.2 by the pair rule (P1 to P7 below)
+     - model checks ``test_centred_tone_keeps_frequency`` and
+       ``test_tones_near_centre_keep_frequency``; bench run
+       ``centred_tones``
+
+Release 1.2 pair rule
+---------------------
+
+The pair rule (specification, section Pair rule) had an independent review
+that was given the specification, the model, the RTL patch
+``eco/04-pair-rule-rtl.patch`` and the vector generator. It tried the rule in
+the model on tones on and near bin centres, glides, tables that land a tone on
+a centre, adjacent tones, noise, clicks, tones below bin 1, bins 0 and 63 and
+pairs whose flags a later source bin overwrote, and compared the patched
+``remap`` in simulation with the model's ``U``, ``L`` and ``R'`` for every bin
+of 1,320 stream frames, with no mismatch. It found no fault of the rule or the
+RTL. Its findings are gaps in the tests and in the wording, and each was
+closed before the layout was built. Figures are from the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The ``pair_rule`` vectors ran in no bench run. A fault that starts
+       target bin 0 from ``R[0]`` instead of ``R[1]`` changes only that case
+       (stream 12 from event 22), so it would have passed every check.
+     - moderate
+     - the bench run ``pair_rule`` compares the case's first 96 events at the
+       ports
+     - bench ``pair_rule``
+   * - P2
+     - The model checks passed with ``U`` taken without ``L[b+1]``; only the
+       ``workload`` vectors failed.
+     - minor
+     - ``test_pair_lead_bin`` gains a pair whose upper bin a later source bin
+       takes (``U`` must be 0) and the pair on bin 0
+     - model check ``test_pair_lead_bin``
+   * - P3
+     - Two comments of the ``pair_rule`` scenario claimed more than it does:
+       the compressing table to bin 10.0 never sets ``U``, and the 0.78-bin
+       shift sets it on about two bins a frame and on bin 0, not on every
+       pair.
+     - minor
+     - comments corrected
+     - the vectors are unchanged
+   * - P4
+     - The threshold paragraph gave 15% for the fade check at ``fr = 512``
+       (11% in one block), and its claim that tones between bins keep release
+       1.1's output holds only below ``fr = 768``. At 768 the first block after
+       a memory clear changes for tones in a pair's upper quarter (4.95 bins
+       27%, 10.9 bins 27%, 20.9 bins 16% from release 1.1's), and release
+       1.2's block is the closer to the block that follows.
+     - minor
+     - text corrected; the fade figures are stated for the 1,156 Hz tone
+     - model check ``test_fades_follow``
+   * - P5
+     - The 5,000 Hz figure needs the start phase of 0.7 rad (at 0 rad release
+       1.1 gives 5,000.0 Hz), and the centred-tone check allowed 12.5 Hz
+       where the specification claims 0.5 Hz.
+     - minor
+     - phase given; the check's bound is 0.5 Hz
+     - model check ``test_centred_tone_keeps_frequency``
+   * - P6
+     - ``U[63]`` was not stated, the identity-table sentence said "the bin that
+       carries most of it" where the lead moves only at three quarters, and
+       the gain of about 1.2 is 1.18 to 1.33 for release 1.2.
+     - minor
+     - text corrected; the near-centre check bounds the gain
+     - model check ``test_tones_near_centre_keep_frequency``
+   * - P7
+     - The new path from the phase memory's output register through the lane
+       select and the phase adder ends in the rotation and phase registers in
+       one cycle. A synthesis of ``remap`` alone at the slow corner, without
+       placement, gives it 3.87 ns of slack; the accumulator loop stays the
+       unit's worst path.
+     - minor
+     - kept, because it adds no register or cycle and keeps the ECO small
+     - the ECO's sign-off timing (run record of release 1.2)

@@ -119,11 +119,12 @@ format in the specification). Bits not listed read 0 and ignore writes. An
 address that is not listed answers ``ERROR``, as does a write to a read-only
 register.
 
-Release 1.1's floor rule (specification, section Floor rule) has no register.
-It acts on every enabled stream and cannot be turned off, and the register map
-is the same in both releases. Its effect is seen only at the TDM outputs: bins
-whose magnitude is below 3 are silent, and target bin 0 keeps the sign of the
-input's bin 0.
+The floor rule of release 1.1 and the pair rule of release 1.2 (specification,
+sections Floor rule and Pair rule) have no register. They act on every enabled
+stream and cannot be turned off, and the register map is the same in every
+release. Their effect is seen only at the TDM outputs: bins whose magnitude is
+below 3 are silent, target bin 0 keeps the sign of the input's bin 0, and a
+tone on a bin centre keeps its frequency.
 
 .. list-table::
    :header-rows: 1

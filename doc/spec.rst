@@ -252,8 +252,8 @@ Constants
   ``h^2`` over the 16 overlapping frames is 6, and the synthesis path has a
   gain of 1/2 (below), so an unmodified spectrum would be rebuilt with a gain
   of 1. The phase-vocoder resynthesis spreads a steady tone over two target
-  bins, and the model measures a gain of about 1.2 for tones through an identity
-  table.
+  bins, and the model measures a gain of 1.18 to 1.33 for tones through an
+  identity table (``test_tones_near_centre_keep_frequency``).
 * FFT twiddles ``C64[k] = round(32767 cos(2 pi k / 64))`` and
   ``S64[k] = round(32767 sin(2 pi k / 64))``, ``k = 0..31``.
 * Split and merge twiddles ``C128[k] = round(32767 cos(2 pi k / 128))`` and
@@ -361,8 +361,8 @@ that the stream's previous frame stored (0 after the memory clear):
   of its pair so that the pair does not cancel. If ``U[b]``:
   ``R'[b] = (R[b+1] + 4 g + 0x8000) mod 65536``, so that the pair advances
   from the stored phase of its upper bin. ``U[b]`` holds where ``L[b+1]``,
-  ``TF[b] >> 10 = b`` and ``TF[b] & 1023 >= 768`` all hold (release 1.2, see
-  `Pair rule`_; release 1.0 and 1.1 have no ``U``). ``R[b]`` is replaced by
+  ``TF[b] >> 10 = b`` and ``TF[b] & 1023 >= 768`` all hold, so ``U[63]`` is 0
+  (release 1.2, see `Pair rule`_; release 1.0 and 1.1 have no ``U``). ``R[b]`` is replaced by
   ``R'[b]``.
 * Rotation phase ``r[b] = R'[b]``, except for target bin 0 where source bin 0
   was the last source bin to win it (``w0`` with ``b0 = 0``) and ``L[1] = 0``.
@@ -409,9 +409,10 @@ that the stream's previous frame stored (0 after the memory clear):
 
 A tone keeps its frequency through an identity table (``T[i] = 256 i``, the
 table entry in 1/1024 bin for quarter bin ``i``), because the synthesis phase
-of the target bin that carries most of it advances by the estimated frequency,
-whichever pair the estimate falls in from frame to frame. This holds from
-release 1.2 on. Release 1.0 and 1.1 move a tone that sits on a bin centre (see
+of one bin of its pair advances by the estimated frequency: the upper bin where
+it carries at least three quarters of the tone, else the lower bin. A tone on a
+bin centre keeps that bin whichever pair its estimate falls in from frame to
+frame. This holds from release 1.2 on. Release 1.0 and 1.1 move a tone that sits on a bin centre (see
 `Pair rule`_).
 
 Floor rule
@@ -512,7 +513,7 @@ yet. Release 1.1 therefore locked bin 36, the tone's own bin, half a turn from
 bin 35, which carried 1% of the tone and had advanced by other frequencies in
 earlier frames. The pair changed from frame to frame, so the tone's phase
 jumped. Through an identity table release 1.1 moved 5,000 Hz at amplitude 6,000
-to 4,874 Hz, 9,000 Hz at 3,000 to 8,874 Hz and 15,000 Hz at 300 to 14,871 Hz
+(starting at 0.7 rad) to 4,874 Hz, 9,000 Hz at 3,000 to 8,874 Hz and 15,000 Hz at 300 to 14,871 Hz
 (release 1.0: 4,882, 8,837 and 14,871 Hz). Release 1.2 keeps the three within
 0.5 Hz (``test_centred_tone_keeps_frequency``). Over 135 tones from 0.2 bins
 below to 0.2 bins above five bin centres, at amplitudes of 300 to 12,000, the
@@ -520,12 +521,15 @@ largest error is 131 Hz in release 1.1 and 5 Hz in release 1.2
 (``test_tones_near_centre_keep_frequency``).
 
 Threshold. The upper bin leads from ``fr = 768`` on, not from the middle of
-the pair. A tone between bins then keeps release 1.1's output, and the floor
-rule's figures relative to release 1.0 (fades, the bin 0 sign, the compressing
-tables) hold as stated. With the lead changing at ``fr = 512`` the model's
-fade check fails, by up to 15% in the first blocks after a memory clear. The
-estimate of a tone on a centre would have to move by a quarter of a bin between
-frames to change the leading bin.
+the pair. A tone whose target lies in the lower three quarters of a pair then
+keeps release 1.1's output, and the floor rule's figures relative to release
+1.0 (fades of a 1,156 Hz tone, whose target lies at ``fr = 639``, the bin 0
+sign and the compressing tables) hold as stated. With the lead changing at
+``fr = 512`` the model's fade check fails, by 11% in one block after a memory
+clear. The first block after a memory clear of a tone in a pair's upper
+quarter differs from release 1.1's, and is closer to the block that follows.
+The estimate of a tone on a centre would have to move by a quarter of a bin
+between frames to change the leading bin.
 
 Where it acts. The flags of the target accumulator are those of release 1.1.
 In the synthesis pass the accumulator reads the lock flag of the bin above the

@@ -183,8 +183,8 @@ def floor_case():
 def pair_case():
     """Release 1.2's pair rule at the ports: tones on bin centres whose pairs change between frames,
     with the lower bin of the pair in each lane of its phase word, tones in the upper quarter of a
-    pair, a centre reached through a compressing table, the top pair, pairs that share a bin from
-    bin 0 up, noise and a glide across a centre."""
+    pair, two compressing tables, the top pair, DC and noise through a table that puts every bin in
+    the upper quarter of a pair (bin 0 included), noise and a glide across a centre."""
     return [
         (tone(5000, 6000, 0.7), IDENTITY),                  # bin 20.0, pairs (19, 20) and (20, 21)
         (tone(9000, 3000), IDENTITY),                       # bin 36.0
@@ -195,10 +195,10 @@ def pair_case():
         (tone(5450, 8000), IDENTITY),                       # bin 21.8, upper quarter
         (tone(5712.5, 8000), IDENTITY),                     # bin 22.85
         (tone(5975, 8000), IDENTITY),                       # bin 23.9
-        (tone(4000, 8000), TO_10_0),                        # bin 16 to a centre
+        (tone(4000, 8000), TO_10_0),                        # bin 16 to bin 10.0
         (tone(4000, 8000), TO_10_85),                       # bin 16 to 10.84
         (tone(15850, 8000), IDENTITY),                      # bin 63.4, the top pair
-        (tones(lambda t: 4000.0, noise(3000, 51)), UP_0_78),  # every pair led by its upper bin
+        (tones(lambda t: 4000.0, noise(3000, 51)), UP_0_78),  # fr = 800 for every bin
         (tones(tone(3200, 6000), tone(3450, 6000)), IDENTITY),  # bins 12.8 and 13.8
         (noise(2000, 50), IDENTITY),
         (glide(8750, 9250, 6000, 200), IDENTITY),           # across bin 36

@@ -98,15 +98,16 @@ def test_centred_tone_keeps_frequency():
             outputs, _ = run_stream(tone(bins, amplitude, SETTLED + WINDOW, phase), IDENTITY, release=release)
             errors.append(abs(peak_frequency(settled(outputs), bins - 2, bins + 2) - bins))
         if release == "1.2":
-            assert max(errors) < 0.05, errors
+            assert max(errors) < 0.002, errors
         else:
             assert max(errors) > 0.4, errors
 
 
 def test_tones_near_centre_keep_frequency():
-    # tones from 0.2 bins below to 0.2 bins above five centres: within 0.02 bins (5 Hz) in release
-    # 1.2, while release 1.1 moves some by half a bin
+    # tones from 0.2 bins below to 0.2 bins above five centres: within 0.02 bins (5 Hz) and with a
+    # gain of 1.15 to 1.35 in release 1.2, while release 1.1 moves some by half a bin
     worst = {}
+    gains = []
     for release in ("1.1", "1.2"):
         errors = []
         for centre in (8, 20, 36, 50, 60):
@@ -114,16 +115,22 @@ def test_tones_near_centre_keep_frequency():
                 for amplitude in (300, 3000, 12000):
                     bins = centre + offset
                     outputs, _ = run_stream(tone(bins, amplitude, SETTLED + WINDOW, 0.3), IDENTITY, release=release)
-                    errors.append(abs(peak_frequency(settled(outputs), bins - 2, bins + 2) - bins))
+                    measured = peak_frequency(settled(outputs), bins - 2, bins + 2)
+                    errors.append(abs(measured - bins))
+                    if release == "1.2":
+                        gains.append(amplitude_at(settled(outputs), measured) / amplitude)
         worst[release] = max(errors)
     assert worst["1.2"] < 0.02 and worst["1.1"] > 0.4, worst
+    assert 1.15 < min(gains) and max(gains) < 1.35, (min(gains), max(gains))
 
 
 def test_pair_lead_bin():
     # one source bin at 35.99 bins: the pair (35, 36) follows bin 36, which advances by the
-    # estimate as if alone; at 36.01 bins, and at 35.6 bins, the pair follows its lower bin
+    # estimate as if alone; at 36.01 bins, and at 35.6 bins, the pair follows its lower bin; at 0.99
+    # bins the pair on bin 0 follows bin 1
     R_prev = [1000 * b for b in range(64)]
-    for target, lead, lock in ((36 * 1024 - 10, 35, 36), (36 * 1024 + 10, 36, 37), (35 * 1024 + 614, 35, 36)):
+    cases = ((36 * 1024 - 10, 35, 36), (36 * 1024 + 10, 36, 37), (35 * 1024 + 614, 35, 36), (1014, 0, 1))
+    for target, lead, lock in cases:
         for release in ("1.1", "1.2"):
             pair_rule = model.RELEASES[release][1]
             A = [0] * 64
@@ -135,6 +142,17 @@ def test_pair_lead_bin():
             free = lock if U[lead] else lead
             assert R_new[free] == (R_prev[free] + 4 * target) % 65536, (release, target)
             assert R_new[lock] == (R_new[lead] + 0x8000) % 65536
+
+    # a lower bin in the upper quarter whose upper bin is no longer locked to it advances from its
+    # own phase: source bin 35 locks the pair (35, 36), and source bin 37 then takes bin 36
+    A = [0] * 64
+    A[35], A[37] = 749, 3000
+    table = [36 * 1024] * 256
+    table[35 * 4] = 35 * 1024 + 900
+    idx = [0] * 64
+    idx[35] = 35 * 4
+    M, TF, V, L, U, _ = model.remap_frame(A, idx, [0] * 64, table, True)
+    assert V[35] and TF[35] % 1024 == 900 and not L[36] and not U[35], (V[35], TF[35], L[36], U[35])
 
 
 def test_weak_bins_keep_tone():
