@@ -136,6 +136,23 @@ while True:
                 break
         if added:
             break
+    # A renamed register whose D cone changed too has no functional twin. Synthesis names such a register after the
+    # output that it drives in the release (rot_phase[3]) and after itself in the patched netlist (rot_phase_reg[3]),
+    # so it is matched by that name, with the same cell, clock and reset.
+    if added == 0:
+        loose = set(loose_release)
+        for name in loose_patched:
+            candidate = re.sub(r"_reg(?=(\[\d+\])*$)", "", name)
+            if name in renamed or candidate == name or candidate not in loose:
+                continue
+            cell = patched_registers[name]
+            other = release_registers[candidate]
+            if cell.master == other.master and all(
+                    pin_signature(patched_memo, cell, pin) == pin_signature(release_memo, other, pin)
+                    for pin in ("CLK", "RESET_B")):
+                renamed[name] = candidate
+                loose.discard(candidate)
+                added += 1
     if added == 0:
         break
 for name, old in sorted(renamed.items()):
@@ -345,7 +362,14 @@ def care_match(root, net):
     return None
 
 
+# Stand-ins that a proof found unequal to the net they replace; they are never chosen again. The nets whose stand-in
+# is equal only where it can change the register's input are kept apart, since they differ by design.
+banned = set()
+care_chosen = set()
+
+
 def build_cones(use_care):
+    care_chosen.clear()
     cone = []
     seen = set()
     db_nets = {}
@@ -361,13 +385,17 @@ def build_cones(use_care):
             value = simulator.evaluate(patched, net, random_leaves, renamed, patched_values)
             match = None
             for inverted in (False, True):
+                if net in banned:
+                    break
                 candidate = existing.get(value ^ full if inverted else value)
                 if candidate is not None and simulator.equal(release, candidate[0], {}, patched, net, renamed,
                                                              inverted=inverted)[0]:
                     match = (candidate, inverted)
                     break
-            if match is None and use_care and net != root:
+            if match is None and use_care and net != root and net not in banned:
                 match = care_match(root, net)
+                if match is not None:
+                    care_chosen.add(net)
             if match is not None:
                 (release_net, db_net), inverted = match
                 substitutes[net] = (release, release_net, {}, "release", inverted)
@@ -419,20 +447,57 @@ def prove(substitutes):
     return failed
 
 
+def sat_equal(miter, first, second):
+    if first == second:
+        return True
+    path = os.path.join(results, "eco1_miter.v")
+    miter.write(path, first, second)
+    run = subprocess.run(["yosys", "-p", f"read_verilog {path}; prep -top miter; sat -prove same 1"],
+                         capture_output=True, text=True, timeout=900)
+    if run.returncode != 0:
+        fail(f"yosys could not run on {path}: {run.stderr.strip()[-300:]}")
+    return "SUCCESS!" in run.stdout
+
+
+# A stand-in taken as equal on random assignments alone can still differ on a rare one. Where a cone's proof fails
+# with no don't-care stand-ins, each of its stand-ins is proved alone against the net it replaces.
+def ban_unequal(substitutes):
+    found = []
+    for net, (other, other_net, names, tag, inverted) in sorted(substitutes.items()):
+        miter = Miter(signatures, functions)
+        first = miter.wire(patched, net, renamed, "patched", {})
+        second = miter.wire(other, other_net, names, tag, {})
+        if not sat_equal(miter, first, f"~{second}" if inverted else second):
+            found.append(net)
+    banned.update(found)
+    return found
+
+
 sys.setrecursionlimit(100000)
 for attempt in range(8):
     cone, seen, db_nets, substitutes, per_register = build_cones(True)
     failed = prove(substitutes)
     if not failed:
         break
+    unequal = ban_unequal({net: value for net, value in substitutes.items() if net not in care_chosen})
+    if unequal:
+        say(f"{len(unequal)} stand-ins differ from the nets they replace: " + " ".join(unequal[:20]))
     say(f"stand-ins not proved for {' '.join(failed)}; trying again with {len(counterexamples)} counterexamples")
     wide_leaves.clear()
     wide_patched.clear()
     wide_release.clear()
 if failed:
     say("copying the cones without don't-care stand-ins")
-    cone, seen, db_nets, substitutes, per_register = build_cones(False)
-    failed = prove(substitutes)
+    for attempt in range(3):
+        cone, seen, db_nets, substitutes, per_register = build_cones(False)
+        failed = prove(substitutes)
+        if not failed:
+            break
+        unequal = ban_unequal(substitutes)
+        say(f"{len(unequal)} of {len(substitutes)} stand-ins differ from the nets they replace: "
+            + " ".join(unequal[:20]))
+        if not unequal:
+            break
     if failed:
         fail(f"new cones not proved equal to the patched netlist for {' '.join(failed)}")
 say(f"new cones proved equal to the patched netlist for {len(targets)} registers by SAT")
@@ -591,7 +656,24 @@ def sink_count(net):
                and not iterm.getInst().getMaster().getName().startswith("sg13g2_antenna"))
 
 
-def neighbour_net(name, inst, pin, limit):
+def scan_successor(net):
+    found = []
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster().getName()
+        pin = iterm.getMTerm().getName()
+        if ((master.startswith("sg13g2_sdfrbpq") and pin == "SCD") or (master == "sg13g2_dllrq_1" and pin == "D")
+                or (iterm.getInst().getName().startswith("scan_out_gate_") and pin == "A")):
+            found.append(iterm)
+    return found
+
+
+# The clock neighbour must drive exactly one scan element directly, since the new flop follows it on its chain.
+def chain_neighbour(other_inst):
+    q_net = other_inst.findITerm("Q").getNet() if other_inst.findITerm("Q") is not None else None
+    return q_net is not None and len(scan_successor(q_net)) == 1
+
+
+def neighbour_net(name, inst, pin, limit, accept=None):
     cell = patched_registers[name]
     wanted = patched_memo[cell.pins[pin]]
     x, y = inst.getLocation()
@@ -604,7 +686,7 @@ def neighbour_net(name, inst, pin, limit):
             if other_inst is None or other_inst.findITerm(pin) is None or other_inst.findITerm(pin).getNet() is None:
                 continue
             net = other_inst.findITerm(pin).getNet()
-            if sink_count(net) >= limit:
+            if sink_count(net) >= limit or (accept is not None and not accept(other_inst)):
                 continue
             ox, oy = other_inst.getLocation()
             distance = abs(ox - x) + abs(oy - y)
@@ -617,7 +699,7 @@ def neighbour_net(name, inst, pin, limit):
 
 clock_neighbours = {}
 for name, inst in created_registers.items():
-    distance, net, other = neighbour_net(name, inst, "CLK", 8)
+    distance, net, other = neighbour_net(name, inst, "CLK", 8, chain_neighbour)
     clock_neighbours[name] = other
     inst.findITerm("CLK").connect(net)
     touched.add(net.getName())
@@ -637,17 +719,6 @@ for name, inst in created_registers.items():
 # flop's scan data pin, and the scan element that it fed before (a scan flop, a lockup latch or a chain's output gate)
 # takes the new flop's Q. Scan enable comes from the same net as the neighbour's. The chain order file of the release
 # (flow/scan_stitch.tcl) is written again with the new flops in their places, for the scan shift check.
-
-
-def scan_successor(net):
-    found = []
-    for iterm in net.getITerms():
-        master = iterm.getInst().getMaster().getName()
-        pin = iterm.getMTerm().getName()
-        if ((master.startswith("sg13g2_sdfrbpq") and pin == "SCD") or (master == "sg13g2_dllrq_1" and pin == "D")
-                or (iterm.getInst().getName().startswith("scan_out_gate_") and pin == "A")):
-            found.append(iterm)
-    return found
 
 
 # The scan enable tree's leaf nets drive up to 8 pins, the kit's fanout limit, so the new flop takes the nearest

@@ -89,12 +89,12 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks of both releases, pin map check, `signoff run ... --only lock,design,bench,mutants,coverage`, release 1.1's `--only lock,design,bench`, the flow through placement with its floorplan check, the four-state reset check and `signoff run --early` on the placed database |
+| `make ci` | the test command: model checks of release 1.0's and release 1.2's vectors, pin map check, `signoff run ... --only lock,design,bench,mutants,coverage`, release 1.2's `--only lock,design,bench`, the flow through placement with its floorplan check, the four-state reset check and `signoff run --early` on the placed database |
 | `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (2.6 hours on 8 threads in R10, 3.0 in R13); then release 1.1's `make eco1` (1.5 hours in R13, whose two-session route step took 35 minutes; about 1 hour in E3, whose plain route step took 13), its sign-off (`lowick_chip-eco1`, 28 minutes in R13) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | flow stages, each saving its database in `build/flow` |
-| `make eco-tree`, `eco-model-check`, `eco-bench` | release 1.1's patched copy in `build/eco1/src`, the model's checks with its vectors, and its bench |
-| `make eco1` | release 1.1's ECO on the release's final database (synthesis of the patched copy, patch, placement of new cells, routing of changed nets, repair, finish), each step's time in `build/eco1/stage_times.txt` |
-| `make eco1-handoff`, `eco1-antenna-strict` | release 1.1's hand-off views (into `build/handoff-1.1`) and the strict antenna deck with its trace on its GDS |
+| `make eco-tree`, `eco-model-check`, `eco-bench` | release 1.2's patched copy in `build/eco1/src`, the model's checks with its vectors, and its bench |
+| `make eco1` | release 1.2's ECO on the release's final database (synthesis of the patched copy, patch, placement of new cells, routing of changed nets, repair, finish), each step's time in `build/eco1/stage_times.txt` |
+| `make eco1-handoff`, `eco1-antenna-strict` | release 1.2's hand-off views (into `build/handoff-1.2`) and the strict antenna deck with its trace on its GDS |
 | `make check-floorplan`, `check-floorplan-final` | hold the placed or final database to the floorplan and scan targets |
 | `make reset-xcheck` | four-state reset check of the synthesized netlist in Icarus |
 | `make scan-shift` | shifts a pattern through all four scan chains of the routed netlist |
@@ -155,15 +155,11 @@ Open, each with its figure in `signoff/pending` or below:
   and 4 end-cap enclosures inside the kit's 2-port SRAM decoder, on R7's GDS
   and with the same count for each rule on E6's; none is repaired
   (`runs/route_r7.rst`, `runs/release_r13.rst`);
-- a listed model miss, in both releases: tones on a bin centre leave off
-  frequency at some levels (5,000 Hz at amplitude 6,000 comes out at
-  4,880 Hz), because the estimate sits a hundredth of a bin low and the pair
-  lock toggles (`test_centred_tone_keeps_frequency`, review F7);
-- release 1.1's floor rule also gates quiet broadband input (white noise at
+- the floor rule also gates quiet broadband input (white noise at
   20 LSB RMS comes out 15 dB lower than in release 1.0, whose output there was
   its own floor lines); no requirement settles whether that suits listeners
   (review F2);
-- the mutant bars are met with no margin in both releases (26 of 30 and 14 of
+- the mutant bars are met with no margin in releases 1.0 and 1.1 (26 of 30 and 14 of
   20); another draw (`--seed 2`) gives 25 of 30, all survivors in release 1.0
   logic;
 - not available: scan patterns from ATPG and a fault coverage figure.
