@@ -406,8 +406,8 @@ The views of run R7 took 223 s on two threads, and the read-back gave these figu
 
 The ``func`` slacks equal those of the R7 sign-off run.
 
-Release 1.1's views come from run E6's final database and sign-off output (``make eco1-handoff``, into
-``build/handoff-1.1``, 194 s). The read-back found 68,805 cells in the netlist and 188,693 in the power netlist,
+Release 1.1's views come from run E6's final database and sign-off output (``make eco1-handoff`` at commit
+4fe8818, into ``build/handoff-1.1``, 194 s). Release 1.2 has no final database yet (``runs/release_e7.rst``). The read-back found 68,805 cells in the netlist and 188,693 in the power netlist,
 188,649 of them on ``VDD`` and on ``VSS``, as in the layout; ``func`` setup +0.231,
 +3.379 and +5.090 ns and hold +0.095, +0.092 and +0.075 ns at slow, typical and fast; ``shift`` at slow setup
 +1.499 ns and hold +0.095 ns. The GDS is 139.3 MB, the SPEF 61.6 MB each, and the LEF, Liberty and SDC keep

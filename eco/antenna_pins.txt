@@ -8,3 +8,17 @@ u_core.fft_buf1.u_macro A_DIN[29]
 u_core.fft_buf1.u_macro A_DIN[25]
 # _058482_: 100 um of Metal3 before the inv_1 driver joins on Metal4; 202.6, the cell's own Metal1 3.9
 hold23774 A
+# Release 1.2's route step (E7) left these six nets over the cumulative ratio, and the repair step's antenna round
+# stopped on them with a crash of the router's diode placement, so they take their diodes in the patch.
+# net20759: Metal3 328.3 against 200
+place20759 A
+# eco1_net_488: Metal4 275.7
+u_core.u_remap.u_accumulator.bin0_owned_reg$_DFFE_PN0P_ D
+# u_core.est_valid: Metal3 220.2
+place20837 A
+# u_core.rot_tag[1]: Metal4 237.3
+_141308_ B
+# u_core.rot_tag[3]: Metal3 326.7
+_141286_ B
+# u_core.rot_tag[5]: Metal3 267.9
+eco1_2 B

@@ -280,8 +280,26 @@ there only shows what the tree's repair must fix.
      - 0
      - router 0, deck 0 with density, LVS clean in both; extra rules on E6's GDS 8,501 markers, as on R7's (listed)
      - release ``6_final.odb`` equal to R10's, ECO ``6_final.odb`` equal to E6's; clock report fails in both
+   * - R14
+     - release 1.0's layout stages (``make synth`` to ``gds``) in a clean clone of 4fe8818 on a new machine, 8 threads; the release's sign-off
+     - sign-off (full), SIGNOFF OPEN (``routing`` tool row), ``record`` 17 of 17
+     - +0.227
+     - 0
+     - +0.020 (``shift``, fast)
+     - 0
+     - router 0, deck 0 with density, LVS clean
+     - ``6_final.odb`` equal to R10's (2.3 hours)
+   * - E7
+     - release 1.2's ECO (both rules) on R14's final database, scripts of 3830c51 and the antenna list of this record, 8 threads
+     - repair step, stopped: its antenna round crashed in the router's diode placement (signal 11), twice
+     - -1.870 before repair, +0.110 after repair_timing (slow)
+     - -37.747 before repair
+     -
+     - 0 (route step); router 0 after the repair's detailed route
+     - not run
+     - patch 593 cells added, 296 removed, 1,137 nets; repair 62 added, 17 resized; no final database
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

@@ -31,10 +31,18 @@ signal nets above Metal5, which is a fault of the check (a `tool:` row in
 `clk` insertion and register skew. The chip is therefore **not signed off**,
 and the open items below stand with their figures.
 
+Release 1.2 adds the pair rule to the floor rule, so that a tone on a bin
+centre keeps its frequency (`runs/release_e7.rst`). Its specification, model,
+RTL patch, vectors and bench are complete and pass. Its layout, run E7 on
+release 1.0's final database, stopped in the ECO's repair step, where the
+router's antenna repair crashed twice, so release 1.2 has no final database
+yet and the layout figures below are release 1.1's.
+
 ## Targets and results
 
-Figures are release 1.1's (run E6) unless the run column says otherwise. E6's figures equal
-E3's where both are given to the digits shown.
+Layout figures are release 1.1's (run E6, the last complete layout) unless the
+run column says otherwise. E6's figures equal E3's where both are given to the
+digits shown. The function rows are release 1.2's patched copy.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,11 +53,12 @@ E3's where both are given to the digits shown.
 | Slew, capacitance, fanout | Liberty limits | 0 pins over at every corner in every mode (met) | E6 |
 | Clock slew | 150 ps at typical | 96.2 ps worst of 7,755 clock pins (met) | E6 |
 | Clock tree | insertion at most 3.0 ns, register skew at most 1.0 ns, SRAM lead 0.3 to 0.7 ns | 3.599 ns and 1.460 ns (open); leads 0.411 to 0.675 ns (met) | E6 |
-| Stream frame | at most 1,024 cycles | 780 cycles | E3 bench |
-| Busiest hop | at most 16,384 cycles | 13,094 cycles | E3 bench |
-| Output against model | bit-exact | bit-exact in all 9 runs of the patched bench, the floor rule's 72 events at the ports included | E3 bench |
-| Mutants | 85% overall, 70% in control | 86.7% and 70.0% of the patched copy | E6 |
-| Coverage | 90% of lines and branches | 98.6% and 97.8% | E6 |
+| Stream frame | at most 1,024 cycles | 780 cycles | release 1.2 bench |
+| Busiest hop | at most 16,384 cycles | 13,094 cycles | release 1.2 bench |
+| Output against model | bit-exact | bit-exact in the 11 runs of release 1.2's patched bench that compare, the floor rule's 72 and the pair rule's 96 events at the ports included | release 1.2 bench |
+| A tone keeps its frequency through an identity table | specification, section Synthesis | 5,000, 9,000 and 15,000 Hz on bin centres leave within 0.1 Hz at the ports (`centred_tones`; release 1.1: 124, 106 and 93 Hz low) | release 1.2 bench |
+| Mutants | 85% overall, 70% in control | 86.7% and 70.0% of release 1.1's patched copy | E6 |
+| Coverage | 90% of lines and branches | 98.6% and 97.8% of release 1.1's patched copy | E6 |
 | Starting utilization | 53% | 53.1% of the frozen core at synthesis (R7); 63.3% at the end | R7, E6 |
 | Die and core | square, core-limited, frozen | core 1893.60 x 1893.78 um, die 2658 um square (`flow/outline.mk`), unchanged by the ECO | E6 |
 | North-east keep-out | 250 x 250 um empty on every layer | empty on every layer of the final GDS (`make check-keepout`) | E6 |
@@ -60,7 +69,7 @@ E3's where both are given to the digits shown.
 | DC current density | technology LEF limits | within limits (`make check-current`) | E6 |
 | Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | E6 |
 | GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean | E6 |
-| ECO size (own goals) | cells added 150, removed 80, resized 40, moved 0, nets rerouted 400 | 135, 32, 0, 0 and 387 (met; E3 424) | E6 |
+| ECO size (own goals) | release 1.1: cells added 150, removed 80, resized 40, moved 0, nets rerouted 400; release 1.2: 600, 300, 40, 0 and 1,500 | release 1.1: 135, 32, 0, 0 and 387 (met); release 1.2: the patch step added 593 and removed 296, and the repair step added 62 and resized 17 before it stopped (over the plan) | E6, E7 |
 | Strict antenna deck | not part of sign-off | 0 markers (release 1.0: 44 markers on 10 gates) | E3's and E6's GDS |
 | Extra DRC rules | not part of sign-off | 8,501 markers, 7,168 of them Metal1 pin shapes off grid, 1,329 recommended pad rules, 4 inside the kit's SRAM decoder (listed); the same count for each rule on R7's GDS | E6's GDS |
 
@@ -90,7 +99,7 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks of release 1.0's and release 1.2's vectors, pin map check, `signoff run ... --only lock,design,bench,mutants,coverage`, release 1.2's `--only lock,design,bench`, the flow through placement with its floorplan check, the four-state reset check and `signoff run --early` on the placed database |
-| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (2.6 hours on 8 threads in R10, 3.0 in R13); then release 1.1's `make eco1` (1.5 hours in R13, whose two-session route step took 35 minutes; about 1 hour in E3, whose plain route step took 13), its sign-off (`lowick_chip-eco1`, 28 minutes in R13) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv` |
+| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt` (2.6 hours on 8 threads in R10, 3.0 in R13); then release 1.2's `make eco1` (its patch and route steps took 16 and 31 minutes in E7, whose repair step stopped; release 1.1's took 1.5 hours in all in R13), its sign-off (`lowick_chip-eco1`, 28 minutes for release 1.1 in R13) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | flow stages, each saving its database in `build/flow` |
 | `make eco-tree`, `eco-model-check`, `eco-bench` | release 1.2's patched copy in `build/eco1/src`, the model's checks with its vectors, and its bench |
 | `make eco1` | release 1.2's ECO on the release's final database (synthesis of the patched copy, patch, placement of new cells, routing of changed nets, repair, finish), each step's time in `build/eco1/stage_times.txt` |
@@ -139,6 +148,15 @@ Closed in R7 (release 1.0) and again in E3, E6 and R13 (release 1.1):
 
 Open, each with its figure in `signoff/pending` or below:
 
+- release 1.2's layout: E7 stopped in the ECO's repair step, where OpenROAD's
+  `repair_antennas` crashed (signal 11 in its diode placement) on 6 and then
+  2 nets, after the step's own placement changes; in a fresh session on the
+  route step's database it repaired the violation without a crash. The ECO is
+  also over its own size plan (593 cells added by the patch, whose phase cones
+  were copied without don't-care stand-ins, and 62 by the repair step, against
+  600), and its phase path missed setup by 1.870 ns before the repair step
+  closed it to +0.110 ns. `make signoff` at this commit stops at the same step
+  (`runs/release_e7.rst`);
 - sign-off's `routing` check counts the 28 bond pads on TopMetal2 as signal
   nets above Metal5 (a `tool:` row, seen again with signoff 1.6d in R7, R10,
   E3 and R13); no signal wire lies above Metal5, which the project's floorplan
@@ -164,80 +182,72 @@ Open, each with its figure in `signoff/pending` or below:
   logic;
 - not available: scan patterns from ATPG and a fault coverage figure.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 adds the floor rule (`doc/spec.rst`, section Floor rule) to the
-frozen release 1.0. Release 1.0's output carried lines of 16 to 23 LSB at 0, 4,
-8 and 12 kHz under a 1,156 Hz tone, about 54 dB down and audible in quiet
-passages. Quiet bins kept a fixed-phase magnitude of 1 or 2 after the
-vectoring's guard bits and added up at the hop rate, and bin 0's leakage was
-rebuilt with one sign. In release 1.1 a source bin under magnitude 3 is silent,
-and target bin 0, where source bin 0 owns it, is rotated by that bin's sign.
-The model's `test_floor_makes_no_tones` now passes with no expected miss, and a
-250 Hz tone no longer carries a DC line of 3,415.
+Release 1.2 adds two rules to the frozen release 1.0, laid out as one ECO on
+its final database.
+
+- The floor rule (`doc/spec.rst`, section Floor rule). Release 1.0's output
+  carried lines of 16 to 23 LSB at 0, 4, 8 and 12 kHz under a 1,156 Hz tone,
+  about 54 dB down and audible in quiet passages. A source bin under
+  magnitude 3 is now silent, and target bin 0, where source bin 0 owns it, is
+  rotated by that bin's sign.
+- The pair rule (section Pair rule). A tone on a bin centre left off frequency
+  through an identity table, by up to 131 Hz in the model, because its
+  estimate moves by a hundredth of a bin between frames and the pair lock then
+  rebuilt the tone's own bin from a neighbour that carried 1% of it. The lower
+  bin of a locked pair whose target lies in the pair's upper quarter now starts
+  from the stored phase of the bin above, so the tone's own bin advances by
+  the estimate whichever pair it falls in.
+
+Release 1.1 had the floor rule alone; its layout (run E6) is rebuilt by
+`make signoff` or `make eco1` at commit 4fe8818 (R13), and the held-wire
+route trial `flow/eco1_hold.tcl`, which no make target uses, ran at
+efdc0dc.
 
 The release's RTL, bench and vectors stay as they are, so that `make signoff`
-still rebuilds release 1.0. The change is kept as patches in `eco/` (RTL,
-bench, vectors), which `make eco-tree` applies to a copy in `build/eco1/src`,
-with its own sign-off configuration `signoff/lowick_chip-eco1.toml` (frozen
-start at the release's final database, its own size goals). The layout change
-is `make eco1` (`scripts/eco1.sh`): synthesis of the patched copy, the patch
-into a copy of the release's final database (changed logic copied with
-register names kept, dead gates removed, the six new flops put on scan chain
-2, five antenna diodes), placement of the new cells only, routing of the
-changed nets only, the release's repair on extracted wires, GDS with seal ring
-and fill, and the floorplan check, with a database after each step. The route
-step runs in two OpenROAD sessions (`flow/eco1_route.tcl`): the changed nets
-are routed once with every other net's wire fixed (`flow/eco1_fix.tcl`), so
-that the detailed router moves no neighbour, and the router's own route then
-clears what that left, ripping up only where violations remain. `make
-signoff` runs it after the release, with the ECO's sign-off and the project's
-checks; `make eco1-handoff` and `make eco1-antenna-strict` give its hand-off
-views and the strict antenna deck.
+still rebuilds release 1.0. The changes are kept as patches in `eco/` (RTL,
+bench and vectors of each rule), which `make eco-tree` applies to a copy in
+`build/eco1/src`, with its own sign-off configuration
+`signoff/lowick_chip-eco1.toml` (frozen start at the release's final
+database, its own size goals). The layout change is `make eco1`
+(`scripts/eco1.sh`): synthesis of the patched copy, the patch into a copy of
+the release's final database (changed logic copied with register names kept
+and every new cone proved equal to the patched netlist, dead gates removed,
+the seven new flops put on scan chains 2 and 3, eleven antenna diodes from
+`eco/antenna_pins.txt`),
+placement of the new cells only, routing of the changed nets only, the
+release's repair on extracted wires, GDS with seal ring and fill, and the
+floorplan check, with a database after each step. The route step runs in two
+OpenROAD sessions (`flow/eco1_route.tcl`): the changed nets are routed once
+with every other net's wire fixed (`flow/eco1_fix.tcl`), and the router's own
+route then clears what that left. `make signoff` runs it after the release,
+with the ECO's sign-off and the project's checks.
 
 What stands, and which run gave it:
 
-- the model's checks (15, one listed expected miss, F7) and the patched
-  bench's 9 runs bit-exact against the committed model's vectors, with the
-  `floor_rule` run at the ports; the base bench passes unchanged on the frozen
-  RTL (`make eco-model-check`, `make eco-bench`, `make bench`);
-- an independent review of the change, F1 to F7 in `doc/design_review.rst`;
-  F1 changed the rule before any layout was built;
-- E6, the ECO of record, on R10's final database with the two-session route
-  step (`runs/release_e6.rst`): SIGNOFF OPEN with 29 passed and only the
-  `routing` tool row open; its own goals met, 387 nets rerouted against 400
-  (E3 424); `frozen`, `equiv` and `rtl` pass; setup +0.231 ns, hold
-  +0.023 ns, 59.99 mW, the same as E3's to the digits shown; every project
-  check passes but the clock report (3.599 and 1.460 ns, as in E3); the
-  strict antenna deck finds no marker; the hand-off views read back;
-- R13, `make signoff` from a clean clone of 45712b8 (5.1 hours on 8
-  threads, `runs/release_r13.rst`): release 1.0's database byte for byte
-  R10's, SIGNOFF OPEN with only the `routing` tool row open and `record` 17
-  of 17; then `make eco1` with the two-session route step, whose databases
-  are byte for byte E6's, and the ECO's sign-off, SIGNOFF OPEN with 29
-  passed, only the `routing` tool row open, `goals` met with 387 rerouted
-  nets, `frozen`, `equiv` and `rtl` passing and `record` 17 of 17 against
-  E6's row; every project check passes on both but the clock report;
-- E3, the ECO on R10's final database (`runs/release_r11.rst`): SIGNOFF OPEN
-  with 28 passed and only the `routing` tool row and the rerouted-nets goal
-  open; `frozen`, `equiv` and `rtl` pass; setup +0.231 ns, hold +0.023 ns,
-  59.99 mW; every project check passes but the clock report; the strict
-  antenna deck finds none of release 1.0's 10 gate points, each of which was
-  traced to the chip's routing on R10's GDS (`make antenna-trace`) and got a
-  diode in the patch; the hand-off views read back;
-- R12, `make signoff` from a clean clone of b2a2541 (4.5 hours on 8
-  threads), the same as R11 without its mid-run move between commits: release
-  1.0's database byte for byte R10's, `record` 17 of 17, and the ECO's
-  databases byte for byte E3's, `record` 17 of 17, all project checks passing
-  but the clock report in both parts;
-- R11, `make signoff` in a clean clone (4.6 hours on 8 threads): release
-  1.0's database byte for byte R10's and its `record` check 17 of 17, then
-  the ECO with E3's databases and figures (`record` 17 of 17 against E3's
-  row) and the same project checks, all passing but the clock report;
-- E1's routing failure had one cause: the incremental global route left the
-  release's guides on a database read from disk, and the detailed router's
-  own patches crossed `table_mem0`. A plain global route of the changed nets
-  fixed it (`runs/release_r11.rst`).
+- the model's checks (19, none expected to fail), the patched bench's 11 runs,
+  bit-exact against the committed model's vectors where they compare, with
+  the `floor_rule` and `pair_rule` runs at the ports and `centred_tones`
+  measuring three tones on bin centres within 20 Hz (`make eco-model-check`,
+  `make eco-bench`); the base bench passes unchanged on the frozen RTL;
+- independent reviews of both rules, F1 to F7 and P1 to P7 in
+  `doc/design_review.rst`;
+- R14, release 1.0's layout rebuilt on a new machine by the flow's stages
+  (2.3 hours on 8 threads), with R10's final database byte for byte; its
+  sign-off SIGNOFF OPEN with only the `routing` tool row open and `record` 17
+  of 17;
+- E7 (`runs/release_e7.rst`), on R14's final database: the patch (every new
+  cone proved equal to the patched netlist by SAT), placement and route step
+  (0 router violations) complete; the repair step stopped as listed under the
+  open items, so there is no final database, sign-off or hand-off view of
+  release 1.2 yet;
+- release 1.1's layout and records stand as they were: E6, the ECO of record
+  (`runs/release_e6.rst`), SIGNOFF OPEN with 29 passed and only the `routing`
+  tool row open, `goals`, `frozen`, `equiv` and `rtl` passing, setup
+  +0.231 ns, hold +0.023 ns, 59.99 mW; R13 (`runs/release_r13.rst`), `make
+  signoff` end to end from a clean clone of 45712b8, which gave R10's and E6's
+  databases byte for byte and `record` 17 of 17 in both parts.
 
 ## Release 1.0
 
