@@ -123,9 +123,11 @@ repair     736       stopped: setup at slow was -1.870 ns before it (TNS -37.747
 =========  ========  ==========================================================================================
 
 A fresh OpenROAD session on the route step's database (``global_route``, ``check_antennas``, ``repair_antennas``)
-repaired the route step's one violation without a crash, so the crash depends on what the repair step's own session
-did before its antenna round (it removes and re-inserts decaps around the new cells and moves cells). The cause was
-not traced further.
+repaired the route step's one violation without a crash. A second session that also removed the 1,898 decaps within
+10 um of the new cells inside an incremental global route and put decaps back, as the repair step does, repaired it
+without a crash too. The crash therefore depends on something else that the repair step's session does before its
+antenna round (its timing repair, the detailed placement with the old cells locked, or its detailed route); the
+trigger was not found. Both scratch sessions were not committed.
 
 What failed or was not done
 ---------------------------

@@ -150,8 +150,9 @@ Open, each with its figure in `signoff/pending` or below:
 
 - release 1.2's layout: E7 stopped in the ECO's repair step, where OpenROAD's
   `repair_antennas` crashed (signal 11 in its diode placement) on 6 and then
-  2 nets, after the step's own placement changes; in a fresh session on the
-  route step's database it repaired the violation without a crash. The ECO is
+  2 nets; in fresh sessions on the route step's database it repaired the
+  violation without a crash, and the trigger in the repair step's session was
+  not found. The ECO is
   also over its own size plan (593 cells added by the patch, whose phase cones
   were copied without don't-care stand-ins, and 62 by the repair step, against
   600), and its phase path missed setup by 1.870 ns before the repair step
