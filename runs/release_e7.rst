@@ -55,6 +55,12 @@ Run                  Release 1.1's RTL                               Release 1.2
 ``centred_tones`` takes the Hann-weighted peak of each stream's output over events 224 to 287 (64 samples), which
 ends the run after 290 frames (10.5 s of wall time on this machine).
 
+The function part of the ECO's sign-off (``signoff run signoff/lowick_chip-eco1.toml --only
+lock,design,bench,mutants,coverage``, at 86464ac, 603 s) passed: mutants 26 of 30 overall and 14 of 20 in control
+logic (86.7% and 70.0%, the bars with no margin, as in both earlier releases), every survivor in release 1.0's logic
+(the FFT buffer wrappers, the scheduler, the ring and the configuration registers); coverage 98.58% of lines and
+97.77% of branches.
+
 R14: release 1.0's layout rebuilt
 ---------------------------------
 

@@ -57,8 +57,8 @@ digits shown. The function rows are release 1.2's patched copy.
 | Busiest hop | at most 16,384 cycles | 13,094 cycles | release 1.2 bench |
 | Output against model | bit-exact | bit-exact in the 11 runs of release 1.2's patched bench that compare, the floor rule's 72 and the pair rule's 96 events at the ports included | release 1.2 bench |
 | A tone keeps its frequency through an identity table | specification, section Synthesis | 5,000, 9,000 and 15,000 Hz on bin centres leave within 0.1 Hz at the ports (`centred_tones`; release 1.1: 124, 106 and 93 Hz low) | release 1.2 bench |
-| Mutants | 85% overall, 70% in control | 86.7% and 70.0% of release 1.1's patched copy | E6 |
-| Coverage | 90% of lines and branches | 98.6% and 97.8% of release 1.1's patched copy | E6 |
+| Mutants | 85% overall, 70% in control | 86.7% and 70.0% of release 1.2's patched copy, every survivor in release 1.0's logic | release 1.2 function sign-off |
+| Coverage | 90% of lines and branches | 98.6% and 97.8% of release 1.2's patched copy | release 1.2 function sign-off |
 | Starting utilization | 53% | 53.1% of the frozen core at synthesis (R7); 63.3% at the end | R7, E6 |
 | Die and core | square, core-limited, frozen | core 1893.60 x 1893.78 um, die 2658 um square (`flow/outline.mk`), unchanged by the ECO | E6 |
 | North-east keep-out | 250 x 250 um empty on every layer | empty on every layer of the final GDS (`make check-keepout`) | E6 |
@@ -178,7 +178,7 @@ Open, each with its figure in `signoff/pending` or below:
   20 LSB RMS comes out 15 dB lower than in release 1.0, whose output there was
   its own floor lines); no requirement settles whether that suits listeners
   (review F2);
-- the mutant bars are met with no margin in releases 1.0 and 1.1 (26 of 30 and 14 of
+- the mutant bars are met with no margin in every release (26 of 30 and 14 of
   20); another draw (`--seed 2`) gives 25 of 30, all survivors in release 1.0
   logic;
 - not available: scan patterns from ATPG and a fault coverage figure.
