@@ -812,6 +812,7 @@ def protected(inst):
 
 
 removed_cells = []
+kept_diodes = []
 work = [net.getName() for net in swept]
 while work:
     net = block.findNet(work.pop())
@@ -824,7 +825,10 @@ while work:
     if any(protected(inst) for inst in drivers):
         continue
     for iterm in iterms:
-        if iterm.isInputSignal():
+        if iterm.isInputSignal() and re.match(r"^ANTENNA_[0-9]+$", iterm.getInst().getName()):
+            iterm.disconnect()
+            kept_diodes.append(iterm.getInst())
+        elif iterm.isInputSignal():
             removed_cells.append(iterm.getInst().getName())
             odb.dbInst.destroy(iterm.getInst())
     for inst in drivers:
@@ -838,6 +842,22 @@ while work:
     touched.discard(net.getName())
     odb.dbNet.destroy(net)
 say(f"{len(removed_cells)} cells removed: {' '.join(sorted(removed_cells))}")
+
+# The router's diodes on removed nets stay in their places, each on the new net with the nearest gate pin. Its
+# antenna repair names new diodes from the first free ANTENNA_<n> on, and crashes when a later name is taken (E7).
+new_gate_pins = [iterm for inst in added_cells if not is_antenna(inst) for iterm in inst.getITerms()
+                 if iterm.isInputSignal() and iterm.getNet() is not None
+                 and iterm.getNet().getSigType() not in ("POWER", "GROUND", "CLOCK")]
+for diode in kept_diodes:
+    if not new_gate_pins:
+        fail(f"{diode.getName()} lost its net and the patch adds no gate to take it")
+    box = diode.getBBox()
+    nearest = min(new_gate_pins, key=lambda iterm: abs(pin_position(iterm)[0] - box.xCenter())
+                  + abs(pin_position(iterm)[1] - box.yCenter()))
+    diode.findITerm("A").connect(nearest.getNet())
+    touched.add(nearest.getNet().getName())
+    say(f"{diode.getName()} kept in place on {nearest.getNet().getName()} "
+        f"({nearest.getInst().getName()} {nearest.getMTerm().getName()})")
 
 # ANTENNA DIODES
 diodes = 0

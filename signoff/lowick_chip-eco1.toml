@@ -17,13 +17,13 @@ gds = "$eco/flow/results/ihp-sg13g2/lowick_chip/eco1/lowick_chip.gds"
 start = "$work/results/ihp-sg13g2/lowick_chip/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # The seven new registers are clock tree sinks that the start lacks. The removed cells are those whose logic the
-# patch replaced, left without loads, and one antenna diode on a removed net: the list of E7's patch step
-# (eco1_removed_cells.txt, written by flow/eco1_patch.py).
+# patch replaced, left without loads: the list of E7's patch step (eco1_removed_cells.txt, written by
+# flow/eco1_patch.py), less the antenna diode that the patch now keeps in place.
 except = [
   "u_core.u_freq_est.est_sign*", "u_core.u_remap.bin0_sign_reg*", "u_core.u_remap.pass_sign_reg*",
   "u_core.u_remap.u_accumulator.bin0_owned_reg*", "u_core.u_remap.u_accumulator.first_add_reg*",
   "u_core.u_remap.u_accumulator.first_pending_reg*", "u_core.u_remap.above_locked_reg*",
-  "ANTENNA_139", "_091489_", "_091506_", "_091519_", "_091532_", "_091545_", "_091546_", "_091548_", "_091551_",
+  "_091489_", "_091506_", "_091519_", "_091532_", "_091545_", "_091546_", "_091548_", "_091551_",
   "_091553_", "_091555_", "_091557_", "_091559_", "_091560_", "_091562_", "_091575_", "_091576_", "_091578_",
   "_091584_", "_091585_", "_091588_", "_091594_", "_091597_", "_091601_", "_091603_", "_091605_", "_091607_",
   "_091609_", "_091611_", "_091613_", "_091615_", "_091618_", "_091625_", "_091628_", "_091630_", "_091631_",
@@ -65,9 +65,12 @@ reason = "Release 1.2 is a functional ECO on release 1.0's final database. The f
 # 1.1). The pair rule: a 64-way read of the lock flags, one register, a 16-bit select ahead of the phase adder, and
 # new copies of the adder and of the phase word, last phase and rotation phase registers' inputs (about 250 gates
 # added and 150 removed), and the repair that follows.
+# Cells added was 600 in that plan and is 700 since E7. The don't-care stand-ins of the phase word's bit 7 cones do
+# not prove, so those cones are copied whole, and the patch adds 593 cells (11 of them antenna diodes). E7's repair
+# added 62 more before it stopped.
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 700
 
 [[goal]]
 figure = "cells_removed"
