@@ -585,7 +585,7 @@ def pin_position(iterm):
     found, x, y = iterm.getAvgXY()
     if not found:
         box = iterm.getInst().getBBox()
-        return (box.xCenter(), box.yCenter())
+        return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
     return (x, y)
 
 
@@ -852,8 +852,8 @@ for diode in kept_diodes:
     if not new_gate_pins:
         fail(f"{diode.getName()} lost its net and the patch adds no gate to take it")
     box = diode.getBBox()
-    nearest = min(new_gate_pins, key=lambda iterm: abs(pin_position(iterm)[0] - box.xCenter())
-                  + abs(pin_position(iterm)[1] - box.yCenter()))
+    x, y = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+    nearest = min(new_gate_pins, key=lambda iterm: abs(pin_position(iterm)[0] - x) + abs(pin_position(iterm)[1] - y))
     diode.findITerm("A").connect(nearest.getNet())
     touched.add(nearest.getNet().getName())
     say(f"{diode.getName()} kept in place on {nearest.getNet().getName()} "
