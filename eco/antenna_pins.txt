@@ -8,8 +8,7 @@ u_core.fft_buf1.u_macro A_DIN[29]
 u_core.fft_buf1.u_macro A_DIN[25]
 # _058482_: 100 um of Metal3 before the inv_1 driver joins on Metal4; 202.6, the cell's own Metal1 3.9
 hold23774 A
-# Release 1.2's route step (E7) left these six nets over the cumulative ratio, and the repair step's antenna round
-# stopped on them with a crash of the router's diode placement, so they take their diodes in the patch.
+# Release 1.2's route step (E7) left these six nets over the cumulative ratio, so they take their diodes in the patch.
 # net20759: Metal3 328.3 against 200
 place20759 A
 # eco1_net_488: Metal4 275.7

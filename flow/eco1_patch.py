@@ -843,8 +843,9 @@ while work:
     odb.dbNet.destroy(net)
 say(f"{len(removed_cells)} cells removed: {' '.join(sorted(removed_cells))}")
 
-# The router's diodes on removed nets stay in their places, each on the new net with the nearest gate pin. Its
-# antenna repair names new diodes from the first free ANTENNA_<n> on, and crashes when a later name is taken (E7).
+# The router's diodes on removed nets stay in their places, each moved to the net of the nearest input pin of a new
+# cell. Its antenna repair names new diodes from the first free ANTENNA_<n> on, and crashes when a later name is
+# taken (E7).
 new_gate_pins = [iterm for inst in added_cells if not is_antenna(inst) for iterm in inst.getITerms()
                  if iterm.isInputSignal() and iterm.getNet() is not None
                  and iterm.getNet().getSigType() not in ("POWER", "GROUND", "CLOCK")]

@@ -13,7 +13,7 @@ mkdir -p "$work" "$results"
 times=$work/stage_times.txt
 
 # ECO1_FROM names the first stage to run; the stages before it keep their results from an earlier run.
-stages=(synth patch place route repair finish check)
+stages=(synth patch place route repair timing finish check)
 from=${ECO1_FROM:-synth}
 if [[ ! " ${stages[*]} " =~ " $from " ]]; then
   echo "eco1: ECO1_FROM=$from is not one of ${stages[*]}" >&2
@@ -98,6 +98,14 @@ repair_stage() {
   orfs run RUN_SCRIPT="$PWD/flow/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco &&
     [ "$results/5_route.odb" -nt "$results/eco1_3_route.odb" ] &&
     cp "$results/5_route.odb" "$results/eco1_4_repair.odb"
+}
+
+# Buffers beside the slow drivers that the repair step's last extraction still shows (flow/eco1_timing.tcl).
+timing_stage() {
+  rm -f "$results/5_route.odb" "$results/eco1_5_timing.odb"
+  orfs run RUN_SCRIPT="$PWD/flow/eco1_timing.tcl" RUN_LOG_NAME_STEM=eco1_5_timing &&
+    expect "$results/5_route.odb" &&
+    cp "$results/5_route.odb" "$results/eco1_5_timing.odb"
 }
 
 finish_stage() {
