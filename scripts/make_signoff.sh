@@ -33,12 +33,19 @@ done
 # SIGN-OFF AND OWN CHECKS
 # Each check runs even when an earlier one fails, so that the record shows all of them.
 # SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv (signoff --record), for a run that is to be the record.
+# They run beside release 1.2's layout, which only reads the release's final database. Sign-off averaged about six
+# cores in R14, so the two together stay within the machine's 15.
 record=()
 [ -n "${SIGNOFF_RECORD:-}" ] && record=(--record)
-run_stage signoff signoff run signoff/lowick_chip.toml -D work=$work --out $work/signoff_full "${record[@]}" || failed=1
-for check in check-floorplan-final reset-xcheck scan-shift check-keepout check-current clock-report check-pinmap; do
-  run_stage $check make --no-print-directory $MAKE_ARGS SIGNOFF_OUT=$work/signoff_full $check || failed=1
-done
+(
+  status=0
+  run_stage signoff signoff run signoff/lowick_chip.toml -D work=$work --out $work/signoff_full "${record[@]}" || status=1
+  for check in check-floorplan-final reset-xcheck scan-shift check-keepout check-current clock-report check-pinmap; do
+    run_stage $check make --no-print-directory $MAKE_ARGS SIGNOFF_OUT=$work/signoff_full $check || status=1
+  done
+  exit $status
+) &
+release_checks=$!
 
 # RELEASE 1.2
 # The ECO of the floor rule and the pair rule on the release's final database, its own sign-off (mutants and coverage of the patched copy
@@ -47,7 +54,12 @@ eco_work=${ECO_WORK:-build/eco1}
 eco_results=$eco_work/flow/results/ihp-sg13g2/lowick_chip/eco1
 eco_reports=$eco_work/flow/reports/ihp-sg13g2/lowick_chip/eco1
 eco_out=$eco_work/signoff_full
-if ! run_stage eco1 make --no-print-directory $MAKE_ARGS ECO_WORK=$eco_work eco1; then
+eco1_status=0
+run_stage eco1 make --no-print-directory $MAKE_ARGS ECO_WORK=$eco_work eco1 || eco1_status=1
+
+# The release's checks share their work folders with the ECO's checks below.
+wait $release_checks || failed=1
+if [ $eco1_status -ne 0 ]; then
   echo "make_signoff: stopped at eco1, see $work/make_eco1.log"
   cat "$times"
   exit 1
