@@ -420,6 +420,8 @@ closed before the layout was built. Figures are from the model.
        unit's worst path.
      - minor
      - kept, because it adds no register or cycle and keeps the ECO small.
-       After routing in E7 the phase word's inputs missed setup by 1.870 ns
-       at slow, and the ECO's repair step closed it to +0.110 ns by resizing
-     - the ECO's sign-off timing, not run yet (``runs/release_e7.rst``)
+       After routing the phase word's inputs missed setup by 1.869 ns at
+       slow; the ECO's repair step left -0.210 ns and its timing step,
+       which buffers a 6-load ``nand2_2`` of the adder's top bits, +0.154 ns
+     - the ECO's sign-off timing, +0.154 ns at slow (E8,
+       ``runs/release_e8.rst``)

@@ -44,7 +44,8 @@ The supply pads are these:
 
 The current that each supply pad carries, the grid and the drop are in the power note (Power and supply). In
 run R7 the chip used 60.2 mW at the typical corner with the workload's activity, and the static drop was 0.38%
-on ``VDD`` and 0.25% on ``VSS``. Release 1.1 (runs E3 and E6) uses 60.0 mW, with the same drops to two places.
+on ``VDD`` and 0.25% on ``VSS``. Releases 1.1 (run E6) and 1.2 (run E8) use 60.0 mW, with the same drops to two
+places.
 
 The inputs are timed with the drive of an ``sg13g2_buf_4`` and every output into 10 pF. That load is above the
 output pad's Liberty limit but inside its delay tables, as the Package pin map explains in its section Output
@@ -190,7 +191,8 @@ derates delays by 5%. Minimum budgets are 0 ns throughout.
      - ``clk`` rising
      - zero budget, the ports carry nothing outside ``shift``
 
-In run R7 every budget was met at every corner and in every mode, and so it was in release 1.1's runs E3 and E6 (the pin map's tables are E6's).
+In run R7 every budget was met at every corner and in every mode, and so it was in release 1.1's runs E3 and E6
+and in release 1.2's run E8 (the pin map's tables are E8's).
 
 Test mode and scan
 ------------------
@@ -258,10 +260,10 @@ flops, so it shifts in one period less than its length.
      - 0
      - 1,936
 
-Release 1.1 adds six registers, each a scan flop placed in chain 2 directly behind the register whose clock leaf
-it shares (``flow/eco1_patch.py``), so that chain 2 holds 1,943 flops and shifts in 1,943 cycles; chains 0, 1
-and 3 keep the figures above. The chain order file of release 1.1 is written beside its final database, and the
-scan shift check passed on all four chains of runs E3 and E6.
+Release 1.2 adds seven registers, each a scan flop placed directly behind the register whose clock leaf it
+shares (``flow/eco1_patch.py``): six in chain 2, which then holds 1,943 flops and shifts in 1,943 cycles, and one
+in chain 3, which holds 1,937. Chains 0 and 1 keep the figures above. The chain order file of release 1.2 is
+written beside its final database, and the scan shift check passed on all four chains of run E8.
 
 The shift protocol at 25 MHz is as follows:
 
@@ -406,13 +408,12 @@ The views of run R7 took 223 s on two threads, and the read-back gave these figu
 
 The ``func`` slacks equal those of the R7 sign-off run.
 
-Release 1.1's views come from run E6's final database and sign-off output (``make eco1-handoff`` at commit
-4fe8818, into ``build/handoff-1.1``, 194 s). Release 1.2 has no final database yet (``runs/release_e7.rst``). The read-back found 68,805 cells in the netlist and 188,693 in the power netlist,
-188,649 of them on ``VDD`` and on ``VSS``, as in the layout; ``func`` setup +0.231,
-+3.379 and +5.090 ns and hold +0.095, +0.092 and +0.075 ns at slow, typical and fast; ``shift`` at slow setup
-+1.499 ns and hold +0.095 ns. The GDS is 139.3 MB, the SPEF 61.6 MB each, and the LEF, Liberty and SDC keep
-release 1.0's pins and sizes. Run E3's views, made with its plain route step, read back with the same slacks
-(68,806 cells in the netlist and 188,692 in the power netlist).
+Release 1.2's views come from run E8's final database and sign-off output (``make eco1-handoff`` into
+``build/handoff-1.2``, 189 s). The read-back found 69,063 cells in the netlist and 188,793 in the power netlist,
+188,749 of them on ``VDD`` and on ``VSS``, as in the layout; ``func`` setup +0.154, +3.326 and +5.044 ns and hold
++0.083, +0.083 and +0.072 ns at slow, typical and fast; ``shift`` at slow setup +1.388 ns and hold +0.083 ns. The
+GDS is 139.8 MB, the SPEF 62.2 MB each, and the LEF, Liberty and SDC keep release 1.0's pins and sizes. Release
+1.1's views (run E6) are built by ``make eco1-handoff`` at commit 4fe8818.
 
 Known limitations
 -----------------
@@ -428,17 +429,18 @@ which is a fault of the check. Setup and hold are met in every mode at every cor
   includes both, and the SRAM clock leads (0.410 to 0.676 ns) are inside their window. The cause is given in
   the specification, section Clock tree.
 - Release 1.0's arithmetic, and so this chip, puts tones of 16 to 23 LSB at 0, 4, 8 and 12 kHz from fixed-phase
-  floor bins and from bin 0's lost sign (model checks). Release 1.1's floor rule removes them in the model, in its RTL
-  patch and in its layout (runs E3 and E6).
-- Tones on a bin centre leave off frequency at some levels (5,000 Hz at amplitude 6,000 comes out at 4,880 Hz),
-  in both releases (model check, a listed miss).
+  floor bins and from bin 0's lost sign (model checks). The floor rule of releases 1.1 and 1.2 removes them in the
+  model, in the RTL patch and in the layout (runs E6 and E8).
+- In releases 1.0 and 1.1, tones on a bin centre leave off frequency (5,000 Hz at amplitude 6,000 comes out at
+  4,874 Hz through an identity table in release 1.1's model). Release 1.2's pair rule keeps them within 0.5 Hz in
+  the model and within 0.1 Hz at the ports (``centred_tones``), and its layout is run E8.
 - The kit's extra DRC rules mark 7,168 Metal1 pin shapes off the 5 nm grid inside the kit's SRAM layouts, 1,329
   places against recommended pad rules (exit length, TopVia2 under the pad, pad to Activ space) and 4 Metal2 end-cap
   enclosures inside the kit's 2-port SRAM row decoder, on release 1.0's GDS (R7) and, with the same count for each
   rule, on release 1.1's (E6). None is repaired. The
   stricter antenna deck marks 10 gate points, 8 on SRAM inputs and 2 on one delay cell's input (R7's and R10's
   GDS). Traced on R10's GDS, each comes from the chip's wire ahead of the driver (ratios 202.6 to 251.7, the
-  kit's own share 3.9 to 69.3), so a diode beside the pin repairs it. Release 1.1's ECO puts one beside each of the five pins, and the
-  stricter deck finds no marker on its GDS (runs E3 and E6).
+  kit's own share 3.9 to 69.3), so a diode beside the pin repairs it. The ECO of releases 1.1 and 1.2 puts one
+  beside each of the five pins, and the stricter deck finds no marker on their GDS (runs E6 and E8).
 - Not available: scan patterns from ATPG and a fault coverage figure. Scan is checked only by shifting
   through the chains in simulation (R7).

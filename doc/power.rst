@@ -10,44 +10,52 @@ Every figure below comes from run R7 and its full sign-off run (mode ``func``, c
 The drop maps, the pad currents and the power by unit are computed by ``scripts/power_report.py`` from the
 sign-off output, and the current density by ``make check-current``.
 
-Release 1.1
------------
+Releases 1.1 and 1.2
+--------------------
 
-Release 1.1 (the floor rule, an ECO of 140 cells on release 1.0's layout) was measured in run E6, its ECO of
-record, in the same way (``scripts/power_report.py`` on E6's full sign-off output). Its figures differ from R7's by
-under 0.5%, so the tables below keep R7's. The changes:
+Release 1.1 (the floor rule, an ECO of 140 cells on release 1.0's layout) was measured in run E6, and release 1.2
+(the floor rule and the pair rule, an ECO of about 660 cells) in run E8, in the same way (``scripts/power_report.py``
+on each run's full sign-off output). Their figures differ from R7's by under 0.5%, so the tables below keep R7's.
+The changes:
 
-.. list-table:: Release 1.0 (R7, again in R10) against release 1.1 (E6)
+.. list-table:: Release 1.0 (R7, again in R10) against release 1.1 (E6) and release 1.2 (E8)
    :header-rows: 1
 
    * - Figure
      - R7
      - E6
+     - E8
    * - Total power
      - 60.21 mW
      - 59.99 mW
+     - 60.00 mW
    * - Clock, sequential, combinational
      - 35.061, 18.645, 3.482 mW
      - 35.070, 18.563, 3.345 mW
+     - 35.086, 18.561, 3.349 mW
    * - SRAMs, pads
      - 2.820, 0.200 mW
+     - 2.810, 0.198 mW
      - 2.810, 0.198 mW
    * - Current of each rail through its eight pads
      - 49.95 mA
      - 49.77 mA
+     - 49.79 mA
    * - Worst static drop, ``VDD``
      - 4.52 mV (0.377%)
+     - 4.51 mV (0.376%)
      - 4.51 mV (0.376%)
    * - Worst static drop, ``VSS``
      - 2.96 mV (0.247%)
      - 2.95 mV (0.246%)
+     - 2.95 mV (0.246%)
 
-The worst points are the same cells as in release 1.0 (read on R12's sign-off output, whose database has R7's
-bytes): ``FILLER_50_2272`` on ``VDD``, ``clkbuf_leaf_301_core_clk_regs``
-on ``VSS``. ``make check-current`` passes on E6's drop analysis. The power is taken with sign-off's own
-activity of the patched design. Of the 0.22 mW difference, 0.10 mW is switching power (14.807 to 14.708 mW) and
-0.12 mW internal power; which signals switch less was not traced. Run E3, the same ECO with a plain route step,
-gave every figure of the table to the digits shown (switching power 14.709 mW).
+The worst points are the same cells in every release (release 1.0's read on R12's sign-off output, whose database
+has R7's bytes): ``FILLER_50_2272`` on ``VDD``, ``clkbuf_leaf_301_core_clk_regs`` on ``VSS``. ``make
+check-current`` passes on E6's and E8's drop analyses. The power is taken with sign-off's own activity of each
+patched design. Of release 1.1's 0.22 mW difference from R7, 0.10 mW is switching power (14.807 to 14.708 mW) and
+0.12 mW internal power; which signals switch less was not traced. Release 1.2's switching power is 14.728 mW. Run
+E3, release 1.1's ECO with a plain route step, gave every figure of E6's column to the digits shown.
 
 Supply pads
 -----------

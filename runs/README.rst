@@ -299,7 +299,17 @@ there only shows what the tree's repair must fix.
      - not run
      - patch 593 cells added, 296 removed, 1,137 nets; repair 62 added, 17 resized; no final database
 
+   * - E8
+     - release 1.2's ECO (both rules) on R14's final database, from the patch step at e8ee155 and bee64d8 and from the new timing step at 865174c, 8 threads
+     - sign-off (full, ``--record``), SIGNOFF OPEN (``routing`` tool row) once the size goals and frozen exceptions were revised at a later commit; ``frozen``, ``equiv``, ``rtl`` pass
+     - +0.154 func (-0.210 after the repair step); +1.388 ``shift``
+     - 0
+     - +0.083 slow, +0.023 fast (``shift``)
+     - 0 (global route of the changed nets only)
+     - router 0, deck 0 with density, LVS clean, strict antenna deck 0
+     - 647 cells added, 295 removed, 1,740 nets rerouted; 60.00 mW; project checks pass but the clock report
+
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

@@ -16,16 +16,16 @@ lowick_chip,timed_endpoints,69229
 lowick_chip,wire_length_um,3.41206e+06
 lowick_chip-eco1,bench_frame_cycles,780
 lowick_chip-eco1,bench_hop_cycles,13094
-lowick_chip-eco1,cell_area_um2,1.14189e+06
+lowick_chip-eco1,cell_area_um2,1.14425e+06
 lowick_chip-eco1,core_area_um2,3.58606e+06
 lowick_chip-eco1,die_area_um2,7.06496e+06
 lowick_chip-eco1,excepted_endpoints,8362
 lowick_chip-eco1,exceptions,18
-lowick_chip-eco1,hold_slack_ns,0.022993
+lowick_chip-eco1,hold_slack_ns,0.023402
 lowick_chip-eco1,max_delays_ns,8
 lowick_chip-eco1,period_ns,8.333
-lowick_chip-eco1,power_mw,59.9861
-lowick_chip-eco1,setup_slack_ns,0.230595
-lowick_chip-eco1,synth_cells,99886
-lowick_chip-eco1,timed_endpoints,69280
-lowick_chip-eco1,wire_length_um,3.43034e+06
+lowick_chip-eco1,power_mw,60.0044
+lowick_chip-eco1,setup_slack_ns,0.153537
+lowick_chip-eco1,synth_cells,100090
+lowick_chip-eco1,timed_endpoints,69287
+lowick_chip-eco1,wire_length_um,3.47903e+06
