@@ -301,7 +301,7 @@ there only shows what the tree's repair must fix.
 
    * - E8
      - release 1.2's ECO (both rules) on R14's final database, from the patch step at e8ee155 and bee64d8 and from the new timing step at 865174c, 8 threads
-     - sign-off (full, ``--record``), SIGNOFF OPEN (``routing`` tool row) once the size goals and frozen exceptions were revised at a later commit; ``frozen``, ``equiv``, ``rtl`` pass
+     - sign-off (full, ``--record``) SIGNOFF FAIL on ``frozen`` and ``goals``; again at 04db2d0, with the size goals and frozen exceptions revised, SIGNOFF OPEN with 30 passed (``routing`` tool row), ``frozen``, ``goals``, ``equiv``, ``rtl`` pass, ``record`` 17 of 17
      - +0.154 func (-0.210 after the repair step); +1.388 ``shift``
      - 0
      - +0.083 slow, +0.023 fast (``shift``)

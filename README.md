@@ -19,7 +19,7 @@ Release 1.2 adds the floor rule and the pair rule, so that quiet bins carry
 no fixed-phase tones and a tone on a bin centre keeps its frequency. It is
 laid out as one ECO on release 1.0's final database: run E8
 (`runs/release_e8.rst`) is `make eco1` with 647 cells added, 295 removed and
-1,740 nets rerouted, and its sign-off ended **SIGNOFF OPEN** with 29 checks
+1,740 nets rerouted, and its sign-off ended **SIGNOFF OPEN** with 30 checks
 passed. Setup and hold are met in every mode at every corner on sign-off's
 extraction; slew, capacitance, fanout, clock slew, IR drop, DRC, LVS, the
 frozen-layout comparison, the ECO's size goals and the equivalence with the
