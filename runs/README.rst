@@ -309,7 +309,17 @@ there only shows what the tree's repair must fix.
      - router 0, deck 0 with density, LVS clean, strict antenna deck 0
      - 647 cells added, 295 removed, 1,740 nets rerouted; 60.00 mW; project checks pass but the clock report
 
+   * - E9
+     - ``make eco1`` at a9f97dc in a fresh work folder from synthesis, on R14's final database, 8 threads
+     - timing step; stopped in the finish step at the end of the session
+     - +0.154 (timing step's extraction)
+     - 0
+     - +0.083 slow
+     - 0
+     - not run
+     - every database equal to E8's, the final one included (``dbc4106b...``)
+
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8, E9). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

@@ -135,8 +135,8 @@ What failed or was not done
 ---------------------------
 
 - E8 is not one commit's run. Its patch step ran at e8ee155 and bee64d8, its timing step at 865174c, and its
-  second sign-off at 04db2d0 with the revised goals. ``make signoff`` from a clean checkout of one commit has not
-  rebuilt release 1.2, so the databases' MD5 sums above are not yet repeated.
+  second sign-off at 04db2d0 with the revised goals. E9 (below) repeated its databases from one commit up to the
+  timing step, but ``make signoff`` from a clean checkout of one commit has not rebuilt release 1.2.
 - The ECO missed its size plan as first set (600 cells added, 0 moved, 1,500 nets); the plan was revised with its
   reasons after the run rather than the patch made smaller. Stand-ins that prove for the phase cones were not found.
 - ``scripts/make_signoff.sh`` now runs the release's sign-off and checks beside ``make eco1``. That order was run
@@ -144,3 +144,13 @@ What failed or was not done
 - The timing step's rule was judged on E8 alone, where it chose two drivers. The repair step's estimates on rerouted
   nets stay optimistic, since that step is release 1.0's and is not changed.
 - The kit's extra DRC rules were not run on E8's GDS (E6's count stands).
+
+E9: E8's steps again from one commit
+------------------------------------
+
+E9 is ``make eco1 THREADS=8`` at a9f97dc in a fresh work folder (``ECO_WORK=build/eco1b``), from the patched copy's
+synthesis, on R14's release database, beside a CI rehearsal for its first 25 minutes. It was stopped in its finish
+step when the session ended. Every database that it wrote has E8's MD5 sum: patch, placement, both route sessions,
+repair (``047a4bea5c5a32abbe579571629dbfde``) and timing (``dbc4106ba165a5f381df75e068855294``, E8's final
+database). Its timing step read +0.154 ns at slow, as E8's did. Step times were synthesis 198 s, patch 865 s, place
+11 s, route 2,165 s, repair 3,520 s and timing 782 s, slower than E8's while the CI rehearsal ran.

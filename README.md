@@ -93,7 +93,7 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks of release 1.0's and release 1.2's vectors, pin map check, `signoff run ... --only lock,design,bench,mutants,coverage`, release 1.2's `--only lock,design,bench`, the flow through placement with its floorplan check, the four-state reset check and `signoff run --early` on the placed database |
-| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt`; the release's sign-off and checks run beside release 1.2's `make eco1`, which is followed by its sign-off (`lowick_chip-eco1`) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv`. From R13 and E8, about 4.7 hours on 8 threads: the release's layout 2.4 hours, `make eco1` 2.0 hours, the ECO's sign-off and checks 0.6 hours |
+| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt`; the release's sign-off and checks run beside release 1.2's `make eco1`, which is followed by its sign-off (`lowick_chip-eco1`) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv`. About 4.7 hours on 8 threads, estimated from R13's and E8's step times (the release's layout 2.4 hours, `make eco1` 2.0 hours, the ECO's sign-off and checks 0.6 hours); not yet run in this order |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | flow stages, each saving its database in `build/flow` |
 | `make eco-tree`, `eco-model-check`, `eco-bench` | release 1.2's patched copy in `build/eco1/src`, the model's checks with its vectors, and its bench |
 | `make eco1` | release 1.2's ECO on the release's final database (synthesis of the patched copy, patch, placement of new cells, routing of changed nets, repair, timing, finish), each step's time in `build/eco1/stage_times.txt` |
@@ -146,7 +146,9 @@ Open, each with its figure in `signoff/pending` or below:
 
 - `make signoff` from a clean checkout of one commit has not yet rebuilt
   release 1.2: E8 ran `make eco1` step by step on R14's release database,
-  and its scripts changed between its steps (`runs/release_e8.rst`);
+  and its scripts changed between its steps; E9 repeated every E8 database
+  from one commit up to the final one, in `make eco1` alone
+  (`runs/release_e8.rst`);
 - sign-off's `routing` check counts the 28 bond pads on TopMetal2 as signal
   nets above Metal5 (a `tool:` row, seen again with signoff 1.6d in R7, R10,
   E3, R13, R14 and E8); no signal wire lies above Metal5, which the project's floorplan
