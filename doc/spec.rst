@@ -361,7 +361,8 @@ that the stream's previous frame stored (0 after the memory clear):
   of its pair so that the pair does not cancel. If ``U[b]``:
   ``R'[b] = (R[b+1] + 4 g + 0x8000) mod 65536``, so that the pair advances
   from the stored phase of its upper bin. ``U[b]`` holds where ``L[b+1]``,
-  ``TF[b] >> 10 = b`` and ``TF[b] & 1023 >= 768`` all hold, so ``U[63]`` is 0
+  ``TF[b] >> 10 = b`` and ``M[b+1] > M[b]`` all hold, with ``M`` the sums at
+  the end of the stream frame's accumulation, so ``U[63]`` is 0
   (release 1.2, see `Pair rule`_; release 1.0 and 1.1 have no ``U``). ``R[b]`` is replaced by
   ``R'[b]``.
 * Rotation phase ``r[b] = R'[b]``, except for target bin 0 where source bin 0
@@ -409,11 +410,12 @@ that the stream's previous frame stored (0 after the memory clear):
 
 A tone keeps its frequency through an identity table (``T[i] = 256 i``, the
 table entry in 1/1024 bin for quarter bin ``i``), because the synthesis phase
-of one bin of its pair advances by the estimated frequency: the upper bin where
-it carries at least three quarters of the tone, else the lower bin. A tone on a
+of one bin of its pair advances by the estimated frequency: the bin of the pair
+that holds more of the tone, which is the tone's own bin. A tone on or near a
 bin centre keeps that bin whichever pair its estimate falls in from frame to
-frame. This holds from release 1.2 on. Release 1.0 and 1.1 move a tone that sits on a bin centre (see
-`Pair rule`_).
+frame, from an input amplitude of 60 LSB (-55 dBFS) up (see `Pair rule`_,
+Level). This holds from release 1.2 on. Release 1.0 and 1.1 move a tone that
+sits on a bin centre.
 
 Floor rule
 ~~~~~~~~~~
@@ -477,12 +479,14 @@ release 1.0 gave noise and lines alike.
 Resets and fades. After a memory clear every history sample and stored phase
 is 0, so the first frames of a stream hold bins of magnitude 0, and the rule
 changes nothing there. A fade from or to silence is gated while its bins are
-quiet, and then follows release 1.0's output. In the model, with a 1,156 Hz
-tone of up to 4,000, every block of 128 samples whose RMS exceeds 200 LSB is
-within 3% of release 1.0 for fades of 1,000 and 6,000 samples and a fade-out of
-1,500 samples. Quieter blocks are lower, by 9% at 110 LSB, 30% at 46 LSB and
-down to silence at 12 LSB, so a fade-in starts 40 samples later and a fade-out
-ends earlier (``test_fades_follow``). The sign of bin 0 is taken afresh in every
+quiet, and then follows the output of the same arithmetic without the floor
+rule. In the model, with a 1,156 Hz tone of up to 4,000, every block of 128
+samples whose RMS exceeds 200 LSB is within 1.5% of that output for fades of
+1,000 and 6,000 samples and a fade-out of 1,500 samples (the check allows 3%).
+Quieter blocks are lower, by 6 to 7% at 109 to 118 LSB, 29% at 47 LSB and down
+to silence at 12 LSB, so a fade-in starts later and a fade-out ends earlier
+(``test_fades_follow``). For the same fades against release 1.0, see `Pair
+rule`_. The sign of bin 0 is taken afresh in every
 stream frame, so no state carries it from one frame to the next.
 
 Where it acts. The threshold is applied in the frequency estimate unit as it
@@ -497,46 +501,88 @@ frame.
 Pair rule
 ~~~~~~~~~
 
-Release 1.2 changes which bin of a locked pair sets the pair's phase. Where
-the lower bin of the pair holds a target in the upper quarter of the pair
-(``fr >= 768``, so that the upper bin carries at least three quarters of the
-splat), the lower bin starts from the stored phase of the upper bin, half a
-turn on, and the upper bin, locked half a turn above it, advances from its own
-stored phase by the target frequency. Elsewhere the lower bin leads, as in
-release 1.0 and 1.1. The rule is fixed: no register sets it.
+Release 1.2 changes which bin of a locked pair sets the pair's phase. The pair
+follows its stronger bin: where the sum ``M`` of the upper bin exceeds that of
+the lower bin at the end of the stream frame's accumulation, the lower bin
+starts from the stored phase of the upper bin, half a turn on, and the upper
+bin, locked half a turn above it, advances from its own stored phase by the
+target frequency. Elsewhere, a tie included, the lower bin leads, as in release
+1.0 and 1.1. The rule is fixed: no register sets it.
 
-Reason. The estimate of a tone on a bin centre moves by about a hundredth of a
-bin from frame to frame. A 9,000 Hz tone (bin 36) at amplitude 3,000 gave
-``tgt`` of 35.99, 36.00 and 36.01 bins. At 35.99 bins the tone's source bin
-36 adds 7 to bin 35 and 741 to bin 36, and bin 35 wins, since it held nothing
-yet. Release 1.1 therefore locked bin 36, the tone's own bin, half a turn from
-bin 35, which carried 1% of the tone and had advanced by other frequencies in
-earlier frames. The pair changed from frame to frame, so the tone's phase
-jumped. Through an identity table release 1.1 moved 5,000 Hz at amplitude 6,000
-(starting at 0.7 rad) to 4,874 Hz, 9,000 Hz at 3,000 to 8,874 Hz and 15,000 Hz at 300 to 14,871 Hz
-(release 1.0: 4,882, 8,837 and 14,871 Hz). Release 1.2 keeps the three within
-0.5 Hz (``test_centred_tone_keeps_frequency``). Over 135 tones from 0.2 bins
-below to 0.2 bins above five bin centres, at amplitudes of 300 to 12,000, the
-largest error is 131 Hz in release 1.1 and 5 Hz in release 1.2
+Reason. The bin that holds most of a tone is the tone's own bin, and its stored
+phase is the one that followed the tone in earlier frames. A neighbour that was
+not locked to it advanced by its own target frequency, or by ``1024 b`` where
+nothing wrote it, so its stored phase did not follow the tone. Release 1.0 and
+1.1 let the lower bin lead every locked pair, which hands the tone's own bin to
+such a neighbour whenever the estimate falls below the bin's centre:
+
+* A 9,000 Hz tone (bin 36) at amplitude 3,000 gave ``tgt`` of 35.99, 36.00 and
+  36.01 bins from frame to frame. At 35.99 bins the tone's source bin 36 adds 7
+  to bin 35 and 741 to bin 36, and bin 35 wins, since it held nothing yet.
+  Release 1.1 therefore locked bin 36 half a turn from bin 35, which carried 1%
+  of the tone. The pair changed from frame to frame, so the tone's phase
+  jumped. Through an identity table release 1.1 moved 5,000 Hz at amplitude
+  6,000 (starting at 0.7 rad) to 4,874 Hz, 9,000 Hz at 3,000 to 8,874 Hz and
+  15,000 Hz at 300 to 14,871 Hz (release 1.0: 4,882, 8,837 and 14,871 Hz).
+* A weak tone's estimate moves by up to half a bin. A 1,497 Hz tone (bin
+  5.988) at amplitude 60 gives its source bin 6 magnitudes of 14 to 17 and
+  ``tgt`` of 5.50 to 6.36 bins from frame to frame. In the frames where the
+  target falls in the pair (5, 6), bin 5 holds 3 to 8 and bin 6 14 to 21, and a
+  lead taken from the target's place in the pair (the upper bin from
+  ``fr = 768`` on) still gives the lead to bin 5 at ``fr`` = 511, 735 and 755.
+  Bin 6 then steps back by 28 to 43 degrees about one frame in three, and
+  such tones at 60 and 80 LSB leave 19 to 93 Hz low.
+
+The sums decide both cases for the tone's own bin, wherever the target falls.
+Release 1.2 keeps the three tones above within 0.5 Hz
+(``test_centred_tone_keeps_frequency``). Over 135 tones from 0.2 bins below to
+0.2 bins above five bin centres, at amplitudes of 300 to 12,000, the largest
+error is 131 Hz in release 1.1 and under 5 Hz in release 1.2
 (``test_tones_near_centre_keep_frequency``).
 
-Threshold. The upper bin leads from ``fr = 768`` on, not from the middle of
-the pair. A tone whose target lies in the lower three quarters of a pair then
-keeps release 1.1's output, and the floor rule's figures relative to release
-1.0 (fades of a 1,156 Hz tone, whose target lies at ``fr = 639``, the bin 0
-sign and the compressing tables) hold as stated. With the lead changing at
-``fr = 512`` the model's fade check fails, by 11% in one block after a memory
-clear. The first block after a memory clear of a tone in a pair's upper
-quarter differs from release 1.1's, and is closer to the block that follows.
-The estimate of a tone on a centre would have to move by a quarter of a bin
-between frames to change the leading bin.
+Level. Through an identity table, at every frame alignment that the model tried,
+a tone keeps its frequency within 20 Hz from an input amplitude of 60 LSB
+(-55 dBFS) up where it lies within 25 Hz (0.1 bin) of a bin centre:
+
+* tones of 60 LSB on the 31 even bin centres from 500 to 15,500 Hz, twelve
+  alignments each: within 15.3 Hz, and within 7.7 Hz at 70 to 1,000 LSB;
+* tones of 60 and 80 LSB 3, 10 and 25 Hz above and below 16 bin centres, six
+  alignments each: within 10.8 Hz;
+* 1,497, 1,502, 2,497, 2,502 and 5,497 Hz at 60 LSB and 1,497 Hz at 80 LSB,
+  twelve alignments each, which release 1.1 moves by 72 to 139 Hz, and 2,000 Hz
+  at 100 LSB (``test_weak_tones_near_centre_keep_frequency``, and the bench's
+  ``weak_tones`` run at the ports).
+
+Further from a centre the level is higher: 50 Hz (0.2 bin) from a centre the
+same holds from 100 LSB (-50 dBFS), and at 60 LSB such a tone can leave up to
+39 Hz off (release 1.1: up to 220 Hz). Below 60 LSB the estimate itself wanders
+further: at 50 LSB 3 of 186 centred tones leave more than 20 Hz off (up to 40
+Hz), at 40 LSB 11 (up to 55 Hz). The floor rule keeps a tone's bins from about
+8 LSB up, so between 8 and 60 LSB a tone is kept but its frequency is not held
+to 20 Hz.
+
+Fades against release 1.0. The 1,156 Hz tone of the floor rule's fade checks
+lies at ``fr = 639`` in the pair (4, 5), so its pair now follows bin 5 where
+release 1.0 followed bin 4. After a memory clear, where every stored phase is 0,
+the first two blocks of the 1,500-sample fade-out differ from release 1.0 by
+-3.5% and +10.8% (837 against 868 and 2,483 against 2,241 LSB RMS), and the
+second block of the 1,000-sample fade-in by +2.5%. From the third block after
+the clear on, every block above 200 LSB is within 2.2% of release 1.0
+(``test_fades_follow`` allows 12% in the first two blocks and 3% after). No
+requirement sets the comparison with release 1.0; the floor rule's own effect
+on the fades is measured against the arithmetic without it (`Floor rule`_).
 
 Where it acts. The flags of the target accumulator are those of release 1.1.
-In the synthesis pass the accumulator reads the lock flag of the bin above the
-one it reads, and the remap starts the phase advance of a bin with ``U`` from
-the stored phase of the bin above. For the last bin of a phase word that phase
-is lane 0 of the next word, which the memory's output register already holds
-in that cycle. No pipeline stage, memory access or cycle is added.
+The remap holds each bin read from the accumulator for one step, while the
+accumulator reads the bin above: the lock flag of that read and a compare of
+its sum with the held sum give the lead. The phase advance therefore follows
+the read by two steps instead of one, and the phase memory's reads and writes
+move one step later with it. The lower bin of a pair led by its upper bin
+starts its advance from the stored phase of the bin above; for the last bin of
+a phase word that phase is lane 0 of the next word, which the memory's output
+register already holds in that cycle. One register stage of 34 bits and a
+20-bit compare are added and no memory access; the stream frame takes 781
+cycles instead of 780.
 
 Schedule
 --------
@@ -588,7 +634,7 @@ streams use at most 16,384 cycles of a hop.
    * - total
      -
      - 910
-     - 780
+     - 780 (781 in release 1.2)
 
 The RTL column comes from the unit testbenches and the total from the chip
 testbench's ``FRAME_CYCLES`` reading. The split sends one bin per cycle to the
@@ -603,7 +649,7 @@ read-and-clear, the wait for the output copy and the history write included.
 
 Each frame event's work must end within a frame (31.25 us). With all 16
 streams enabled a hop keeps the core busy for 13,094 cycles (``HOP_CYCLES`` of
-the workload bench run), about 1,640 cycles an event, so ``clk`` must run at 53
+the workload bench run; 13,110 in release 1.2), about 1,640 cycles an event, so ``clk`` must run at 53
 MHz or more for every event to end within its frame and for the latency of 130
 frames to hold. The part is specified and signed off at 120 MHz, where that work
 takes 44% of the hop. With a slower ``clk``, where a pair of stream frames

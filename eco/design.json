@@ -69,7 +69,8 @@
       "+test=test_mode +cases=build/eco1/src/tests/cases/",
       "+test=floor_rule +cases=build/eco1/src/tests/cases/",
       "+test=pair_rule +cases=build/eco1/src/tests/cases/",
-      "+test=centred_tones +cases=build/eco1/src/tests/cases/"
+      "+test=centred_tones +cases=build/eco1/src/tests/cases/",
+      "+test=weak_tones +cases=build/eco1/src/tests/cases/"
     ]
   },
   "spec": "doc/spec.rst",

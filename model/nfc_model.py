@@ -20,9 +20,8 @@ ACCUMULATOR_MAX = (1 << 20) - 1
 # remap, and target bin 0 is rotated by the sign of source bin 0. Release 1.0 has neither.
 FLOOR = 3
 
-# Pair rule (release 1.2): a locked pair whose lower bin holds a target in the upper quarter of
-# the pair (fr >= UPPER_LEAD) follows its upper bin.
-UPPER_LEAD = 768
+# Pair rule (release 1.2): a locked pair follows its stronger bin, the one whose accumulator M
+# holds more at the end of the stream frame's accumulation; on a tie the lower bin leads.
 
 # Arithmetic of each release: (floor rule, pair rule)
 RELEASES = {"1.0": (False, False), "1.1": (True, False), "1.2": (True, True)}
@@ -195,10 +194,10 @@ def remap_frame(A, idx, res, table256, pair_rule=True):
         if w1:
             TF[b1], V[b1], L[b1] = tgt, 1, int(w0)
 
-    # the lower bin of a locked pair, written as a lower bin with its target in the upper quarter
+    # the lower bin of a locked pair, written as a lower bin, whose upper bin holds more
     if pair_rule:
         for b in range(BINS - 1):
-            U[b] = int(L[b + 1] and V[b] and TF[b] >> 10 == b and TF[b] & 1023 >= UPPER_LEAD)
+            U[b] = int(L[b + 1] and V[b] and TF[b] >> 10 == b and M[b + 1] > M[b])
     return M, TF, V, L, U, owner0
 
 
@@ -277,9 +276,9 @@ def stream_frame(x128, table256, Q, R, iterations=ITERATIONS, release="1.2"):
     Q and R are the analysis and synthesis phases stored by the stream's
     previous frame. The result holds every intermediate value by name, with the
     new phases in "Q" and "R" and the overlap-add addends in "w". release
-    names the arithmetic, a key of RELEASES.
+    names the arithmetic, a key of RELEASES or a pair (floor rule, pair rule).
     """
-    floor_rule, pair_rule = RELEASES[release]
+    floor_rule, pair_rule = RELEASES[release] if release in RELEASES else release
     z = window_pack(x128)
     Z = fft64(z)
     X = split(Z)

@@ -124,10 +124,30 @@ def test_tones_near_centre_keep_frequency():
     assert 1.15 < min(gains) and max(gains) < 1.35, (min(gains), max(gains))
 
 
+def test_weak_tones_near_centre_keep_frequency():
+    # tones of 60 LSB (-55 dBFS) and 80 LSB within 3 Hz of a bin centre at twelve frame alignments,
+    # tones of 60 LSB on every even bin centre from 500 to 15,500 Hz at two, and 2,000 Hz at 100 LSB
+    # at twelve: each within 20 Hz over 1,024 samples. Release 1.1 moves the four tones of the
+    # bench's weak_tones run by more than 20 Hz.
+    def error(hz, amplitude, phase, release="1.2"):
+        bins = hz / 250
+        outputs, _ = run_stream(tone(bins, amplitude, SETTLED + 1024, phase), IDENTITY, release=release)
+        return abs(peak_frequency(outputs[SETTLED:SETTLED + 1024], bins - 2, bins + 2) - bins) * 250
+
+    cases = [(hz, 60, 2 * math.pi * a / 12) for hz in (1497, 1502, 2497, 2502, 5497) for a in range(12)]
+    cases += [(1497, 80, 2 * math.pi * a / 12) for a in range(12)]
+    cases += [(250 * b, 60, phase) for b in range(2, 63, 2) for phase in (0.1, 2.2)]
+    cases += [(2000, 100, 2 * math.pi * a / 12) for a in range(12)]
+    errors = [(error(hz, amplitude, phase), hz, amplitude, phase) for hz, amplitude, phase in cases]
+    assert max(errors)[0] < 20, max(errors)
+    before = [error(hz, amplitude, 0.0, "1.1") for hz, amplitude in ((1497, 60), (2502, 60), (5497, 60), (1497, 80))]
+    assert max(before) > 20, before
+
+
 def test_pair_lead_bin():
-    # one source bin at 35.99 bins: the pair (35, 36) follows bin 36, which advances by the
-    # estimate as if alone; at 36.01 bins, and at 35.6 bins, the pair follows its lower bin; at 0.99
-    # bins the pair on bin 0 follows bin 1
+    # one source bin at 35.99 bins: the pair (35, 36) follows bin 36, the stronger, which advances
+    # by the estimate as if alone; at 36.01 bins the pair follows its lower bin; at 35.6 bins bin 36
+    # holds 449 against 299 and leads; at 0.99 bins the pair on bin 0 follows bin 1
     R_prev = [1000 * b for b in range(64)]
     cases = ((36 * 1024 - 10, 35, 36), (36 * 1024 + 10, 36, 37), (35 * 1024 + 614, 35, 36), (1014, 0, 1))
     for target, lead, lock in cases:
@@ -138,13 +158,13 @@ def test_pair_lead_bin():
             M, TF, V, L, U, _ = model.remap_frame(A, [0] * 64, [0] * 64, [target] * 256, pair_rule)
             R_new, _ = model.synth_phases(M, TF, V, L, U, R_prev)
             assert V[lead] and V[lock] and L[lock] and not L[lead]
-            assert U[lead] == int(pair_rule and target % 1024 >= model.UPPER_LEAD)
+            assert U[lead] == int(pair_rule and M[lock] > M[lead])
             free = lock if U[lead] else lead
             assert R_new[free] == (R_prev[free] + 4 * target) % 65536, (release, target)
             assert R_new[lock] == (R_new[lead] + 0x8000) % 65536
 
-    # a lower bin in the upper quarter whose upper bin is no longer locked to it advances from its
-    # own phase: source bin 35 locks the pair (35, 36), and source bin 37 then takes bin 36
+    # a lower bin whose upper bin holds more but is no longer locked to it advances from its own
+    # phase: source bin 35 locks the pair (35, 36), and source bin 37 then takes bin 36
     A = [0] * 64
     A[35], A[37] = 749, 3000
     table = [36 * 1024] * 256
@@ -221,8 +241,9 @@ def test_quiet_noise_is_gated():
 
 
 def test_fades_follow():
-    # fades of a tone from and to silence, block by block against the arithmetic without the rule:
-    # blocks above 200 LSB RMS within 3%, while quieter blocks are gated
+    # fades of a tone from and to silence, block by block against the arithmetic without the floor
+    # rule (the pair rule kept): blocks above 200 LSB RMS within 3%, while quieter blocks are gated;
+    # and against release 1.0
     envelopes = (
         (1152, lambda t: min(1.0, t / 1000)),
         (6400, lambda t: min(1.0, t / 6000)),
@@ -232,12 +253,18 @@ def test_fades_follow():
         samples = [int(round(envelope(t) * 4000 * math.sin(2 * math.pi * 4.624 * t / 128)))
                    for t in range(count)]
         with_rule, _ = run_stream(samples, IDENTITY)
-        without, _ = run_stream(samples, IDENTITY, release="1.0")
+        without, _ = run_stream(samples, IDENTITY, release=(False, True))
+        release10, _ = run_stream(samples, IDENTITY, release="1.0")
         for start in range(0, count, 128):
             a = math.sqrt(sum(v * v for v in with_rule[start:start + 128]) / 128)
             b = math.sqrt(sum(v * v for v in without[start:start + 128]) / 128)
+            c = math.sqrt(sum(v * v for v in release10[start:start + 128]) / 128)
             if b > 200:
                 assert abs(a - b) < 0.03 * b, (count, start, a, b)
+            # against release 1.0, whose pair followed the lower bin: the same 3% from the third
+            # block after the memory clear on, and 12% in the first two
+            if c > 200:
+                assert abs(a - c) < (0.12 if start < 256 else 0.03) * c, (count, start, a, c)
 
 
 # FRACTIONAL TARGET
