@@ -8,7 +8,7 @@ the ``+test=NAME`` entries of ``design.json``. A second set of cases (S1 to S5)
 came from a later reading of the plan, M1 and M2 from the reference model's own
 checks, and L1 to L7 from the routed chips. Where a test or run does not exist yet,
 the cell says so. Release 1.1's floor rule had a review of its own, F1 to F7
-below, and release 1.2's pair rule another, P1 to P7.
+below, and release 1.2's pair rule another, P1 to P7, with P8 to P12 for its lead by the larger sum.
 
 .. list-table::
    :header-rows: 1
@@ -425,3 +425,67 @@ closed before the layout was built. Figures are from the model.
        which buffers a 6-load ``nand2_2`` of the adder's top bits, +0.154 ns
      - the ECO's sign-off timing, +0.154 ns at slow (E8,
        ``runs/release_e8.rst``)
+
+Release 1.2 pair lead
+---------------------
+
+The lead by the larger sum (specification, section Pair rule) had an
+independent review of the same kind, given the specification, the model, the
+RTL patch ``eco/07-pair-lead-rtl.patch`` and the vector generator. It ran 898
+single-tone cases and 72 others (glides, two tones, noise, clicks, saturated
+sums, tones below bin 1 and above bin 63, tables that move a tone onto a
+centre) through the model against release 1.1 and the previous lead
+(``fr >= 768``): release 1.2 leaves 64 tones more than 20 Hz off, the previous
+lead 180 and release 1.1 356. A unit testbench compared the patched ``remap``
+with the model's ``U``, ``L``, ``R'``, rotation phase and magnitude for every
+bin of 6,185 stream frames (34,516 locked pairs, 1,003 ties), with no mismatch,
+and found 210 mismatches with ``>=`` in place of ``>``. It found no hazard in
+the moved schedule (phase memory reads in steps 7 to 67, writes in 14 to 74,
+bin 63 and bin 0's sign). It found no fault of the rule or the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P8
+     - ``test_pair_lead_bin`` passed with the lead taken from ``fr >= 512``
+       or with ``M[b+1] >= M[b]``, and no check covered the tie rule.
+     - moderate
+     - two cases added: a tie at ``fr = 512`` (374 and 374, the lower bin
+       leads) and a pair where the sums and the fraction disagree
+       (``fr = 307``, 524 against 624, the upper bin leads); the check now
+       fails on both wrong rules and on ``fr >= 768``
+     - model check ``test_pair_lead_bin``
+   * - P9
+     - Two tones of equal level on adjacent centres pull each other (the
+       lower 11 to 36 Hz high, the upper 34 to 40 Hz low), where the previous
+       lead kept the lower one exact at half the alignments.
+     - minor
+     - kept; the Level paragraph states that its figures are for one tone and
+       gives the two-tone figures
+     - specification, section Pair rule
+   * - P10
+     - At 60 LSB, tones 0.3 bin above a centre leave up to 47 Hz off where
+       release 1.1 gave 25 Hz, and 9.5 bins moved onto bin 10 by a table
+       leave 23.8 Hz off at 100 LSB (release 1.1: 18.6 Hz).
+     - minor
+     - kept, since these tones lie away from a source bin centre and are weak
+       in both bins; figures added to the Level paragraph
+     - specification, section Pair rule
+   * - P11
+     - Two level figures were read as bounds: 1,450 Hz at 100 LSB leaves
+       20.1 Hz off at one alignment, and 1,500 Hz at 40 LSB 64.2 Hz.
+     - minor
+     - the figures name their alignments and give the cases beyond them
+     - specification, section Pair rule
+   * - P12
+     - The floor rule's quieter fade blocks are 5.5%, not 6%, lower at
+       109 LSB.
+     - minor
+     - text corrected
+     - model check ``test_fades_follow``

@@ -483,7 +483,7 @@ quiet, and then follows the output of the same arithmetic without the floor
 rule. In the model, with a 1,156 Hz tone of up to 4,000, every block of 128
 samples whose RMS exceeds 200 LSB is within 1.5% of that output for fades of
 1,000 and 6,000 samples and a fade-out of 1,500 samples (the check allows 3%).
-Quieter blocks are lower, by 6 to 7% at 109 to 118 LSB, 29% at 47 LSB and down
+Quieter blocks are lower, by 5.5 to 7% at 109 to 118 LSB, 29% at 47 LSB and down
 to silence at 12 LSB, so a fade-in starts later and a fade-out ends earlier
 (``test_fades_follow``). For the same fades against release 1.0, see `Pair
 rule`_. The sign of bin 0 is taken afresh in every
@@ -545,7 +545,8 @@ a tone keeps its frequency within 20 Hz from an input amplitude of 60 LSB
 (-55 dBFS) up where it lies within 25 Hz (0.1 bin) of a bin centre:
 
 * tones of 60 LSB on the 31 even bin centres from 500 to 15,500 Hz, twelve
-  alignments each: within 15.3 Hz, and within 7.7 Hz at 70 to 1,000 LSB;
+  alignments each: within 15.3 Hz, and within 7.7 Hz at 70, 100, 150, 300
+  and 1,000 LSB;
 * tones of 60 and 80 LSB 3, 10 and 25 Hz above and below 16 bin centres, six
   alignments each: within 10.8 Hz;
 * 1,497, 1,502, 2,497, 2,502 and 5,497 Hz at 60 LSB and 1,497 Hz at 80 LSB,
@@ -553,13 +554,22 @@ a tone keeps its frequency within 20 Hz from an input amplitude of 60 LSB
   at 100 LSB (``test_weak_tones_near_centre_keep_frequency``, and the bench's
   ``weak_tones`` run at the ports).
 
-Further from a centre the level is higher: 50 Hz (0.2 bin) from a centre the
-same holds from 100 LSB (-50 dBFS), and at 60 LSB such a tone can leave up to
-39 Hz off (release 1.1: up to 220 Hz). Below 60 LSB the estimate itself wanders
-further: at 50 LSB 3 of 186 centred tones leave more than 20 Hz off (up to 40
-Hz), at 40 LSB 11 (up to 55 Hz). The floor rule keeps a tone's bins from about
+These figures are for one tone at the alignments named. Further from a centre
+the level is higher. 50 Hz (0.2 bin) from a centre, tones of 100 LSB (-50 dBFS)
+at three alignments stayed within 17.8 Hz and one more case left 20.1 Hz off;
+at 60 LSB such tones leave up to 39 Hz off (release 1.1: up to 220 Hz). At 60
+LSB and 0.3 bin above a centre they leave up to 47 Hz off, where release 1.1
+gave up to 25 Hz, and 0.3 bin below up to 52 Hz (release 1.1: 64 Hz). A tone
+halfway between two source bins that a table moves onto a centre is weak in
+both, and behaves alike: 9.5 bins moved to 10.0 leave 23.8 Hz off at 100 LSB
+(release 1.1: 18.6 Hz) and 11.7 Hz at 300 LSB. Below 60 LSB the
+estimate itself wanders further: at 50 LSB 3 of 186 centred tones at six
+alignments left more than 20 Hz off (up to 40 Hz), and at 40 LSB 11 (up to 55
+Hz, 64 Hz at another alignment). The floor rule keeps a tone's bins from about
 8 LSB up, so between 8 and 60 LSB a tone is kept but its frequency is not held
-to 20 Hz.
+to 20 Hz. Two tones of equal level on adjacent bin centres pull each other:
+at 1,000 and 3,000 LSB the lower leaves 11 to 36 Hz high and the upper 34 to
+40 Hz low (release 1.1: 67 to 121 Hz off).
 
 Fades against release 1.0. The 1,156 Hz tone of the floor rule's fade checks
 lies at ``fr = 639`` in the pair (4, 5), so its pair now follows bin 5 where

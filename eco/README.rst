@@ -3,7 +3,10 @@ Release 1.2 patches
 
 Release 1.2 adds the floor rule and the pair rule (specification, sections
 Floor rule and Pair rule) to the frozen release 1.0 design. Release 1.1 had the
-floor rule alone. The release's RTL, bench and vectors stay as they are, so
+floor rule alone. Patch 04 gives a pair's lead to its upper bin where the target
+lies in the pair's upper quarter, and patch 07 gives it to the bin with the
+larger sum instead. Patch 06 is written from the model, so its vectors are
+those of the tree with every patch applied. The release's RTL, bench and vectors stay as they are, so
 that ``make signoff`` still rebuilds release 1.0's database, and the changes
 are kept here as patches. ``make eco-tree`` copies ``rtl/``, ``tb/`` and
 ``tests/cases/`` to ``build/eco1/src`` and applies the patches in the order of
@@ -39,6 +42,17 @@ their numbers, with no fuzz.
    * - ``06-pair-rule-vectors.patch``
      - Release 1.2's vectors, written by ``scripts/eco_vectors_patch.sh``.
        Generated; it is not edited by hand.
+   * - ``07-pair-lead-rtl.patch``
+     - The pair follows its stronger bin. ``remap`` holds each read of the
+       target accumulator for one step and compares its sum with the read of
+       the bin above, and the phase advance follows two steps after the read.
+       The read of the lock flag of the bin above from patch 04 is removed.
+       One register stage of 34 bits and a 20-bit compare are added, and the
+       stream frame takes 781 cycles.
+   * - ``08-pair-lead-bench.patch``
+     - The bench gains the ``weak_tones`` run (tones of 60 and 80 LSB within
+       3 Hz of the centres of bins 6, 10 and 22, each output frequency within
+       20 Hz), and the tone runs share one task.
 
 ``eco/design.json`` describes the patched copy for sign-off's configuration
 ``signoff/lowick_chip-eco1.toml``. ``eco/antenna_pins.txt`` lists the input

@@ -174,6 +174,18 @@ def test_pair_lead_bin():
     M, TF, V, L, U, _ = model.remap_frame(A, idx, [0] * 64, table, True)
     assert V[35] and TF[35] % 1024 == 900 and not L[36] and not U[35], (V[35], TF[35], L[36], U[35])
 
+    # the sums decide, not the fraction: source bin 35 at fr = 512 gives both bins 374 and the
+    # lower bin keeps the lead; at fr = 307 it gives 524 and 224, and source bins 37 and 38 add
+    # 200 each to bin 36 without winning it, so bin 36 holds 624 and leads
+    for fraction, others, lead_above in ((512, 0, 0), (307, 200, 1)):
+        A = [0] * 64
+        A[35], A[37], A[38] = 749, others, others
+        table = [36 * 1024] * 256
+        table[35 * 4] = 35 * 1024 + fraction
+        idx = [4 * k for k in range(64)]
+        M, TF, V, L, U, _ = model.remap_frame(A, idx, [0] * 64, table, True)
+        assert L[36] and TF[35] % 1024 == fraction and U[35] == lead_above, (fraction, M[35], M[36], U[35])
+
 
 def test_weak_bins_keep_tone():
     outputs, _ = run_stream(tone(16.3, 300, SETTLED + WINDOW), IDENTITY)
