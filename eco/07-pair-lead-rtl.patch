@@ -1,8 +1,8 @@
-Release 1.2 RTL: a locked pair follows its stronger bin. The remap holds each bin read from the target
-accumulator for one step, while the read of the bin above is compared with it, and the phase advance follows
-two steps after the read instead of one. The 64-way read of the lock flag of the bin above is removed, since
-the read of the bin above now gives that flag. One register stage of 34 bits and a 20-bit compare are added;
-the frame takes one cycle more.
+Release 1.2 RTL: a locked pair follows its stronger bin. The read register of the target accumulator gets a second
+copy, which holds bin b for its phase advance while the first already holds bin b + 1; the lock flag and the sum of
+bin b + 1 then decide whether bin b starts from the stored phase of the bin above. The phase advance follows the
+read by two steps instead of one. Both starts are advanced and the compare of the sums selects between them. The
+read of the lock flag of the bin above from patch 04 is removed. The frame takes one cycle more.
 
 diff -ruN a/rtl/remap.sv b/rtl/remap.sv
 --- a/rtl/remap.sv
@@ -14,9 +14,9 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
 -  // from the accumulator in step 8 + b and its phase is advanced in step 9 + b. The phase word of
 -  // group g is read in step 4 g + 6 and written in step 4 g + 13, which keeps reads and writes of
 -  // the phase memory in different cycles.
-+  // from the accumulator in step 8 + b, compared with bin b + 1 in step 9 + b and its phase is
-+  // advanced in step 10 + b. The phase word of group g is read in step 4 g + 7 and written in
-+  // step 4 g + 14, which keeps reads and writes of the phase memory in different cycles.
++  // from the accumulator in step 8 + b and its phase is advanced in step 10 + b, beside the read
++  // of bin b + 1. The phase word of group g is read in step 4 g + 7 and written in step 4 g + 14,
++  // which keeps reads and writes of the phase memory in different cycles.
    localparam logic [6:0] FIRST_STEP = 7'd8;
    localparam logic [6:0] LAST_STEP = FIRST_STEP + 7'd63;
 -  localparam logic [6:0] FIRST_READ = FIRST_STEP - 7'd3;
@@ -32,7 +32,7 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
    logic        bin0_signed;
  
    remap_accumulator u_accumulator (
-@@ -399,36 +398,50 @@
+@@ -399,36 +398,47 @@
      .read_upper    (read_upper),
      .read_valid    (read_valid),
      .read_locked   (read_locked),
@@ -45,22 +45,20 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
 -  // phase adder and the rest of the pass follows one step later.
 +  // ACCUMULATOR READ REGISTERS
 +  // The read multiplexer spans the whole accumulator, so its result is registered before it is
-+  // used. Bin b is held for one step while bin b + 1 is read: the pair (b, b + 1) follows bin
-+  // b + 1 where that bin is locked to b and its sum is the larger. The rest of the pass follows
-+  // two steps after the read.
-+  logic [19:0] held_sum_reg;
-+  logic [9:0]  held_fraction_reg;
-+  logic        held_upper_reg;
-+  logic        held_valid_reg;
-+  logic        held_locked_reg;
-+  logic        holding_reg;      // a bin is held for the compare
++  // used. The advance of bin b takes a second copy of that register, while the first already
++  // holds bin b + 1, whose lock flag and sum give the pair's lead.
    logic [19:0] read_sum_reg;
    logic [9:0]  read_fraction_reg;
    logic        read_upper_reg;
    logic        read_valid_reg;
    logic        read_locked_reg;
 -  logic        above_locked_reg;
-+  logic        above_leads_reg;  // the bin above is locked to this one and holds more
++  logic        holding_reg;            // a bin is in the read register
++  logic [19:0] advance_sum_reg;
++  logic [9:0]  advance_fraction_reg;
++  logic        advance_upper_reg;
++  logic        advance_valid_reg;
++  logic        advance_locked_reg;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -75,49 +73,82 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
  
    always_ff @(posedge clk) begin
 -    advance_bin_reg <= bin;
--    read_sum_reg <= read_sum;
--    read_fraction_reg <= read_fraction;
--    read_upper_reg <= read_upper;
--    read_valid_reg <= read_valid;
--    read_locked_reg <= read_locked;
+     read_sum_reg <= read_sum;
+     read_fraction_reg <= read_fraction;
+     read_upper_reg <= read_upper;
+     read_valid_reg <= read_valid;
+     read_locked_reg <= read_locked;
 -    above_locked_reg <= read_above_locked;
-+    held_sum_reg <= read_sum;
-+    held_fraction_reg <= read_fraction;
-+    held_upper_reg <= read_upper;
-+    held_valid_reg <= read_valid;
-+    held_locked_reg <= read_locked;
 +    advance_bin_reg <= bin - 6'd1;
-+    read_sum_reg <= held_sum_reg;
-+    read_fraction_reg <= held_fraction_reg;
-+    read_upper_reg <= held_upper_reg;
-+    read_valid_reg <= held_valid_reg;
-+    read_locked_reg <= held_locked_reg;
-+    above_leads_reg <= read_locked & (read_sum > held_sum_reg);
++    advance_sum_reg <= read_sum_reg;
++    advance_fraction_reg <= read_fraction_reg;
++    advance_upper_reg <= read_upper_reg;
++    advance_valid_reg <= read_valid_reg;
++    advance_locked_reg <= read_locked_reg;
    end
  
    // SYNTHESIS PHASE MEMORY
-@@ -495,9 +508,9 @@
+@@ -495,20 +505,21 @@
    // PHASE ADVANCE
    // A splat's frequency is rebuilt from its fraction and the bin it was written to. The upper
    // bin of a locked pair sits half a turn from the bin below, which was computed in the cycle before.
 -  // A lower bin whose target lies in the pair's upper quarter starts from the stored phase of the bin
 -  // above, half a turn on. For bin 4 g + 3 that phase is lane 0 of the next group's word, which the
 -  // memory wrapper already holds in that cycle.
-+  // A lower bin whose upper bin leads starts from the stored phase of the bin above, half a turn on.
-+  // For bin 4 g + 3 that phase is lane 0 of the next group's word, which the memory wrapper already
-+  // holds in that cycle.
++  // A lower bin whose upper bin holds the larger sum starts from the stored phase of the bin above,
++  // half a turn on. For bin 4 g + 3 that phase is lane 0 of the next group's word, which the memory
++  // wrapper already holds in that cycle. Both starts are advanced, so that the compare of the sums
++  // runs beside the adders.
    logic [15:0] frequency;
    logic [15:0] old_phase;
    logic [15:0] above_phase;
-@@ -520,7 +533,7 @@
+   logic        follows_above;
+-  logic [15:0] start_phase;
+   logic [15:0] advanced_phase;
++  logic [15:0] above_advanced_phase;
+   logic [15:0] new_phase;
+   logic [15:0] last_phase_reg;
+ 
+-  assign frequency = read_valid_reg ? {advance_bin_reg - 6'(read_upper_reg), read_fraction_reg}
+-                                    : {advance_bin_reg, 10'd0};
++  assign frequency = advance_valid_reg ? {advance_bin_reg - 6'(advance_upper_reg), advance_fraction_reg}
++                                       : {advance_bin_reg, 10'd0};
+   assign old_phase = old_phase_word_reg[16*advance_bin_reg[1:0] +: 16];
+ 
+   always_comb begin
+@@ -520,10 +531,19 @@
      endcase
    end
  
 -  assign follows_above = above_locked_reg & ~read_upper_reg & read_fraction_reg[9] & read_fraction_reg[8];
-+  assign follows_above = above_leads_reg & ~read_upper_reg;
-   assign start_phase = follows_above ? {~above_phase[15], above_phase[14:0]} : old_phase;
-   assign advanced_phase = start_phase + (frequency << 2);
-   assign new_phase = read_locked_reg ? {~last_phase_reg[15], last_phase_reg[14:0]} : advanced_phase;
+-  assign start_phase = follows_above ? {~above_phase[15], above_phase[14:0]} : old_phase;
+-  assign advanced_phase = start_phase + (frequency << 2);
+-  assign new_phase = read_locked_reg ? {~last_phase_reg[15], last_phase_reg[14:0]} : advanced_phase;
++  assign follows_above = read_locked_reg & ~advance_upper_reg & (read_sum_reg > advance_sum_reg);
++  assign advanced_phase = old_phase + (frequency << 2);
++  assign above_advanced_phase = {~above_phase[15], above_phase[14:0]} + (frequency << 2);
++
++  always_comb begin
++    if (advance_locked_reg) begin
++      new_phase = {~last_phase_reg[15], last_phase_reg[14:0]};
++    end else if (follows_above) begin
++      new_phase = above_advanced_phase;
++    end else begin
++      new_phase = advanced_phase;
++    end
++  end
+ 
+   always_ff @(posedge clk) begin
+     if (advancing_reg) begin
+@@ -560,7 +580,7 @@
+ 
+   always_ff @(posedge clk) begin
+     rot_tag_reg <= advance_bin_reg;
+-    rot_mag_reg <= (read_sum_reg[19:16] != 4'd0) ? 16'hFFFF : read_sum_reg[15:0];
++    rot_mag_reg <= (advance_sum_reg[19:16] != 4'd0) ? 16'hFFFF : advance_sum_reg[15:0];
+     rot_phase_reg <= new_phase;
+   end
+ 
 diff -ruN a/rtl/remap_accumulator.sv b/rtl/remap_accumulator.sv
 --- a/rtl/remap_accumulator.sv
 +++ b/rtl/remap_accumulator.sv

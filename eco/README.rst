@@ -43,12 +43,13 @@ their numbers, with no fuzz.
      - Release 1.2's vectors, written by ``scripts/eco_vectors_patch.sh``.
        Generated; it is not edited by hand.
    * - ``07-pair-lead-rtl.patch``
-     - The pair follows its stronger bin. ``remap`` holds each read of the
-       target accumulator for one step and compares its sum with the read of
-       the bin above, and the phase advance follows two steps after the read.
-       The read of the lock flag of the bin above from patch 04 is removed.
-       One register stage of 34 bits and a 20-bit compare are added, and the
-       stream frame takes 781 cycles.
+     - The pair follows its stronger bin. ``remap`` copies the accumulator's
+       read register into a second one for the phase advance, so that the
+       first already holds the bin above, and compares the two sums. Both
+       starts of the phase advance are added and the compare selects between
+       them. The read of the lock flag of the bin above from patch 04 is
+       removed. One register stage of 34 bits, a 20-bit compare and a 16-bit
+       adder are added, and the stream frame takes 781 cycles.
    * - ``08-pair-lead-bench.patch``
      - The bench gains the ``weak_tones`` run (tones of 60 and 80 LSB within
        3 Hz of the centres of bins 6, 10 and 22, each output frequency within

@@ -511,8 +511,9 @@ say(f"{len(cone)} gates in the new cones, {len(db_nets)} nets of the cones taken
     + ", ".join(f"{count} {master}" for master, count in collections.Counter(c.master for c in cone).most_common()))
 # The owner register of target bin 0 updates on the accumulator's even-bank compare, which the release computes only
 # merged with don't-cares of its other readers, so its copy (about 420 gates of bank select and compare) is the bulk of
-# the patch. A copy beyond this limit stops the stage for a look.
-gate_limit = int(os.environ.get("ECO1_MAX_GATES", "600"))
+# the patch. The pair's lead adds a 20-bit compare and a second phase adder (about 100 gates). A copy beyond this limit
+# stops the stage for a look.
+gate_limit = int(os.environ.get("ECO1_MAX_GATES", "700"))
 if len(cone) > gate_limit:
     fail(f"{len(cone)} new gates is more than ECO1_MAX_GATES={gate_limit}")
 
