@@ -583,18 +583,16 @@ requirement sets the comparison with release 1.0; the floor rule's own effect
 on the fades is measured against the arithmetic without it (`Floor rule`_).
 
 Where it acts. The flags of the target accumulator are those of release 1.1.
-The remap copies the accumulator's read register into a second register for
-the phase advance, so that in the advance of bin b the first already holds
-bin b + 1, whose lock flag and sum, compared with the sum of bin b, give the
-lead. The phase advance therefore follows the read by two steps instead of
-one, and the phase memory's reads and writes move one step later with it. The
-lower bin of a pair led by its upper bin starts its advance from the stored
-phase of the bin above; for the last bin of a phase word that phase is lane 0
-of the next word, which the memory's output register already holds in that
-cycle. Both starts are advanced and the compare selects between them, so the
-compare runs beside the adders. One register stage of 34 bits, a 20-bit
-compare and a 16-bit adder are added and no memory access; the stream frame
-takes 781 cycles instead of 780.
+While the accumulator reads bin b + 1, its lock flag and its sum, compared with
+the registered sum of bin b, give the lead of the pair (b, b + 1), which is
+registered for the advance of bin b. Bin b meanwhile moves from the read
+register to an advance register, so the phase advance follows the read by two
+steps instead of one, and the phase memory's reads and writes move one step
+later with it. The lower bin of a pair led by its upper bin starts its advance
+from the stored phase of the bin above; for the last bin of a phase word that
+phase is lane 0 of the next word, which the memory's output register already
+holds in that cycle. One register stage of 35 bits and a 20-bit compare are
+added and no memory access; the stream frame takes 781 cycles instead of 780.
 
 Schedule
 --------

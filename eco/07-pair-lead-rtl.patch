@@ -1,8 +1,8 @@
-Release 1.2 RTL: a locked pair follows its stronger bin. The read register of the target accumulator gets a second
-copy, which holds bin b for its phase advance while the first already holds bin b + 1; the lock flag and the sum of
-bin b + 1 then decide whether bin b starts from the stored phase of the bin above. The phase advance follows the
-read by two steps instead of one. Both starts are advanced and the compare of the sums selects between them. The
-read of the lock flag of the bin above from patch 04 is removed. The frame takes one cycle more.
+Release 1.2 RTL: a locked pair follows its stronger bin. While the target accumulator reads bin b + 1, its lock flag
+and its sum against the registered sum of bin b give the pair's lead, which is registered for the phase advance; bin
+b moves on from the read register to an advance register, so the phase advance follows the read by two steps
+instead of one. The read sum is kept as a net so that synthesis leaves the read multiplexer whole beside the compare.
+The read of the lock flag of the bin above from patch 04 is removed. The frame takes one cycle more.
 
 diff -ruN a/rtl/remap.sv b/rtl/remap.sv
 --- a/rtl/remap.sv
@@ -14,8 +14,8 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
 -  // from the accumulator in step 8 + b and its phase is advanced in step 9 + b. The phase word of
 -  // group g is read in step 4 g + 6 and written in step 4 g + 13, which keeps reads and writes of
 -  // the phase memory in different cycles.
-+  // from the accumulator in step 8 + b and its phase is advanced in step 10 + b, beside the read
-+  // of bin b + 1. The phase word of group g is read in step 4 g + 7 and written in step 4 g + 14,
++  // from the accumulator in step 8 + b, its pair's lead is decided in step 9 + b, beside the read
++  // of bin b + 1, and its phase is advanced in step 10 + b. The phase word of group g is read in step 4 g + 7 and written in step 4 g + 14,
 +  // which keeps reads and writes of the phase memory in different cycles.
    localparam logic [6:0] FIRST_STEP = 7'd8;
    localparam logic [6:0] LAST_STEP = FIRST_STEP + 7'd63;
@@ -24,7 +24,14 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
    localparam logic [6:0] LAST_READ = FIRST_READ + 7'd60;
  
    logic       pass_active_reg;
-@@ -380,7 +380,6 @@
+@@ -375,12 +375,12 @@
+   assign phase_write_issue = advancing_reg & (advance_bin_reg[1:0] == 2'd3);
+ 
+   // TARGET ACCUMULATOR
+-  logic [19:0] read_sum;
++  // The read sum is kept as a net, so that synthesis cannot fold the read multiplexer into the compare below.
++  (* keep *) logic [19:0] read_sum;
+   logic [9:0]  read_fraction;
    logic        read_upper;
    logic        read_valid;
    logic        read_locked;
@@ -32,7 +39,7 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
    logic        bin0_signed;
  
    remap_accumulator u_accumulator (
-@@ -399,36 +398,47 @@
+@@ -399,36 +399,49 @@
      .read_upper    (read_upper),
      .read_valid    (read_valid),
      .read_locked   (read_locked),
@@ -45,8 +52,8 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
 -  // phase adder and the rest of the pass follows one step later.
 +  // ACCUMULATOR READ REGISTERS
 +  // The read multiplexer spans the whole accumulator, so its result is registered before it is
-+  // used. The advance of bin b takes a second copy of that register, while the first already
-+  // holds bin b + 1, whose lock flag and sum give the pair's lead.
++  // used. While bin b + 1 is read, its lock flag and sum against the registered sum of bin b give
++  // the pair's lead, and bin b moves on to an advance register.
    logic [19:0] read_sum_reg;
    logic [9:0]  read_fraction_reg;
    logic        read_upper_reg;
@@ -59,6 +66,7 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
 +  logic        advance_upper_reg;
 +  logic        advance_valid_reg;
 +  logic        advance_locked_reg;
++  logic        above_leads_reg;        // the bin above is locked to this one and holds more
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -85,27 +93,24 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
 +    advance_upper_reg <= read_upper_reg;
 +    advance_valid_reg <= read_valid_reg;
 +    advance_locked_reg <= read_locked_reg;
++    above_leads_reg <= read_locked & (read_sum > read_sum_reg);
    end
  
    // SYNTHESIS PHASE MEMORY
-@@ -495,20 +505,21 @@
+@@ -495,9 +508,9 @@
    // PHASE ADVANCE
    // A splat's frequency is rebuilt from its fraction and the bin it was written to. The upper
    // bin of a locked pair sits half a turn from the bin below, which was computed in the cycle before.
 -  // A lower bin whose target lies in the pair's upper quarter starts from the stored phase of the bin
 -  // above, half a turn on. For bin 4 g + 3 that phase is lane 0 of the next group's word, which the
 -  // memory wrapper already holds in that cycle.
-+  // A lower bin whose upper bin holds the larger sum starts from the stored phase of the bin above,
-+  // half a turn on. For bin 4 g + 3 that phase is lane 0 of the next group's word, which the memory
-+  // wrapper already holds in that cycle. Both starts are advanced, so that the compare of the sums
-+  // runs beside the adders.
++  // A lower bin whose upper bin leads starts from the stored phase of the bin above, half a turn on.
++  // For bin 4 g + 3 that phase is lane 0 of the next group's word, which the memory wrapper already
++  // holds in that cycle.
    logic [15:0] frequency;
    logic [15:0] old_phase;
    logic [15:0] above_phase;
-   logic        follows_above;
--  logic [15:0] start_phase;
-   logic [15:0] advanced_phase;
-+  logic [15:0] above_advanced_phase;
+@@ -507,8 +520,8 @@
    logic [15:0] new_phase;
    logic [15:0] last_phase_reg;
  
@@ -116,31 +121,20 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
    assign old_phase = old_phase_word_reg[16*advance_bin_reg[1:0] +: 16];
  
    always_comb begin
-@@ -520,10 +531,19 @@
+@@ -520,10 +533,10 @@
      endcase
    end
  
 -  assign follows_above = above_locked_reg & ~read_upper_reg & read_fraction_reg[9] & read_fraction_reg[8];
--  assign start_phase = follows_above ? {~above_phase[15], above_phase[14:0]} : old_phase;
--  assign advanced_phase = start_phase + (frequency << 2);
++  assign follows_above = above_leads_reg & ~advance_upper_reg;
+   assign start_phase = follows_above ? {~above_phase[15], above_phase[14:0]} : old_phase;
+   assign advanced_phase = start_phase + (frequency << 2);
 -  assign new_phase = read_locked_reg ? {~last_phase_reg[15], last_phase_reg[14:0]} : advanced_phase;
-+  assign follows_above = read_locked_reg & ~advance_upper_reg & (read_sum_reg > advance_sum_reg);
-+  assign advanced_phase = old_phase + (frequency << 2);
-+  assign above_advanced_phase = {~above_phase[15], above_phase[14:0]} + (frequency << 2);
-+
-+  always_comb begin
-+    if (advance_locked_reg) begin
-+      new_phase = {~last_phase_reg[15], last_phase_reg[14:0]};
-+    end else if (follows_above) begin
-+      new_phase = above_advanced_phase;
-+    end else begin
-+      new_phase = advanced_phase;
-+    end
-+  end
++  assign new_phase = advance_locked_reg ? {~last_phase_reg[15], last_phase_reg[14:0]} : advanced_phase;
  
    always_ff @(posedge clk) begin
      if (advancing_reg) begin
-@@ -560,7 +580,7 @@
+@@ -560,7 +573,7 @@
  
    always_ff @(posedge clk) begin
      rot_tag_reg <= advance_bin_reg;

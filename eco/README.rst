@@ -43,13 +43,13 @@ their numbers, with no fuzz.
      - Release 1.2's vectors, written by ``scripts/eco_vectors_patch.sh``.
        Generated; it is not edited by hand.
    * - ``07-pair-lead-rtl.patch``
-     - The pair follows its stronger bin. ``remap`` copies the accumulator's
-       read register into a second one for the phase advance, so that the
-       first already holds the bin above, and compares the two sums. Both
-       starts of the phase advance are added and the compare selects between
-       them. The read of the lock flag of the bin above from patch 04 is
-       removed. One register stage of 34 bits, a 20-bit compare and a 16-bit
-       adder are added, and the stream frame takes 781 cycles.
+     - The pair follows its stronger bin. While the accumulator reads the
+       bin above, ``remap`` compares its sum with the registered sum of the
+       bin below and registers the lead; the bin below moves to an advance
+       register, so the phase advance follows the read by two steps. The
+       read of the lock flag of the bin above from patch 04 is removed. One
+       register stage of 35 bits and a 20-bit compare are added, and the
+       stream frame takes 781 cycles.
    * - ``08-pair-lead-bench.patch``
      - The bench gains the ``weak_tones`` run (tones of 60 and 80 LSB within
        3 Hz of the centres of bins 6, 10 and 22, each output frequency within
