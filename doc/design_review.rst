@@ -422,9 +422,13 @@ closed before the layout was built. Figures are from the model.
      - kept, because it adds no register or cycle and keeps the ECO small.
        After routing the phase word's inputs missed setup by 1.869 ns at
        slow; the ECO's repair step left -0.210 ns and its timing step,
-       which buffers a 6-load ``nand2_2`` of the adder's top bits, +0.154 ns
+       which buffers a 6-load ``nand2_2`` of the adder's top bits, +0.154 ns.
+       The lead by the larger sum registers the lead a step ahead of the
+       advance, so the adder again starts from registers; a compare placed
+       in the advance itself missed by 2.6 ns after repair (E10b)
      - the ECO's sign-off timing, +0.154 ns at slow (E8,
-       ``runs/release_e8.rst``)
+       ``runs/release_e8.rst``); the current patches' layout is still to
+       come (``runs/release_e10.rst``)
 
 Release 1.2 pair lead
 ---------------------

@@ -319,7 +319,37 @@ there only shows what the tree's repair must fix.
      - not run
      - every database equal to E8's, the final one included (``dbc4106b...``)
 
+   * - E10a
+     - release 1.2 with the lead by the larger sum (eco/07 at 3f7e99e) on R14's final database, 8 threads
+     - stopped in the patch step: 2,217 new gates over the limit of 600 (1,264 of them a copy of the 64-way read)
+     - not reached
+     -
+     -
+     -
+     - not run
+     - no database
+
+   * - E10b
+     - the same with eco/07 at 4673807 (compare of two registered sums in the advance)
+     - stopped in the repair step's second pass
+     - -6.863 before repair, -2.596 by the repair's own estimate
+     -
+     - +0.082 slow before repair
+     - 0 (route step)
+     - router 0 after the route step
+     - patch 697 cells added, 321 removed, 1,152 nets; no final database
+
+   * - E11
+     - the same with eco/07 at 9664485 (lead registered from the live read of the bin above), 8 threads
+     - see ``release_e10.rst``
+     -
+     -
+     -
+     -
+     -
+     -
+
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8, E9). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8, E9), ``release_e10.rst`` (E10a, E10b, E11). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

@@ -16,26 +16,27 @@ ring, five SRAM rows, the empty north-east keep-out). R7 is release 1.0's run:
 same final database.
 
 Release 1.2 adds the floor rule and the pair rule, so that quiet bins carry
-no fixed-phase tones and a tone on a bin centre keeps its frequency. It is
-laid out as one ECO on release 1.0's final database: run E8
-(`runs/release_e8.rst`) is `make eco1` with 647 cells added, 295 removed and
-1,740 nets rerouted, and its sign-off ended **SIGNOFF OPEN** with 30 checks
-passed. Setup and hold are met in every mode at every corner on sign-off's
-extraction; slew, capacitance, fanout, clock slew, IR drop, DRC, LVS, the
-frozen-layout comparison, the ECO's size goals and the equivalence with the
-patched RTL pass, and the strict antenna deck finds no marker. One item stays
-open in sign-off: the routing check's count of the 28 bond pads as signal
-nets above Metal5, which is a fault of the check (a `tool:` row in
-`signoff/pending`). The project's clock report still misses two of its own
-targets, `clk` insertion and register skew. The chip is therefore **not
-signed off**, and the open items below stand with their figures. E8 ran step
-by step on R14's release database; `make signoff` from a clean checkout of
-one commit has not yet rebuilt release 1.2.
+no fixed-phase tones and a tone on or near a bin centre keeps its frequency.
+Its pair rule now gives a locked pair's lead to the bin with the larger sum,
+which keeps weak tones near a centre within 20 Hz from 60 LSB up, at the ports
+as in the model. That version of the release is **not yet laid out**: its
+first two layout runs stopped (E10a in the patch step, E10b on a setup miss
+of 2.6 ns in the repair step) and the third, E11, was still running at the
+end of the session (`runs/release_e10.rst`). The last completed layout of
+release 1.2 is run E8 (`runs/release_e8.rst`), of the earlier pair rule
+(the upper bin leading from `fr = 768`): 647 cells added, 295 removed, 1,740
+nets rerouted, **SIGNOFF OPEN** with 30 checks passed and one item open, the
+routing check's count of the 28 bond pads as signal nets above Metal5 (a
+`tool:` row in `signoff/pending`). The project's clock report still misses
+two of its own targets, `clk` insertion and register skew. The chip is
+therefore **not signed off**, and the open items below stand with their
+figures.
 
 ## Targets and results
 
-Figures are release 1.2's, from run E8 and its sign-off, unless the run
-column says otherwise.
+Layout figures are from run E8 and its sign-off, the layout of release 1.2
+with the earlier pair rule; the rows of the release 1.2 bench are those of the
+current patches. The run column names the source.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,10 +47,10 @@ column says otherwise.
 | Slew, capacitance, fanout | Liberty limits | 0 pins over at every corner in every mode (met) | E8 |
 | Clock slew | 150 ps at typical | 98.5 ps worst of 7,756 clock pins (met) | E8 |
 | Clock tree | insertion at most 3.0 ns, register skew at most 1.0 ns, SRAM lead 0.3 to 0.7 ns | 3.601 ns and 1.462 ns (open); leads 0.411 to 0.676 ns (met) | E8 |
-| Stream frame | at most 1,024 cycles | 780 cycles | E8 |
-| Busiest hop | at most 16,384 cycles | 13,094 cycles | E8 |
+| Stream frame | at most 1,024 cycles | 781 cycles | release 1.2 bench |
+| Busiest hop | at most 16,384 cycles | 13,110 cycles | release 1.2 bench |
 | Output against model | bit-exact | bit-exact in the 11 runs of release 1.2's patched bench that compare, the floor rule's 72 and the pair rule's 96 events at the ports included | E8 |
-| A tone keeps its frequency through an identity table | specification, section Synthesis | 5,000, 9,000 and 15,000 Hz on bin centres leave within 0.1 Hz at the ports (`centred_tones`; release 1.1: 124, 106 and 93 Hz low) | release 1.2 bench |
+| A tone keeps its frequency through an identity table | specification, section Synthesis (from 60 LSB within 0.1 bin of a centre) | 5,000, 9,000 and 15,000 Hz on bin centres within 5 Hz at the ports (`centred_tones`); 1,497, 2,502 and 5,497 Hz at 60 LSB and 1,497 Hz at 80 LSB within 5.8 Hz (`weak_tones`; E8's RTL: 38 to 70 Hz low) | release 1.2 bench |
 | Mutants | 85% overall, 70% in control | 86.7% and 70.0% of release 1.2's patched copy, every survivor in release 1.0's logic | E8 |
 | Coverage | 90% of lines and branches | 98.6% and 97.8% of release 1.2's patched copy | E8 |
 | Starting utilization | 53% | 53.1% of the frozen core at synthesis (R7); 63.4% at the end | R7, E8 |
@@ -62,7 +63,7 @@ column says otherwise.
 | DC current density | technology LEF limits | within limits (`make check-current`) | E8 |
 | Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | E8 |
 | GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean | E8 |
-| ECO size (own goals) | cells added 700, removed 300, resized 40, moved 2, nets rerouted 1,800 (planned as 600, 300, 40, 0 and 1,500 before E7; reasons in `signoff/lowick_chip-eco1.toml`) | 647, 295, 2, 2 and 1,740 (met) | E8 |
+| ECO size (own goals) | cells added 670, removed 300, resized 40, moved 0, nets rerouted 1,650 (planned before E7 as 600, 300, 40, 0 and 1,500, with 70 cells and 150 nets for the lead by the larger sum planned before E10; reasons in `signoff/lowick_chip-eco1.toml`) | not measured for the current patches; E8, the earlier rule: 647, 295, 2, 2 and 1,740 (cells moved and nets rerouted over these goals); E10b's patch step alone: 697 added and 321 removed | E8, E10b |
 | Strict antenna deck | not part of sign-off | 0 markers (release 1.0: 44 markers on 10 gates) | E8's GDS |
 | Extra DRC rules | not part of sign-off | 8,501 markers, 7,168 of them Metal1 pin shapes off grid, 1,329 recommended pad rules, 4 inside the kit's SRAM decoder (listed); the same count for each rule on R7's GDS; not run on E8's | E6's GDS |
 
@@ -144,11 +145,15 @@ Closed in R7 (release 1.0), again in E3, E6 and R13 (release 1.1) and in E8
 
 Open, each with its figure in `signoff/pending` or below:
 
+- release 1.2 with the lead by the larger sum has no layout yet: E10a and
+  E10b stopped (`runs/release_e10.rst`) and E11 had not finished at the end of
+  the session, so its sign-off, its size goals against the plan (cells
+  added 670, removed 300, moved 0, nets rerouted 1,650), the project's checks
+  on its layout, the hand-off views and the figures of the pin map, power and
+  integration notes are still to come; those notes carry E8's figures;
 - `make signoff` from a clean checkout of one commit has not yet rebuilt
-  release 1.2: E8 ran `make eco1` step by step on R14's release database,
-  and its scripts changed between its steps; E9 repeated every E8 database
-  from one commit up to the final one, in `make eco1` alone
-  (`runs/release_e8.rst`);
+  release 1.2; E8 ran step by step, and E9 repeated every E8 database from
+  one commit in `make eco1` alone (`runs/release_e8.rst`);
 - sign-off's `routing` check counts the 28 bond pads on TopMetal2 as signal
   nets above Metal5 (a `tool:` row, seen again with signoff 1.6d in R7, R10,
   E3, R13, R14 and E8); no signal wire lies above Metal5, which the project's floorplan
@@ -184,18 +189,20 @@ its final database.
   about 54 dB down and audible in quiet passages. A source bin under
   magnitude 3 is now silent, and target bin 0, where source bin 0 owns it, is
   rotated by that bin's sign.
-- The pair rule (section Pair rule). A tone on a bin centre left off frequency
-  through an identity table, by up to 131 Hz in the model, because its
-  estimate moves by a hundredth of a bin between frames and the pair lock then
-  rebuilt the tone's own bin from a neighbour that carried 1% of it. The lower
-  bin of a locked pair whose target lies in the pair's upper quarter now starts
-  from the stored phase of the bin above, so the tone's own bin advances by
-  the estimate whichever pair it falls in.
+- The pair rule (section Pair rule). A tone on or near a bin centre left off
+  frequency through an identity table, by up to 131 Hz in the model at 300 to
+  12,000 LSB and by 72 to 139 Hz at 60 LSB, because the pair lock rebuilt the
+  tone's own bin from a weaker neighbour whose stored phase had not followed
+  the tone. A locked pair now follows the bin with the larger sum, so the
+  tone's own bin advances by the estimate whichever pair it falls in. From
+  60 LSB (-55 dBFS) up a tone within 0.1 bin of a centre keeps its frequency
+  within 20 Hz in the model checks and at the ports (`weak_tones`).
 
 Release 1.1 had the floor rule alone; its layout (run E6) is rebuilt by
 `make signoff` or `make eco1` at commit 4fe8818 (R13), and the held-wire
 route trial `flow/eco1_hold.tcl`, which no make target uses, ran at
-efdc0dc.
+efdc0dc. Release 1.2 with the earlier pair rule (run E8) is rebuilt by
+`make eco1` at commit a9f97dc (E9).
 
 The release's RTL, bench and vectors stay as they are, so that `make signoff`
 still rebuilds release 1.0. The changes are kept as patches in `eco/` (RTL,
@@ -206,7 +213,7 @@ database, its own size goals). The layout change is `make eco1`
 (`scripts/eco1.sh`): synthesis of the patched copy, the patch into a copy of
 the release's final database (changed logic copied with register names kept
 and every new cone proved equal to the patched netlist, dead gates removed,
-the seven new flops put on scan chains 2 and 3, eleven antenna diodes from
+the new flops put on the scan chains, eleven antenna diodes from
 `eco/antenna_pins.txt`, the router's diodes of removed nets kept in place),
 placement of the new cells only, routing of the changed nets only, the
 release's repair on extracted wires, a timing step that buffers the slowest
@@ -219,19 +226,22 @@ layout is built, with the ECO's sign-off and the project's checks.
 
 What stands, and which run gave it:
 
-- the model's checks (19, none expected to fail), the patched bench's 11 runs,
+- the model's checks (20, none expected to fail), the patched bench's 12 runs,
   bit-exact against the committed model's vectors where they compare, with
-  the `floor_rule` and `pair_rule` runs at the ports and `centred_tones`
-  measuring three tones on bin centres within 20 Hz (`make eco-model-check`,
+  the `floor_rule` and `pair_rule` runs at the ports, `centred_tones`
+  measuring three tones on bin centres and `weak_tones` four tones of 60 and
+  80 LSB near bin centres, each within 20 Hz (`make eco-model-check`,
   `make eco-bench`); the base bench passes unchanged on the frozen RTL;
 - independent reviews of both rules, F1 to F7 and P1 to P7 in
-  `doc/design_review.rst`;
+  `doc/design_review.rst`, and of the pair's lead by the larger sum, P8 to
+  P12;
 - R14, release 1.0's layout rebuilt on a new machine by the flow's stages
   (2.3 hours on 8 threads), with R10's final database byte for byte; its
   sign-off SIGNOFF OPEN with only the `routing` tool row open and `record` 17
   of 17;
-- E8 (`runs/release_e8.rst`), `make eco1` on R14's final database: 647 cells
-  added, 295 removed, 1,740 nets rerouted, 0 router violations; sign-off
+- E8 (`runs/release_e8.rst`), `make eco1` on R14's final database with the
+  earlier pair rule: 647 cells added, 295 removed, 1,740 nets rerouted, 0
+  router violations; sign-off
   SIGNOFF OPEN with only the `routing` tool row open, `goals`, `frozen`,
   `equiv` and `rtl` passing, setup +0.154 ns, hold +0.023 ns, 60.00 mW; the
   project's checks pass except the clock report; hand-off views read back;
