@@ -341,13 +341,13 @@ there only shows what the tree's repair must fix.
 
    * - E11
      - the same with eco/07 at 9664485 (lead registered from the live read of the bin above), 8 threads
-     - see ``release_e10.rst``
+     - stopped in the patch step: 1,790 new gates over the limit of 700 (1,264 of them a copy of the 64-way read)
+     - not reached
      -
      -
      -
-     -
-     -
-     -
+     - not run
+     - no database
 
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
 ``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8, E9), ``release_e10.rst`` (E10a, E10b, E11). B2 and M2 come from a CI run on a

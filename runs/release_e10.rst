@@ -61,5 +61,31 @@ registered sums before the advance (frame 782) failed every bench run and was no
 
 E11, at 9664485. eco/07 decides the lead while the accumulator reads the bin above, from its live lock flag and sum
 against the registered sum of the bin below, and registers it, so the phase adder starts from registers as in E8. The
-read sum carries a keep attribute, so that ABC leaves the read multiplexer whole beside the compare.
+read sum carries a keep attribute. The patch step stopped after 41 minutes with 1,790 new gates against its limit of
+700, 1,264 of them again the copy of the read multiplexer in the lead register's cone. The keep attribute gave the
+patched netlist a ``read_sum`` net, and the release's tree output (``_066909_`` for bit 0, driven by ``_148638_``,
+which the final database still holds) is a stand-in candidate, yet the compare's cone does not pass through that
+net: ABC copies the multiplexer's logic into the compare's fan-in. The care stand-ins for that register failed their
+proofs in all eight rounds.
+
+What the runs leave
+-------------------
+
+No layout of the current patches exists, so release 1.2 with the lead by the larger sum has no sign-off, no size
+figures against the goals and no project checks yet. The two working forms are known from these runs:
+
+* a lead register fed from the live read, whose cone the patch step cannot take from the release database as it
+  stands (E10a, E11); the patch step would need the read registers' data nets as fixed cut points of the patched
+  netlist, or synthesis would have to leave the compare's fan-in at the read net;
+* a compare of two registered sums inside the advance (E10b), which routes but misses setup at slow unless the
+  compare stays beside the adder rather than in front of it.
+
+``make signoff`` was not run. The release's own layout and sign-off stand as in R14 and E8.
+
+=============================  =========  =====================================================================
+Step (E11, 8 threads)          Time (s)   Outcome
+=============================  =========  =====================================================================
+synth                          177        the patched copy, 781-cycle frame
+patch                          2,471      stopped: 1,790 new gates over ``ECO1_MAX_GATES`` = 700
+=============================  =========  =====================================================================
 

@@ -20,9 +20,9 @@ no fixed-phase tones and a tone on or near a bin centre keeps its frequency.
 Its pair rule now gives a locked pair's lead to the bin with the larger sum,
 which keeps weak tones near a centre within 20 Hz from 60 LSB up, at the ports
 as in the model. That version of the release is **not yet laid out**: its
-first two layout runs stopped (E10a in the patch step, E10b on a setup miss
-of 2.6 ns in the repair step) and the third, E11, was still running at the
-end of the session (`runs/release_e10.rst`). The last completed layout of
+three layout runs stopped (E10a and E11 in the patch step, where the copy of
+the accumulator's read multiplexer went over the patch's size limit, and E10b
+on a setup miss of 2.6 ns in the repair step; `runs/release_e10.rst`). The last completed layout of
 release 1.2 is run E8 (`runs/release_e8.rst`), of the earlier pair rule
 (the upper bin leading from `fr = 768`): 647 cells added, 295 removed, 1,740
 nets rerouted, **SIGNOFF OPEN** with 30 checks passed and one item open, the
@@ -145,9 +145,8 @@ Closed in R7 (release 1.0), again in E3, E6 and R13 (release 1.1) and in E8
 
 Open, each with its figure in `signoff/pending` or below:
 
-- release 1.2 with the lead by the larger sum has no layout yet: E10a and
-  E10b stopped (`runs/release_e10.rst`) and E11 had not finished at the end of
-  the session, so its sign-off, its size goals against the plan (cells
+- release 1.2 with the lead by the larger sum has no layout yet: E10a, E10b
+  and E11 stopped (`runs/release_e10.rst`), so its sign-off, its size goals against the plan (cells
   added 670, removed 300, moved 0, nets rerouted 1,650), the project's checks
   on its layout, the hand-off views and the figures of the pin map, power and
   integration notes are still to come; those notes carry E8's figures;
