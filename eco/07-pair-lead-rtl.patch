@@ -1,8 +1,9 @@
 Release 1.2 RTL: a locked pair follows its stronger bin. While the target accumulator reads bin b + 1, its lock flag
 and its sum against the registered sum of bin b give the pair's lead, which is registered for the phase advance; bin
 b moves on from the read register to an advance register, so the phase advance follows the read by two steps
-instead of one. The read sum is kept as a net so that synthesis leaves the read multiplexer whole beside the compare.
-The read of the lock flag of the bin above from patch 04 is removed. The frame takes one cycle more.
+instead of one. The compare is a module of its own that synthesis keeps whole, so that it takes the read
+multiplexer's finished outputs instead of folding the multiplexer into its own logic. The read of the lock flag of
+the bin above from patch 04 is removed. The frame takes one cycle more.
 
 diff -ruN a/rtl/remap.sv b/rtl/remap.sv
 --- a/rtl/remap.sv
@@ -24,14 +25,7 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
    localparam logic [6:0] LAST_READ = FIRST_READ + 7'd60;
  
    logic       pass_active_reg;
-@@ -375,12 +375,12 @@
-   assign phase_write_issue = advancing_reg & (advance_bin_reg[1:0] == 2'd3);
- 
-   // TARGET ACCUMULATOR
--  logic [19:0] read_sum;
-+  // The read sum is kept as a net, so that synthesis cannot fold the read multiplexer into the compare below.
-+  (* keep *) logic [19:0] read_sum;
-   logic [9:0]  read_fraction;
+@@ -380,7 +380,6 @@
    logic        read_upper;
    logic        read_valid;
    logic        read_locked;
@@ -39,7 +33,7 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
    logic        bin0_signed;
  
    remap_accumulator u_accumulator (
-@@ -399,36 +399,49 @@
+@@ -399,36 +398,57 @@
      .read_upper    (read_upper),
      .read_valid    (read_valid),
      .read_locked   (read_locked),
@@ -66,7 +60,15 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
 +  logic        advance_upper_reg;
 +  logic        advance_valid_reg;
 +  logic        advance_locked_reg;
++  logic        above_leads;
 +  logic        above_leads_reg;        // the bin above is locked to this one and holds more
++
++  remap_lead u_lead (
++    .above_sum    (read_sum),
++    .above_locked (read_locked),
++    .sum          (read_sum_reg),
++    .above_leads  (above_leads)
++  );
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -93,11 +95,11 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
 +    advance_upper_reg <= read_upper_reg;
 +    advance_valid_reg <= read_valid_reg;
 +    advance_locked_reg <= read_locked_reg;
-+    above_leads_reg <= read_locked & (read_sum > read_sum_reg);
++    above_leads_reg <= above_leads;
    end
  
    // SYNTHESIS PHASE MEMORY
-@@ -495,9 +508,9 @@
+@@ -495,9 +515,9 @@
    // PHASE ADVANCE
    // A splat's frequency is rebuilt from its fraction and the bin it was written to. The upper
    // bin of a locked pair sits half a turn from the bin below, which was computed in the cycle before.
@@ -110,7 +112,7 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
    logic [15:0] frequency;
    logic [15:0] old_phase;
    logic [15:0] above_phase;
-@@ -507,8 +520,8 @@
+@@ -507,8 +527,8 @@
    logic [15:0] new_phase;
    logic [15:0] last_phase_reg;
  
@@ -121,7 +123,7 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
    assign old_phase = old_phase_word_reg[16*advance_bin_reg[1:0] +: 16];
  
    always_comb begin
-@@ -520,10 +533,10 @@
+@@ -520,10 +540,10 @@
      endcase
    end
  
@@ -134,7 +136,7 @@ diff -ruN a/rtl/remap.sv b/rtl/remap.sv
  
    always_ff @(posedge clk) begin
      if (advancing_reg) begin
-@@ -560,7 +573,7 @@
+@@ -560,7 +580,7 @@
  
    always_ff @(posedge clk) begin
      rot_tag_reg <= advance_bin_reg;
@@ -162,3 +164,22 @@ diff -ruN a/rtl/remap_accumulator.sv b/rtl/remap_accumulator.sv
 -                           | |(even_locked_reg[PAIRS-1:1] & even_valid_reg[PAIRS-1:1] & odd_select_reg[PAIRS-2:0]);
  
  endmodule
+diff -ruN a/rtl/remap_lead.sv b/rtl/remap_lead.sv
+--- a/rtl/remap_lead.sv
++++ b/rtl/remap_lead.sv
+@@ -0,0 +1,15 @@
++// Lead of a locked pair in the remap unit's synthesis pass: the upper bin leads where it is locked to the bin below
++// and its sum is the larger. Ties go to the lower bin.
++// The module is kept whole in synthesis, so that its inputs are the read multiplexer's finished outputs and the
++// compare is not folded into the multiplexer.
++(* keep_hierarchy *)
++module remap_lead (
++  input  logic [19:0] above_sum,       // M[b + 1]
++  input  logic        above_locked,    // L[b + 1]
++  input  logic [19:0] sum,             // M[b]
++  output logic        above_leads
++);
++
++  assign above_leads = above_locked & (above_sum > sum);
++
++endmodule

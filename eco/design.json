@@ -19,6 +19,7 @@
     "build/eco1/src/rtl/cordic.sv",
     "build/eco1/src/rtl/freq_est.sv",
     "build/eco1/src/rtl/remap_accumulator.sv",
+    "build/eco1/src/rtl/remap_lead.sv",
     "build/eco1/src/rtl/remap.sv",
     "build/eco1/src/rtl/ola.sv",
     "build/eco1/src/rtl/mbist.sv",

@@ -8,7 +8,8 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 release_results=$release/results/ihp-sg13g2/lowick_chip/base
 results=$work/flow/results/ihp-sg13g2/lowick_chip/eco1
 start=${ECO1_START:-$release_results/6_final.odb}
-netlist=$work/synth/results/ihp-sg13g2/lowick_chip/base/1_2_yosys.v
+synth_netlist=$work/synth/results/ihp-sg13g2/lowick_chip/base/1_2_yosys.v
+netlist=$work/synth/results/ihp-sg13g2/lowick_chip/base/1_2_yosys_flat.v
 mkdir -p "$work" "$results"
 times=$work/stage_times.txt
 
@@ -54,9 +55,19 @@ expect() {
 }
 
 # STAGES
+# Synthesis keeps the pair's lead compare (remap_lead) as a module of its own, so that the compare takes the read
+# multiplexer's outputs and the patch step finds them in the release. The patch step reads a flat netlist, so the
+# module is flattened into the top afterwards; yosys only inlines it and maps nothing.
 synth_stage() {
-  rm -f "$netlist"
-  make --no-print-directory ECO_WORK="$work" THREADS="$threads" eco1-synth && expect "$netlist"
+  rm -f "$synth_netlist" "$netlist"
+  make --no-print-directory ECO_WORK="$work" THREADS="$threads" eco1-synth && expect "$synth_netlist" &&
+    yosys -q -l "$work/eco1_flatten.log" -p "read_verilog $synth_netlist; hierarchy -top lowick_chip; \
+      setattr -mod -unset keep_hierarchy; flatten; hierarchy -top lowick_chip; write_verilog -noattr -nohex -nodec $netlist" &&
+    expect "$netlist" &&
+    if grep -q '^module' <(grep -v '^module lowick_chip(' "$netlist"); then
+      echo "eco1: $netlist holds more than the top module" >&2
+      false
+    fi
 }
 
 patch_stage() {
