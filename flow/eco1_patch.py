@@ -367,9 +367,62 @@ def care_match(root, net):
 banned = set()
 care_chosen = set()
 
+# A register whose proof fails twice takes no don't-care stand-ins in its cone from then on: with a read multiplexer
+# in the cone, its care sets on random assignments are degenerate, and new counterexamples do not converge.
+care_owner = {}
+care_failures = collections.Counter()
+care_barred = set()
+
+# A net that keeps its RTL name in both netlists, on its driver, through an assign or behind a buffer, is first
+# tried against the release net of that name. Random assignments cannot tell the wide OR of a one-hot read multiplexer from a constant 1
+# (64 terms, each true on a quarter of the assignments), so the first release net with the same random value is often
+# an unrelated one, which the proof then bans, and the multiplexer is copied whole. A named stand-in that a proof
+# finds unequal is banned apart from the others.
+named_chosen = set()
+named_banned = set()
+patched_names = collections.defaultdict(set)
+for name in list(patched.alias) + list(patched.driver):
+    root_net = through_buffers(patched.resolve(name))
+    if root_net != name:
+        patched_names[root_net].add(name)
+
+
+def named_stand_in(net):
+    """The release net of one of the net's names (its own, an assign's or a buffer's output), behind the buffers
+    that the flow removes, where its gate is in the database with the same function."""
+    for name in [net] + sorted(patched_names.get(net, ())):
+        if not name.startswith("_"):
+            found = release_stand_in(release.resolve(name))
+            if found is not None:
+                return found
+    return None
+
+
+def release_stand_in(net):
+    current = net
+    while True:
+        driver = release.driver.get(current)
+        if driver is None:
+            return None
+        cell, pin = driver
+        source = signatures.transparent_input(cell, pin)
+        if source is None:
+            break
+        current = cell.pins[source]
+    if is_leaf(cell, blocks) or cell.master in TIES:
+        return None
+    inst = block.findInst(escape(cell.name))
+    if inst is None or function_of(inst.getMaster().getName()) != function_of(cell.master):
+        return None
+    iterm = inst.findITerm(pin)
+    if iterm is None or iterm.getNet() is None:
+        return None
+    return current, iterm.getNet()
+
 
 def build_cones(use_care):
     care_chosen.clear()
+    named_chosen.clear()
     cone = []
     seen = set()
     db_nets = {}
@@ -384,18 +437,23 @@ def build_cones(use_care):
                 continue
             value = simulator.evaluate(patched, net, random_leaves, renamed, patched_values)
             match = None
+            named = None if net in named_banned else named_stand_in(net)
+            if named is not None and simulator.equal(release, named[0], {}, patched, net, renamed)[0]:
+                match = (named, False)
+                named_chosen.add(net)
             for inverted in (False, True):
-                if net in banned:
+                if match is not None or net in banned:
                     break
                 candidate = existing.get(value ^ full if inverted else value)
                 if candidate is not None and simulator.equal(release, candidate[0], {}, patched, net, renamed,
                                                              inverted=inverted)[0]:
                     match = (candidate, inverted)
                     break
-            if match is None and use_care and net != root and net not in banned:
+            if match is None and use_care and net != root and net not in banned and name not in care_barred:
                 match = care_match(root, net)
                 if match is not None:
                     care_chosen.add(net)
+                    care_owner[net] = name
             if match is not None:
                 (release_net, db_net), inverted = match
                 substitutes[net] = (release, release_net, {}, "release", inverted)
@@ -469,7 +527,8 @@ def ban_unequal(substitutes):
         second = miter.wire(other, other_net, names, tag, {})
         if not sat_equal(miter, first, f"~{second}" if inverted else second):
             found.append(net)
-    banned.update(found)
+    for net in found:
+        (named_banned if net in named_chosen else banned).add(net)
     return found
 
 
@@ -480,6 +539,8 @@ for attempt in range(8):
     if not failed:
         break
     unequal = ban_unequal({net: value for net, value in substitutes.items() if net not in care_chosen})
+    care_failures.update(failed)
+    care_barred.update(name for name in failed if care_failures[name] >= 2)
     if unequal:
         say(f"{len(unequal)} stand-ins differ from the nets they replace: " + " ".join(unequal[:20]))
     say(f"stand-ins not proved for {' '.join(failed)}; trying again with {len(counterexamples)} counterexamples")
@@ -511,8 +572,8 @@ say(f"{len(cone)} gates in the new cones, {len(db_nets)} nets of the cones taken
     + ", ".join(f"{count} {master}" for master, count in collections.Counter(c.master for c in cone).most_common()))
 # The owner register of target bin 0 updates on the accumulator's even-bank compare, which the release computes only
 # merged with don't-cares of its other readers, so its copy (about 420 gates of bank select and compare) is the bulk of
-# the patch. The pair's lead adds a 20-bit compare and a second phase adder (about 100 gates). A copy beyond this limit
-# stops the stage for a look.
+# the patch. The pair's lead adds a 20-bit compare (about 70 gates, remap_lead). A copy beyond this limit stops the
+# stage for a look.
 gate_limit = int(os.environ.get("ECO1_MAX_GATES", "700"))
 if len(cone) > gate_limit:
     fail(f"{len(cone)} new gates is more than ECO1_MAX_GATES={gate_limit}")
