@@ -349,7 +349,18 @@ there only shows what the tree's repair must fix.
      - not run
      - no database
 
+   * - E12
+     - the same with eco/07 at 89e738e (the compare kept as a module) and the patch step at 49019a0 (named
+       stand-ins), 8 threads
+     - stopped in the repair step's second pass: four upsized release buffers not legalised (DPL-0036)
+     - -4.003 before repair, -1.386 after the first pass (extracted)
+     - -134.463 before repair, -31.113 after the first pass
+     - +0.090 slow after the first pass
+     - 0 (route step)
+     - router 0 after the route step
+     - patch 659 gates copied, 748 cells added, 349 removed, 1,218 nets; no repaired database
+
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8, E9), ``release_e10.rst`` (E10a, E10b, E11). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8, E9), ``release_e10.rst`` (E10a, E10b, E11), ``release_e12.rst`` (E12). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

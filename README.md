@@ -20,9 +20,13 @@ no fixed-phase tones and a tone on or near a bin centre keeps its frequency.
 Its pair rule now gives a locked pair's lead to the bin with the larger sum,
 which keeps weak tones near a centre within 20 Hz from 60 LSB up, at the ports
 as in the model. That version of the release is **not yet laid out**: its
-three layout runs stopped (E10a and E11 in the patch step, where the copy of
-the accumulator's read multiplexer went over the patch's size limit, and E10b
-on a setup miss of 2.6 ns in the repair step; `runs/release_e10.rst`). The last completed layout of
+layout runs stopped (E10a and E11 in the patch step, where the copy of
+the accumulator's read multiplexer went over the patch's size limit, E10b
+on a setup miss of 2.6 ns in the repair step, `runs/release_e10.rst`; and E12,
+whose patch step now takes the read multiplexer from the release, in the
+repair step, with setup at slow at -1.386 ns after its first pass and four
+upsized buffers that its second pass could not legalise, `runs/release_e12.rst`).
+The last completed layout of
 release 1.2 is run E8 (`runs/release_e8.rst`), of the earlier pair rule
 (the upper bin leading from `fr = 768`): 647 cells added, 295 removed, 1,740
 nets rerouted, **SIGNOFF OPEN** with 30 checks passed and one item open, the
@@ -63,7 +67,7 @@ current patches. The run column names the source.
 | DC current density | technology LEF limits | within limits (`make check-current`) | E8 |
 | Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | E8 |
 | GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean | E8 |
-| ECO size (own goals) | cells added 670, removed 300, resized 40, moved 0, nets rerouted 1,650 (planned before E7 as 600, 300, 40, 0 and 1,500, with 70 cells and 150 nets for the lead by the larger sum planned before E10; reasons in `signoff/lowick_chip-eco1.toml`) | not measured for the current patches; E8, the earlier rule: 647, 295, 2, 2 and 1,740 (cells moved and nets rerouted over these goals); E10b's patch step alone: 697 added and 321 removed | E8, E10b |
+| ECO size (own goals) | cells added 670, removed 300, resized 40, moved 0, nets rerouted 1,650 (planned before E7 as 600, 300, 40, 0 and 1,500, with 70 cells and 150 nets for the lead by the larger sum planned before E10; reasons in `signoff/lowick_chip-eco1.toml`) | not measured for the current patches; E8, the earlier rule: 647, 295, 2, 2 and 1,740 (cells moved and nets rerouted over these goals); E12's patch step alone: 748 added and 349 removed, over the goals | E8, E12 |
 | Strict antenna deck | not part of sign-off | 0 markers (release 1.0: 44 markers on 10 gates) | E8's GDS |
 | Extra DRC rules | not part of sign-off | 8,501 markers, 7,168 of them Metal1 pin shapes off grid, 1,329 recommended pad rules, 4 inside the kit's SRAM decoder (listed); the same count for each rule on R7's GDS; not run on E8's | E6's GDS |
 
@@ -73,7 +77,8 @@ Runs are listed in `runs/README.rst`, each with its commit. R7's record is
 (R10, E1), `runs/release_r11.rst` (E2, E3, R11), `runs/release_r12.rst`
 (R12, the held-wire trials H1 to H5, E4), `runs/release_e6.rst` (E5, E6) and
 `runs/release_r13.rst` (R13, the extra DRC rules on E6's GDS). Release 1.2's
-runs are in `runs/release_e7.rst` (R14, E7) and `runs/release_e8.rst` (E8).
+runs are in `runs/release_e7.rst` (R14, E7), `runs/release_e8.rst` (E8),
+`runs/release_e10.rst` (E10a, E10b, E11) and `runs/release_e12.rst` (E12).
 
 ## RTL freeze
 
@@ -145,8 +150,9 @@ Closed in R7 (release 1.0), again in E3, E6 and R13 (release 1.1) and in E8
 
 Open, each with its figure in `signoff/pending` or below:
 
-- release 1.2 with the lead by the larger sum has no layout yet: E10a, E10b
-  and E11 stopped (`runs/release_e10.rst`), so its sign-off, its size goals against the plan (cells
+- release 1.2 with the lead by the larger sum has no layout yet: E10a, E10b,
+  E11 and E12 stopped (`runs/release_e10.rst`, `runs/release_e12.rst`), so its
+  sign-off, its size goals against the plan (cells
   added 670, removed 300, moved 0, nets rerouted 1,650), the project's checks
   on its layout, the hand-off views and the figures of the pin map, power and
   integration notes are still to come; those notes carry E8's figures;
@@ -244,6 +250,12 @@ What stands, and which run gave it:
   SIGNOFF OPEN with only the `routing` tool row open, `goals`, `frozen`,
   `equiv` and `rtl` passing, setup +0.154 ns, hold +0.023 ns, 60.00 mW; the
   project's checks pass except the clock report; hand-off views read back;
+- E12 (`runs/release_e12.rst`), `make eco1` of the lead by the larger sum on
+  R14's final database: the compare kept as a module in synthesis and the
+  patch step's named stand-ins bring the patch to 659 copied gates (748
+  cells added, 349 removed), routed with 0 violations; the repair step stopped
+  in its second pass (setup at slow -1.386 ns after the first, four upsized
+  buffers not legalised), so no repaired layout exists;
 - E7 (`runs/release_e7.rst`), the ECO's first run, stopped in the repair step
   on a crash of the router's antenna repair, whose cause E8 found and mended;
 - release 1.1's layout and records stand as they were: E6, the ECO of record
