@@ -85,3 +85,29 @@ The patch takes the release's decode net at its driver, a ``sg13g2_nor2_1``, ahe
 release's repair built for its own loads, and hangs the copied lane select's 29 loads on it (slew 1.96 ns, 1.55 ns
 of delay). With the fanout and slew of that net and of the adder's top bit (``eco1_263``, six loads) the path is
 about 2.1 ns worse than E8's before repair.
+
+E13: a buffer for the release nets that the patch loads, judged at placement
+----------------------------------------------------------------------------
+
+E13 ran ``make eco1 THREADS=8`` from the patch step with a scratch change of ``flow/eco1_patch.py`` that put a
+``sg13g2_buf_4`` beside the driver of each release net with four or more new loads and moved those loads behind it
+(14 nets, 762 cells added, 1,233 nets with changed pins). It was stopped in the route step, and the change was not
+committed, because its placement read worse than E12's. The figures below come from OpenSTA on each ECO's placed
+database (``eco1_2_place.odb``) at the slow corner with the platform's wire estimates (``estimate_parasitics
+-placement``, no extraction), the same script for each:
+
+=====================  ==============  ==============  ==========================================================
+Placed database        Setup WNS (ns)  Setup TNS (ns)  Worst path
+=====================  ==============  ==============  ==========================================================
+E8 (earlier rule)      -0.91           not read        lane decode ``_091535_`` (32 loads, 1.43 ns), phase adder
+E12                    -2.23           -55.5           the same decode (31 loads, 1.60 ns), phase adder
+E13                    -2.93           -84.3           ``above_leads_reg`` through the start select (an inverter
+                                                       with 22 loads, 1.09 ns), phase adder
+=====================  ==============  ==============  ==========================================================
+
+E8's placement read -0.91 ns and its extraction before repair -1.869 ns, from which the repair and timing steps
+reached +0.154 ns. E12's read -2.23 ns and -4.003 ns. The cells of the worst paths lie within about 100 um of each
+other in E8 and in E13 (the same region east of the read registers); the difference is in the stage delays of the
+copied adder, 0.2 to 0.35 ns a gate in E12 and E13 against 0.1 to 0.2 ns in E8, with about twice the load
+capacitance a stage. Where that load comes from, and a placement of the new cells that brings the figure near E8's,
+is the next step; the buffer alone moved the worst path to the start select and made it worse.
