@@ -125,6 +125,72 @@ if {$moved > 0} {
 }
 check_placement -verbose
 
+# SIZING OF THE NEW CELLS
+# Legalization takes the new cells 32 um from their start on average, and new flops up to 950 um where a row of logic
+# has no room, so the copied lane select, start select and phase adder reach their loads over longer wires than ABC
+# sized them for: setup at slow read -0.077 ns at the start places and -2.23 ns (E12) to -2.93 ns (E13) once legal,
+# against -0.91 ns in E8. The new cells alone are then upsized (and their input pins swapped) on the placement's
+# wire estimates, with every release cell held as it is, and legalized again with every other cell locked. Buffering
+# is left out, since it would change nets that release cells drive. In a scratch run on E13's placed database this
+# took the estimate from -2.93 ns to -0.04 ns with 37 cells upsized, and to -0.24 ns once legal again.
+set ::clock_tree_built 1
+read_sdc $::env(LOWICK_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set new_names [dict create]
+foreach cell $new_cells {
+  dict set new_names [$cell getName] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set instances_before [llength [$block getInsts]]
+estimate_parasitics -placement
+puts [format "eco1_place: setup at slow before sizing %.3f ns" [sta::worst_slack -max -scene slow]]
+repair_timing -setup -setup_margin 0.2 -sequence "sizeup,swap" -skip_buffering -skip_gate_cloning
+puts [format "eco1_place: setup at slow after sizing %.3f ns, before legalizing again" [sta::worst_slack -max -scene slow]]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+if {[llength [$block getInsts]] != $instances_before} {
+  error "eco1_place.tcl: the sizing of the new cells added or removed cells"
+}
+foreach {reach rows} {1 1 4 3 12 6} {
+  puts "eco1_place: [free_room $new_cells $reach $rows] decaps removed around the sized cells"
+  set kept [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $new_names [$inst getName]]} {
+      continue
+    }
+    dict set kept [$inst getName] [list $inst [$inst getPlacementStatus] [$inst getLocation]]
+    $inst setPlacementStatus LOCKED
+  }
+  set failed [catch {detailed_placement -max_displacement {1000 400}} message]
+  foreach {name entry} $kept {
+    [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+  }
+  if {!$failed} {
+    break
+  }
+  puts "eco1_place: detailed_placement after sizing failed ($message)"
+}
+if {$failed} {
+  error "eco1_place.tcl: the sized new cells found no legal places"
+}
+dict for {name entry} $kept {
+  lassign $entry inst status location
+  if {[$inst getLocation] ne $location} {
+    error "eco1_place.tcl: $name outside the change moved"
+  }
+}
+check_placement -verbose
+estimate_parasitics -placement
+puts [format "eco1_place: setup at slow after sizing, legal %.3f ns" [sta::worst_slack -max -scene slow]]
+
 set distances {}
 set total 0.0
 foreach cell $new_cells {
