@@ -111,3 +111,30 @@ other in E8 and in E13 (the same region east of the read registers); the differe
 copied adder, 0.2 to 0.35 ns a gate in E12 and E13 against 0.1 to 0.2 ns in E8, with about twice the load
 capacitance a stage. Where that load comes from, and a placement of the new cells that brings the figure near E8's,
 is the next step; the buffer alone moved the worst path to the start select and made it worse.
+
+E14: the new cells sized at placement
+-------------------------------------
+
+The place step of E12 and E13 legalized the new cells 32 um from their start places on average, and new flops up
+to 950 um where a row of logic had no room. At the start places the flow's estimate read -0.077 ns at slow; once
+legal it read -2.88 ns (E14's patch) to -3.72 ns (E13's). The copied cones drive those longer wires with the drive
+strengths that ABC chose for the netlist as a whole. ``flow/eco1_place.tcl`` (bc20d62) now upsizes the new cells
+alone after legalization (``repair_timing -sequence "sizeup,swap"`` without buffering, every release cell
+do-not-touch), then legalizes them again with every other cell locked.
+
+E14 ran ``make eco1 THREADS=8`` from the patch step at bc20d62 (the patched copy's synthesis kept from E12). Its
+patch step gave E12's result (659 gates copied, 748 cells added, 349 removed, 1,218 nets). The place step upsized 61
+new cells, and the flow's estimate went from -2.877 ns to -1.175 ns, then -1.332 ns once legal. On the same
+scratch OpenSTA script as above (nominal wire estimates):
+
+=====================  ==============  ==========================================================================
+Placed database        Setup WNS (ns)  Worst path
+=====================  ==============  ==========================================================================
+E8 (earlier rule)      -0.91           lane decode (32 loads), phase adder
+E12                    -2.23           lane decode (31 loads), phase adder
+E14                    -0.84           lane decode (a release ``sg13g2_nor2_1``, held), phase adder; from
+                                       ``above_leads_reg`` -0.69
+=====================  ==============  ==========================================================================
+
+A scratch place step on E13's patch, with both E13's buffers for release nets and the sizing, read -0.510 ns in
+the flow's estimate, so the buffers on release nets would take a further 0.8 ns there; they are not in the tree.
