@@ -138,3 +138,22 @@ E14                    -0.84           lane decode (a release ``sg13g2_nor2_1``,
 
 A scratch place step on E13's patch, with both E13's buffers for release nets and the sizing, read -0.510 ns in
 the flow's estimate, so the buffers on release nets would take a further 0.8 ns there; they are not in the tree.
+
+E14's route step took 2,371 s with 0 router violations. The repair step's extraction before repair read setup at
+slow of -2.319 ns (TNS -56.200 ns; E12 -4.003 ns, E8 -1.869 ns) and hold +0.083 ns at slow and +0.072 ns at fast.
+Its worst path still starts at the release's lane decode, which the place step holds as it is:
+
+::
+
+     9    0.052    0.341    0.554    4.285 ^ u_core.u_remap.advance_bin_reg[0]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     2    0.006    0.097    0.153    4.438 v _091533_/Y (sg13g2_inv_1)
+    29    0.167    2.113    1.661    6.099 ^ _091535_/Y (sg13g2_nor2_1)
+     1    0.018    0.566    0.784    6.882 v eco1_167/Y (sg13g2_a22oi_1)
+     ...                                       (lane select and phase adder, 26 gates, most now of size 2)
+     6    0.102    0.511    0.542   12.856 v eco1_263/Y (sg13g2_nand2_2)
+     1    0.034    0.545    0.617   13.477 ^ eco1_435/Y (sg13g2_a21oi_1)
+                                    -2.319   slack (VIOLATED)
+
+The decode's 1.66 ns and the 0.78 ns of the next gate under its 2.1 ns slew are what a buffer would remove, which
+is why the patch step now puts new loads of four or more on a taken net behind a buffer (01fed20, after E14
+started).
