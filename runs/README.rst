@@ -371,7 +371,27 @@ there only shows what the tree's repair must fix.
      - not run
      - patch 762 cells added, 1,233 nets; no database kept
 
+   * - E14
+     - E12's patch with the place step sizing the new cells (bc20d62), 8 threads
+     - stopped in the repair step when the session ended
+     - -0.84 at placement (wire estimates); -2.319 before repair (extracted)
+     - -56.200 before repair
+     - +0.083 slow before repair
+     - 0 (route step)
+     - router 0 after the route step
+     - patch 748 cells added, 349 removed; place step upsized 61 new cells
+
+   * - E15
+     - the patch step's buffers on taken nets and the place step's sizing (01fed20), 8 threads
+     - stopped in the route step when the session ended
+     - -0.04 at placement (wire estimates); the place step's own estimate -0.510
+     -
+     -
+     - not finished
+     - not run
+     - patch 762 cells added, 349 removed, 14 buffers on taken nets; place step upsized 47 new cells
+
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8, E9), ``release_e10.rst`` (E10a, E10b, E11), ``release_e12.rst`` (E12, E13). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8, E9), ``release_e10.rst`` (E10a, E10b, E11), ``release_e12.rst`` (E12 to E15). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

@@ -157,3 +157,24 @@ Its worst path still starts at the release's lane decode, which the place step h
 The decode's 1.66 ns and the 0.78 ns of the next gate under its 2.1 ns slew are what a buffer would remove, which
 is why the patch step now puts new loads of four or more on a taken net behind a buffer (01fed20, after E14
 started).
+
+E15: buffers on taken nets and the sizing together
+--------------------------------------------------
+
+E15 is ``make eco1 THREADS=8`` from the patch step at 01fed20 in its own folder (``ECO_WORK=build/eco1_e15``, the
+synthesis copied from E12's). The patch step put 14 nets behind a new buffer (762 cells added, 349 removed), and the
+place step read -3.724 ns before sizing, -0.514 ns after upsizing 47 new cells and -0.510 ns once legal, the
+figures of the scratch place step on E13's patch. On the scratch OpenSTA script of the tables above its placement
+reads -0.04 ns at slow (from ``above_leads_reg``; from ``advance_bin_reg`` +0.05 ns), against E8's -0.91 ns and
+E14's -0.84 ns. E15 was in its route step, and E14 in its repair step, when the session that ran them ended, so
+neither has a repaired or signed-off layout.
+
+=====================  ==============  ==========================================================================
+Placed database        Setup WNS (ns)  Worst path
+=====================  ==============  ==========================================================================
+E8 (earlier rule)      -0.91           lane decode (32 loads), phase adder
+E12                    -2.23           lane decode (31 loads), phase adder
+E13                    -2.93           ``above_leads_reg`` through the start select, phase adder
+E14                    -0.84           lane decode (held), phase adder
+E15                    -0.04           ``above_leads_reg`` through the start select, phase adder
+=====================  ==============  ==========================================================================

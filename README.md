@@ -25,7 +25,11 @@ the accumulator's read multiplexer went over the patch's size limit, E10b
 on a setup miss of 2.6 ns in the repair step, `runs/release_e10.rst`; and E12,
 whose patch step now takes the read multiplexer from the release, in the
 repair step, with setup at slow at -1.386 ns after its first pass and four
-upsized buffers that its second pass could not legalise, `runs/release_e12.rst`).
+upsized buffers that its second pass could not legalise; E14, whose place
+step also sizes the new cells, and E15, whose patch step also buffers the
+nets that it loads, were stopped in their repair and route steps when the
+session that ran them ended, E15 with its placement at -0.04 ns at slow
+against E8's -0.91 ns on one estimate; `runs/release_e12.rst`).
 The last completed layout of
 release 1.2 is run E8 (`runs/release_e8.rst`), of the earlier pair rule
 (the upper bin leading from `fr = 768`): 647 cells added, 295 removed, 1,740
@@ -151,7 +155,8 @@ Closed in R7 (release 1.0), again in E3, E6 and R13 (release 1.1) and in E8
 Open, each with its figure in `signoff/pending` or below:
 
 - release 1.2 with the lead by the larger sum has no layout yet: E10a, E10b,
-  E11 and E12 stopped (`runs/release_e10.rst`, `runs/release_e12.rst`), so its
+  E11 and E12 to E15 stopped (`runs/release_e10.rst`,
+  `runs/release_e12.rst`), so its
   sign-off, its size goals against the plan (cells
   added 670, removed 300, moved 0, nets rerouted 1,650), the project's checks
   on its layout, the hand-off views and the figures of the pin map, power and
@@ -255,7 +260,12 @@ What stands, and which run gave it:
   patch step's named stand-ins bring the patch to 659 copied gates (748
   cells added, 349 removed), routed with 0 violations; the repair step stopped
   in its second pass (setup at slow -1.386 ns after the first, four upsized
-  buffers not legalised), so no repaired layout exists;
+  buffers not legalised), so no repaired layout exists; E14 added the place
+  step's sizing of the new cells (placement at -0.84 ns against E8's -0.91 ns
+  on one estimate, -2.319 ns before repair against E8's -1.869 ns) and was
+  stopped in its repair step; E15, at the current flow scripts (01fed20), also
+  buffers the nets that the patch loads and placed at -0.04 ns on the same
+  estimate, and was stopped in its route step;
 - E7 (`runs/release_e7.rst`), the ECO's first run, stopped in the repair step
   on a crash of the router's antenna repair, whose cause E8 found and mended;
 - release 1.1's layout and records stand as they were: E6, the ECO of record
