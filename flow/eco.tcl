@@ -100,6 +100,41 @@ proc net_signatures {block} {
   return $signatures
 }
 
+# HELD CELLS
+# Release 1.2's ECO names the patch's new cells in ECO_HOLD_CELLS. Its repair then holds every other cell as the
+# release placed and sized it, so that only the new cells and the buffers that repair adds change: a release cell
+# that is upsized in a full row has to move, and the ECO's size goals allow no moved cell.
+set held_names {}
+if {[info exists ::env(ECO_HOLD_CELLS)]} {
+  set file [open $::env(ECO_HOLD_CELLS)]
+  set new_names [dict create]
+  foreach name [split [string trim [read $file]] "\n"] {
+    if {[$block findInst $name] eq "NULL"} {
+      error "eco.tcl: new cell $name of ECO_HOLD_CELLS is not in the database"
+    }
+    dict set new_names $name 1
+  }
+  close $file
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_names [$inst getName]] && ![$inst isDoNotTouch]} {
+      lappend held_names [$inst getName]
+    }
+  }
+  puts "eco: [llength $held_names] cells of the release held in repair, [dict size $new_names] new cells free"
+}
+
+proc hold_cells {names on} {
+  set count 0
+  foreach name $names {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch $on
+      incr count
+    }
+  }
+  return $count
+}
+
 # PASSES
 # A pass repairs on extracted wires, routes the changed nets and extracts again. Nets that a pass creates have no
 # extracted wires while it repairs, and its antenna repair lengthens and loads others, so a net can come out of a
@@ -325,6 +360,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts "eco: [buffer_drivers [slow_nets] slow_net_buffer_p$pass] slow nets got a buffer beside their driver"
   stamp "slow nets"
 
+  if {[llength $held_names] > 0} {
+    puts "eco: [hold_cells $held_names 1] cells held"
+  }
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -verbose
   stamp "repair_timing setup"
 
@@ -339,6 +377,19 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   if {$hold_net_buffers > 0} {
     repair_timing -hold -hold_margin 0.06 -max_passes 200 -verbose
     stamp "repair_timing hold again"
+  }
+  if {[llength $held_names] > 0} {
+    hold_cells $held_names 0
+    set changed 0
+    foreach name $held_names {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr changed
+      }
+    }
+    if {$changed > 0} {
+      error "eco.tcl: repair changed $changed held cells of the release"
+    }
   }
 
   # LEGALIZATION

@@ -101,12 +101,14 @@ route_stage() {
     expect "$results/eco1_3_route.odb"
 }
 
-# The release's own repair on extracted wires, run on the routed patch as on the release's routed database.
+# The release's own repair on extracted wires, run on the routed patch as on the release's routed database, with the
+# release's cells held (ECO_HOLD_CELLS names the patch's new cells, which repair may change).
 repair_stage() {
   rm -f "$results/5_route.odb"
   cp "$results/eco1_3_route.odb" "$results/5_route.odb"
   touch -d '1 minute ago' "$results/5_route.odb"
-  orfs run RUN_SCRIPT="$PWD/flow/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco &&
+  expect "$results/eco1_patch_cells.txt" &&
+  ECO_HOLD_CELLS="$PWD/$results/eco1_patch_cells.txt" orfs run RUN_SCRIPT="$PWD/flow/eco.tcl" RUN_LOG_NAME_STEM=5_4_eco &&
     [ "$results/5_route.odb" -nt "$results/eco1_3_route.odb" ] &&
     cp "$results/5_route.odb" "$results/eco1_4_repair.odb"
 }
