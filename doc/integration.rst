@@ -44,8 +44,9 @@ The supply pads are these:
 
 The current that each supply pad carries, the grid and the drop are in the power note (Power and supply). In
 run R7 the chip used 60.2 mW at the typical corner with the workload's activity, and the static drop was 0.38%
-on ``VDD`` and 0.25% on ``VSS``. Releases 1.1 (run E6) and 1.2 (run E8) use 60.0 mW, with the same drops to two
-places.
+on ``VDD`` and 0.25% on ``VSS``. Release 1.1 (run E6) uses 60.0 mW, and so does run E8, release 1.2 with the earlier pair rule (the upper bin leading from ``fr = 768``, rebuilt at commit a9f97dc), with the same drops to
+two places. Release 1.2 with the current pair rule, the lead by the larger sum, has no finished layout yet, so the
+release 1.2 figures in this note are E8's.
 
 The inputs are timed with the drive of an ``sg13g2_buf_4`` and every output into 10 pF. That load is above the
 output pad's Liberty limit but inside its delay tables, as the Package pin map explains in its section Output
@@ -192,7 +193,7 @@ derates delays by 5%. Minimum budgets are 0 ns throughout.
      - zero budget, the ports carry nothing outside ``shift``
 
 In run R7 every budget was met at every corner and in every mode, and so it was in release 1.1's runs E3 and E6
-and in release 1.2's run E8 (the pin map's tables are E8's).
+and in run E8 of release 1.2 with the earlier pair rule (the pin map's tables are E8's).
 
 Test mode and scan
 ------------------
@@ -408,7 +409,7 @@ The views of run R7 took 223 s on two threads, and the read-back gave these figu
 
 The ``func`` slacks equal those of the R7 sign-off run.
 
-Release 1.2's views come from run E8's final database and sign-off output (``make eco1-handoff`` into
+Release 1.2's views come from the final database and sign-off output of run E8, of the earlier pair rule, (``make eco1-handoff`` into
 ``build/handoff-1.2``, 189 s). The read-back found 69,063 cells in the netlist and 188,793 in the power netlist,
 188,749 of them on ``VDD`` and on ``VSS``, as in the layout; ``func`` setup +0.154, +3.326 and +5.044 ns and hold
 +0.083, +0.083 and +0.072 ns at slow, typical and fast; ``shift`` at slow setup +1.388 ns and hold +0.083 ns. The
@@ -433,7 +434,9 @@ which is a fault of the check. Setup and hold are met in every mode at every cor
   model, in the RTL patch and in the layout (runs E6 and E8).
 - In releases 1.0 and 1.1, tones on a bin centre leave off frequency (5,000 Hz at amplitude 6,000 comes out at
   4,874 Hz through an identity table in release 1.1's model). Release 1.2's pair rule keeps them within 0.5 Hz in
-  the model and within 0.1 Hz at the ports (``centred_tones``), and its layout is run E8.
+  the model and within 0.1 Hz at the ports (``centred_tones``). Run E8 laid out the earlier pair rule, which moves
+  tones of 60 to 80 LSB near a bin centre by 20 to 90 Hz; the current rule, the lead by the larger sum, has no
+  finished layout yet.
 - The kit's extra DRC rules mark 7,168 Metal1 pin shapes off the 5 nm grid inside the kit's SRAM layouts, 1,329
   places against recommended pad rules (exit length, TopVia2 under the pad, pad to Activ space) and 4 Metal2 end-cap
   enclosures inside the kit's 2-port SRAM row decoder, on release 1.0's GDS (R7) and, with the same count for each

@@ -14,8 +14,10 @@ Releases 1.1 and 1.2
 --------------------
 
 Release 1.1 (the floor rule, an ECO of 140 cells on release 1.0's layout) was measured in run E6, and release 1.2
-(the floor rule and the pair rule, an ECO of about 660 cells) in run E8, in the same way (``scripts/power_report.py``
-on each run's full sign-off output). Their figures differ from R7's by under 0.5%, so the tables below keep R7's.
+(the floor rule and the earlier pair rule, with the upper bin leading from ``fr = 768``, an ECO of about 660 cells)
+in run E8, rebuilt at commit a9f97dc, in the same way (``scripts/power_report.py``
+on each run's full sign-off output). Release 1.2 with the current pair rule, the lead by the larger sum, has no finished layout yet. Their figures
+differ from R7's by under 0.5%, so the tables below keep R7's.
 The changes:
 
 .. list-table:: Release 1.0 (R7, again in R10) against release 1.1 (E6) and release 1.2 (E8)

@@ -223,7 +223,7 @@ def span(values, digits):
     return "%.*f to %.*f" % (digits, low, digits, high)
 
 
-def timing_section(folder, run, pads):
+def timing_section(folder, run, pads, run_note=None):
     signals = [pad["signal"] for pad in pads]
     sessions = read_timing(folder, signals)
     lines = [TIMING_TITLE, "-" * len(TIMING_TITLE), ""]
@@ -237,7 +237,7 @@ def timing_section(folder, run, pads):
         "minimum budget, and no check means that the constraints leave the port without one (the reset and the "
         "crossings). Where the constraints bound a port (``set_max_delay``) instead of budgeting it, the bound "
         "stands in place of the clock edge. Inputs are driven by ``sg13g2_buf_4``, outputs load 10 pF, and times "
-        "are in ns." % run)
+        "are in ns." % (run + (", " + run_note if run_note else "")))
 
     output = {role: output_pads(sessions, role) for role in ROLES}
     limits = {role: sessions[("func", role)]["limits"] for role in ROLES}
@@ -308,6 +308,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--timing", help="folder of the port reports that scripts/pinmap_timing.py wrote")
     parser.add_argument("--run", help="the run that the port reports come from, such as R4")
+    parser.add_argument("--run-note", help="what the run laid out, put after its name where the timing section first names it")
     parser.add_argument("--output", default=str(root / "doc" / "pinmap.rst"))
     args = parser.parse_args()
     if bool(args.timing) != bool(args.run):
@@ -337,7 +338,7 @@ def main():
     signals = [row for row in rows if row["signal"] not in SUPPLIES]
     if args.timing:
         try:
-            lines += timing_section(args.timing, args.run, signals)
+            lines += timing_section(args.timing, args.run, signals, args.run_note)
         except (ReportError, OSError) as error:
             print(f"FAIL pin map: {error}")
             return 1

@@ -145,8 +145,7 @@ Closed in R7 (release 1.0), again in E3, E6 and R13 (release 1.1) and in E8
   argued in `runs/mutants_m4.rst`), and coverage in CI;
 - setup and hold in every mode at every corner on sign-off's extraction, slew,
   capacitance, fanout and clock slew; the ECO steps route clean and their
-  extraction equals sign-off's (E8: +0.154 ns at slow in both); release
-  1.2's own size goals, revised after E7 and E8 with their reasons;
+  extraction equals sign-off's (E8: +0.154 ns at slow in both);
 - the SRAM clock leads, IR drop, current density, DRC with density, LVS,
   antennas (the strict deck too, in E3, E6 and E8), the keep-out, floorplan,
   four-state reset, scan shift on four chains, the pin map, and the hand-off
