@@ -101,9 +101,12 @@ proc net_signatures {block} {
 }
 
 # HELD CELLS
-# Release 1.2's ECO names the patch's new cells in ECO_HOLD_CELLS. Its repair then holds every other cell as the
+# Release 1.2's ECO names the patch's new cells in ECO_HOLD_CELLS. Setup repair then holds every other cell as the
 # release placed and sized it, so that only the new cells and the buffers that repair adds change: a release cell
-# that is upsized in a full row has to move, and the ECO's size goals allow no moved cell.
+# that is upsized in a full row has to move, and the ECO's size goals allow no moved cell. repair_design and hold
+# repair stop on a held cell when they buffer its net (RSZ-3006 on a held load, RSZ-3009 on a held driver), so they
+# run with every cell free: the release cells that repair_design resizes are listed, and the pass stops if setup or
+# hold repair changed the master of a release cell.
 set held_names {}
 if {[info exists ::env(ECO_HOLD_CELLS)]} {
   set file [open $::env(ECO_HOLD_CELLS)]
@@ -133,6 +136,17 @@ proc hold_cells {names on} {
     }
   }
   return $count
+}
+
+# Runs one repair command with the held cells do-not-touch.
+proc held {args} {
+  if {[llength $::held_names] == 0} {
+    return [uplevel 1 $args]
+  }
+  puts "eco: [hold_cells $::held_names 1] cells held for [lindex $args 0]"
+  set failed [catch {uplevel 1 $args} result options]
+  hold_cells $::held_names 0
+  return -options $options $result
 }
 
 # PASSES
@@ -298,6 +312,21 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   stamp repair_design
+  set design_masters [dict create]
+  if {[llength $held_names] > 0} {
+    set resized_by_design {}
+    foreach name $held_names {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} {
+        set master [[$inst getMaster] getName]
+        dict set design_masters $name $master
+        if {[dict get $masters $name] ne $master} {
+          lappend resized_by_design "$name [dict get $masters $name] $master"
+        }
+      }
+    }
+    puts "eco: repair_design resized [llength $resized_by_design] cells of the release: $resized_by_design"
+  }
 
   # SLOW NETS
   # repair_design leaves a net alone when its Steiner tree crosses an SRAM, where no buffer can go, and hold repair
@@ -360,10 +389,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   puts "eco: [buffer_drivers [slow_nets] slow_net_buffer_p$pass] slow nets got a buffer beside their driver"
   stamp "slow nets"
 
-  if {[llength $held_names] > 0} {
-    puts "eco: [hold_cells $held_names 1] cells held"
-  }
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -verbose
+  held repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -verbose
   stamp "repair_timing setup"
 
   # The hold margin covers the wires that the new buffers get from the router.
@@ -379,16 +405,15 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     stamp "repair_timing hold again"
   }
   if {[llength $held_names] > 0} {
-    hold_cells $held_names 0
     set changed 0
     foreach name $held_names {
       set inst [$block findInst $name]
-      if {$inst ne "NULL" && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      if {$inst ne "NULL" && [dict get $design_masters $name] ne [[$inst getMaster] getName]} {
         incr changed
       }
     }
     if {$changed > 0} {
-      error "eco.tcl: repair changed $changed held cells of the release"
+      error "eco.tcl: setup or hold repair changed $changed held cells of the release"
     }
   }
 
