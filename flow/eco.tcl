@@ -144,7 +144,7 @@ proc held {args} {
     return [uplevel 1 $args]
   }
   puts "eco: [hold_cells $::held_names 1] cells held for [lindex $args 0]"
-  set failed [catch {uplevel 1 $args} result options]
+  catch {uplevel 1 $args} result options
   hold_cells $::held_names 0
   return -options $options $result
 }

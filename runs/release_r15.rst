@@ -22,7 +22,20 @@ placement                      567          334          pass
 clock tree                     550          281          pass
 route                          7,163        3,347        pass; ``5_route.odb`` 098ca644bac8c5e268eccfd5bf8fab78,
                                                          R10's sum before the repair on extracted wires
+ECO (release 1.0's)            7,867        3,584        pass; setup at slow -0.401 ns before, +0.170 ns after
+                                                         pass 1 (71 cells added, 4 resized), +0.227 ns after
+                                                         pass 2 (13 added), on its own extraction
+GDS                            1,557        981          pass; ``6_final.odb`` 4e3fd01efa151c0e431fb066777ff7d0,
+                                                         R10's sum
 =============================  ===========  ===========  ==========================================================
+
+The release's layout took 18,108 s (5.0 hours) and its final database is R10's byte for byte. At 03:25 UTC the
+release's sign-off and checks and release 1.2's ``make eco1`` started side by side. The ECO's synthesis took
+356 s, and by 04:02 its patch step's log gave E15's figures again: 659 gates in the new cones, 14 nets with four or
+more new loads behind a new buffer, 349 cells removed and 11 antenna diodes. That was the last record of R15 in
+this file: its sign-off, its checks and the ECO's later steps were still running. c197324's repair holds the
+release's cells in hold repair too, which the scratch run below showed to stop on ``RSZ-3009``, so R15's ECO is
+not expected to pass its repair step; its routed database is where a repair at the later flow can start.
 
 At this rate ``make signoff`` takes about 10 hours end to end (the release's layout about 4.7 hours, ``make eco1``
 about 4.4 hours, the ECO's sign-off and checks about 1.2 hours), which is longer than the 8 hours that one working

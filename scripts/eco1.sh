@@ -102,7 +102,7 @@ route_stage() {
 }
 
 # The release's own repair on extracted wires, run on the routed patch as on the release's routed database, with the
-# release's cells held (ECO_HOLD_CELLS names the patch's new cells, which repair may change).
+# release's cells held in setup repair (ECO_HOLD_CELLS names the patch's new cells, which repair may change).
 repair_stage() {
   rm -f "$results/5_route.odb"
   cp "$results/eco1_3_route.odb" "$results/5_route.odb"

@@ -27,9 +27,11 @@ whose patch step now takes the read multiplexer from the release, in the
 repair step, with setup at slow at -1.386 ns after its first pass and four
 upsized buffers that its second pass could not legalise; E14, whose place
 step also sizes the new cells, and E15, whose patch step also buffers the
-nets that it loads, were stopped in their repair and route steps when the
-session that ran them ended, E15 with its placement at -0.04 ns at slow
-against E8's -0.91 ns on one estimate; `runs/release_e12.rst`).
+nets that it loads, were stopped in their repair and route steps, E15 with
+its placement at -0.04 ns at slow against E8's -0.91 ns on one estimate;
+`runs/release_e12.rst`; R15, `make signoff` from a clean clone of c197324 on
+a machine that runs the flow at half R13's speed, rebuilt the release and was
+in release 1.2's layout at the last record, `runs/release_r15.rst`).
 The last completed layout of
 release 1.2 is run E8 (`runs/release_e8.rst`), of the earlier pair rule
 (the upper bin leading from `fr = 768`): 647 cells added, 295 removed, 1,740
@@ -71,7 +73,7 @@ current patches. The run column names the source.
 | DC current density | technology LEF limits | within limits (`make check-current`) | E8 |
 | Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | E8 |
 | GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean | E8 |
-| ECO size (own goals) | cells added 670, removed 300, resized 40, moved 0, nets rerouted 1,650 (planned before E7 as 600, 300, 40, 0 and 1,500, with 70 cells and 150 nets for the lead by the larger sum planned before E10; reasons in `signoff/lowick_chip-eco1.toml`) | not measured for the current patches; E8, the earlier rule: 647, 295, 2, 2 and 1,740 (cells moved and nets rerouted over these goals); E12's patch step alone: 748 added and 349 removed, over the goals | E8, E12 |
+| ECO size (own goals) | cells added 670, removed 300, resized 40, moved 0, nets rerouted 1,650 (planned before E7 as 600, 300, 40, 0 and 1,500, with 70 cells and 150 nets for the lead by the larger sum planned before E10; reasons in `signoff/lowick_chip-eco1.toml`) | not measured for the current patches; E8, the earlier rule: 647, 295, 2, 2 and 1,740 (cells moved and nets rerouted over these goals); E15's patch step alone: 762 added, 349 removed and 1,233 nets with changed pins, so cells added, cells removed and nets rerouted stand in `signoff/pending` | E8, E15 |
 | Strict antenna deck | not part of sign-off | 0 markers (release 1.0: 44 markers on 10 gates) | E8's GDS |
 | Extra DRC rules | not part of sign-off | 8,501 markers, 7,168 of them Metal1 pin shapes off grid, 1,329 recommended pad rules, 4 inside the kit's SRAM decoder (listed); the same count for each rule on R7's GDS; not run on E8's | E6's GDS |
 
@@ -103,7 +105,7 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks of release 1.0's and release 1.2's vectors, pin map check, `signoff run ... --only lock,design,bench,mutants,coverage`, release 1.2's `--only lock,design,bench`, the flow through placement with its floorplan check, the four-state reset check and `signoff run --early` on the placed database |
-| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt`; the release's sign-off and checks run beside release 1.2's `make eco1`, which is followed by its sign-off (`lowick_chip-eco1`) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv`. About 4.7 hours on 8 threads, estimated from R13's and E8's step times (the release's layout 2.4 hours, `make eco1` 2.0 hours, the ECO's sign-off and checks 0.6 hours); not yet run in this order |
+| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt`; the release's sign-off and checks run beside release 1.2's `make eco1`, which is followed by its sign-off (`lowick_chip-eco1`) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv`. About 4.7 hours on 8 threads on the machine of R13 and E8 (the release's layout 2.4 hours, `make eco1` 2.0 hours, the ECO's sign-off and checks 0.6 hours), estimated from their step times; on the 2.0 GHz machine of R15 each stage takes about twice as long, about 10 hours in all; not yet run to its end in this order |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | flow stages, each saving its database in `build/flow` |
 | `make eco-tree`, `eco-model-check`, `eco-bench` | release 1.2's patched copy in `build/eco1/src`, the model's checks with its vectors, and its bench |
 | `make eco1` | release 1.2's ECO on the release's final database (synthesis of the patched copy, patch, placement of new cells, routing of changed nets, repair, timing, finish), each step's time in `build/eco1/stage_times.txt` |
@@ -162,7 +164,14 @@ Open, each with its figure in `signoff/pending` or below:
   integration notes are still to come; those notes carry E8's figures;
 - `make signoff` from a clean checkout of one commit has not yet rebuilt
   release 1.2; E8 ran step by step, and E9 repeated every E8 database from
-  one commit in `make eco1` alone (`runs/release_e8.rst`);
+  one commit in `make eco1` alone (`runs/release_e8.rst`). R15, from a clean
+  clone of c197324, rebuilt release 1.0's final database byte for byte in 5.0
+  hours on a machine at half R13's speed and went on into release 1.2's
+  layout (`runs/release_r15.rst`); at that speed the whole run takes about 10
+  hours. c197324's ECO repair also holds the release's cells in hold repair,
+  which a scratch run showed to stop on `RSZ-3009`, so R15's ECO is not
+  expected to pass its repair step; the flow now holds them in setup repair
+  alone;
 - sign-off's `routing` check counts the 28 bond pads on TopMetal2 as signal
   nets above Metal5 (a `tool:` row, seen again with signoff 1.6d in R7, R10,
   E3, R13, R14 and E8); no signal wire lies above Metal5, which the project's floorplan
