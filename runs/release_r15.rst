@@ -37,9 +37,9 @@ this file: its sign-off, its checks and the ECO's later steps were still running
 release's cells in hold repair too, which the scratch run below showed to stop on ``RSZ-3009``, so R15's ECO is
 not expected to pass its repair step; its routed database is where a repair at the later flow can start.
 
-At this rate ``make signoff`` takes about 10 hours end to end (the release's layout about 4.7 hours, ``make eco1``
-about 4.4 hours, the ECO's sign-off and checks about 1.2 hours), which is longer than the 8 hours that one working
-session on this machine lasts.
+At this rate ``make signoff`` takes about 10 hours end to end (the release's layout about 5 hours, ``make eco1``
+about 4.4 hours, the ECO's sign-off and checks about 1.2 hours, the last two estimated from E12's and E8's step
+times).
 
 The ECO's setup repair holds the release's cells
 ------------------------------------------------
