@@ -140,6 +140,11 @@ TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 check-keepout:
 	python3 scripts/check_keepout.py $(FLOW_RESULTS)/lowick_chip.gds $(OUTLINE)
 
+# TM2.bR on the final GDS, as the kit's rule states it, after the check has failed on a case that breaks it.
+.PHONY: check-tm2-space
+check-tm2-space:
+	python3 scripts/check_tm2_space.py $(FLOW_RESULTS)/lowick_chip.gds --cases $(FLOW_REPORTS)/tm2_space_cases
+
 check-keepout-self-test:
 	python3 scripts/check_keepout.py $(FLOW_RESULTS)/lowick_chip.gds $(OUTLINE) \
 	  --self-test $(FLOW_REPORTS)/keepout_self_test
@@ -246,10 +251,12 @@ eco1-antenna-strict:
 	$(MAKE) --no-print-directory antenna-strict antenna-trace FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS)
 
 # CHECKS BEYOND SIGN-OFF
-# The kit's extra DRC rules (over an hour on this die) and a stricter antenna deck, on the final GDS.
+# The kit's extra DRC rules (over an hour on this die) and a stricter antenna deck, on the final GDS. DRC_TABLES
+# runs only the kit's tables that it names, such as topmetal2, into drc_extra_tables.
 .PHONY: drc-extra antenna-strict
 drc-extra:
-	scripts/drc_extra.sh $(FLOW_RESULTS)/lowick_chip.gds $(FLOW_REPORTS)/drc_extra $(THREADS)
+	scripts/drc_extra.sh $(FLOW_RESULTS)/lowick_chip.gds $(FLOW_REPORTS)/drc_extra$(if $(DRC_TABLES),_tables) $(THREADS) \
+	  "$(DRC_TABLES)"
 
 antenna-strict:
 	scripts/antenna_strict.sh $(FLOW_RESULTS)/lowick_chip.gds $(FLOW_REPORTS)/antenna_strict

@@ -13,9 +13,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The ring sits in the 60 um between the pad cells and the core and takes the 16 core supply pads.
+# The ring sits in the 60 um between the pad cells and the core and takes the 16 core supply pads. Its two 10 um
+# lines run side by side over the whole core, so their gap keeps the kit's 5.0 um space for TopMetal2 lines wider
+# than 5.0 um over a run of more than 50 um (TM2.bR, a recommended rule), with 1 um to spare.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 4.0 -core_offsets 8.0 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 6.0 -core_offsets 8.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 4.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring

@@ -35,3 +35,5 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   odb::dbBox_create $pin [lindex $layers 0] $left $bottom $right $top
   $pin setPlacementStatus $status
 }
+
+source [file join [file dirname [info script]] sram_diodes.tcl]

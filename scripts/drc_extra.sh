@@ -1,15 +1,20 @@
 #!/bin/bash
-# The kit's full DRC deck, its extra rules included, which the sign-off configuration leaves out.
+# The kit's full DRC deck, its extra rules included, which the sign-off configuration leaves out. A fourth argument
+# names the kit's rule tables to run alone (topmetal2, say), with their recommended rules.
 set -euo pipefail
 gds=$1
 work=$2
 threads=${3:-2}
+tables=()
+for table in ${4:-}; do
+  tables+=(--table="$table")
+done
 rm -rf "$work"
 mkdir -p "$work"
 # The kit's runner exits non-zero on any marker, so its status is kept and the summary is printed first.
 status=0
 "$PYTHON_EXE" "$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py" --path="$gds" --topcell=lowick_chip \
-  --run_dir="$work/run" --mp="$threads" --no_density > "$work/drc.log" 2>&1 || status=$?
+  --run_dir="$work/run" --mp="$threads" --no_density "${tables[@]}" > "$work/drc.log" 2>&1 || status=$?
 python3 - "$work/run" <<'PYTHON' || status=1
 import glob
 import re

@@ -13,13 +13,17 @@ netlist=$work/synth/results/ihp-sg13g2/lowick_chip/base/1_2_yosys_flat.v
 mkdir -p "$work" "$results"
 times=$work/stage_times.txt
 
-# ECO1_FROM names the first stage to run; the stages before it keep their results from an earlier run.
+# ECO1_FROM names the first stage to run; the stages before it keep their results from an earlier run. ECO1_TO names
+# the last one (synthesis needs only the patched copy, so it can run while the release is still being laid out).
 stages=(synth patch place route repair timing finish check)
 from=${ECO1_FROM:-synth}
-if [[ ! " ${stages[*]} " =~ " $from " ]]; then
-  echo "eco1: ECO1_FROM=$from is not one of ${stages[*]}" >&2
-  exit 1
-fi
+to=${ECO1_TO:-check}
+for stage in "$from" "$to"; do
+  if [[ ! " ${stages[*]} " =~ " $stage " ]]; then
+    echo "eco1: ECO1_FROM or ECO1_TO=$stage is not one of ${stages[*]}" >&2
+    exit 1
+  fi
+done
 [ "$from" = synth ] && : > "$times"
 
 run_stage() {
@@ -145,6 +149,10 @@ for stage in "${stages[@]}"; do
     continue
   fi
   run_stage "$stage" "${stage}_stage"
+  if [ "$stage" = "$to" ]; then
+    echo "== stages after $stage not run (ECO1_TO=$to)"
+    break
+  fi
 done
 
 echo "stage times in $times"

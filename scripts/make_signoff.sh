@@ -40,7 +40,7 @@ record=()
 (
   status=0
   run_stage signoff signoff run signoff/lowick_chip.toml -D work=$work --out $work/signoff_full "${record[@]}" || status=1
-  for check in check-floorplan-final reset-xcheck scan-shift check-keepout check-current clock-report check-pinmap; do
+  for check in check-floorplan-final reset-xcheck scan-shift check-keepout check-tm2-space check-current clock-report check-pinmap; do
     run_stage $check make --no-print-directory $MAKE_ARGS SIGNOFF_OUT=$work/signoff_full $check || status=1
   done
   exit $status
@@ -71,7 +71,7 @@ export CLOCK_REPORT=$eco_reports/lowick_clock.rpt
 ECO_MAKE_ARGS="$MAKE_ARGS FLOW_RESULTS=$eco_results FLOW_REPORTS=$eco_reports SIGNOFF_OUT=$eco_out"
 run_stage eco1-check-floorplan-final make --no-print-directory $ECO_MAKE_ARGS check-floorplan-final || failed=1
 run_stage eco1-reset-xcheck scripts/reset_xcheck.sh $eco_work/synth/results/ihp-sg13g2/lowick_chip/base/1_2_yosys.v || failed=1
-for check in scan-shift check-keepout check-current clock-report; do
+for check in scan-shift check-keepout check-tm2-space check-current clock-report; do
   run_stage eco1-$check make --no-print-directory $ECO_MAKE_ARGS $check || failed=1
 done
 run_stage eco1-pinmap-timing python3 scripts/pinmap_timing.py $eco_out --work $eco_work/pinmap_timing --threads 2 || failed=1
