@@ -391,6 +391,34 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 
   held repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -verbose
   stamp "repair_timing setup"
+  # Held repair cannot buffer a net that a held cell drives, so a release driver whose net took new loads keeps them
+  # all. Repair with buffering moves alone (new buffers, split loads, cloned gates) changes no master and moves no
+  # cell, so it runs with every cell free; a second held pass then sizes the buffers that it added. On R16's placed
+  # database (placement wires, 5 passes) these moves alone took setup at slow from -0.28 to +0.29 ns with 48 buffers
+  # and no existing cell changed.
+  if {[llength $held_names] > 0} {
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -sequence "buffer,split,clone" \
+      -skip_pin_swap -skip_size_down -skip_buffer_removal -skip_last_gasp -skip_vt_swap -skip_crit_vt_swap -verbose
+    stamp "repair_timing setup, buffering"
+    set buffered_changed {}
+    foreach name $held_names {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [dict get $design_masters $name] ne [[$inst getMaster] getName]} {
+        lappend buffered_changed $name
+      }
+    }
+    if {[llength $buffered_changed] > 0} {
+      error "eco.tcl: setup repair by buffering changed the masters of [llength $buffered_changed] held cells:\
+        $buffered_changed"
+    }
+    set new_names [lmap inst [$block getInsts] {
+      if {[dict exists $masters [$inst getName]]} continue
+      $inst getName
+    }]
+    puts "eco: [llength $new_names] cells new in this pass"
+    held repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -verbose
+    stamp "repair_timing setup again"
+  }
 
   # The hold margin covers the wires that the new buffers get from the router.
   repair_timing -hold -hold_margin 0.06 -max_passes 200 -verbose
