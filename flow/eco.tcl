@@ -310,6 +310,62 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   puts "eco: $moved far clock sinks moved under a nearby sink buffer of their net"
 
+  # CLOCK LEAVES OF NEW FLOPS
+  # A new flop of release 1.2's patch takes a clock leaf with room near where the patch put it, and the place step
+  # can then move it far from that leaf's driver: on R16's clock-tree database the patch gave advance_sum_reg[8],
+  # first_add_reg and first_pending_reg one leaf from 161 to 248 um away, and E15's layout of the same patch had
+  # a 164 ps clock edge at typical on advance_sum_reg[8] against 150. A new clock pin more than 100 um from its
+  # net's driver gets a sg13g2_buf_16 of its own, shared by the new far pins of that net in the same 150 um cell, as
+  # the tree stage does for the release's sinks beyond 150 um (flow/post_cts.tcl). The release's sinks stay.
+  if {[llength $held_names] > 0 && $pass == 1} {
+    set leaf_buffers 0
+    set leaf_sinks 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver ""
+      set far [dict create]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![dict exists $new_names [$inst getName]]
+            || [[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= 100 * $dbu} {
+          continue
+        }
+        dict lappend far "[expr {$x / (150 * $dbu)}],[expr {$y / (150 * $dbu)}]" [list $iterm $x $y]
+      }
+      dict for {cell sinks} $far {
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double([llength $sinks])}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / double([llength $sinks])}]
+        set spot [lindex [lsort -real -index 0 [lmap sink $sinks {
+          list [expr {abs([lindex $sink 1] - $centre_x) + abs([lindex $sink 2] - $centre_y)}] [lindex $sink 1] [lindex $sink 2]
+        }]] 0]
+        set pins [lmap sink $sinks { set iterm [lindex $sink 0]; sta::find_pin "[[$iterm getInst] getName]/CLK" }]
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+          -location [list [expr {double([lindex $spot 1]) / $dbu}] [expr {double([lindex $spot 2]) / $dbu}]] \
+          -buffer_name eco_clock_leaf_$leaf_buffers -net_name eco_clock_leaf_net_$leaf_buffers
+        [[lindex $sinks 0 0] getNet] setSigType CLOCK
+        puts "eco: [llength $sinks] new clock pins of [$net getName] behind eco_clock_leaf_$leaf_buffers"
+        incr leaf_buffers
+        incr leaf_sinks [llength $sinks]
+      }
+    }
+    puts "eco: $leaf_sinks far new clock pins behind $leaf_buffers clock leaf buffers"
+  }
+
   repair_design -slew_margin 10 -cap_margin 10 -verbose
   stamp repair_design
   set design_masters [dict create]
@@ -411,11 +467,13 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       error "eco.tcl: setup repair by buffering changed the masters of [llength $buffered_changed] held cells:\
         $buffered_changed"
     }
-    set new_names [lmap inst [$block getInsts] {
-      if {[dict exists $masters [$inst getName]]} continue
-      $inst getName
-    }]
-    puts "eco: [llength $new_names] cells new in this pass"
+    set pass_added 0
+    foreach inst [$block getInsts] {
+      if {![dict exists $masters [$inst getName]]} {
+        incr pass_added
+      }
+    }
+    puts "eco: $pass_added cells added in this pass so far"
     held repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 400 -verbose
     stamp "repair_timing setup again"
   }
