@@ -312,9 +312,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 
   # CLOCK LEAVES OF NEW FLOPS
   # A new flop of release 1.2's patch takes a clock leaf with room near where the patch put it, and the place step
-  # can then move it far from that leaf's driver: on R16's clock-tree database the patch gave advance_sum_reg[8],
-  # first_add_reg and first_pending_reg one leaf from 161 to 248 um away, and E15's layout of the same patch had
-  # a 164 ps clock edge at typical on advance_sum_reg[8] against 150. A new clock pin more than 100 um from its
+  # can then move it farther: on R16's clock-tree database the patch put advance_sum_reg[8], first_add_reg and
+  # first_pending_reg on one leaf 161 to 248 um from the register whose leaf they took, and the layout of the same
+  # patch had a 164 ps clock edge at typical on advance_sum_reg[8] against 150. A new clock pin more than 100 um from its
   # net's driver gets a sg13g2_buf_16 of its own, shared by the new far pins of that net in the same 150 um cell, as
   # the tree stage does for the release's sinks beyond 150 um (flow/post_cts.tcl). The release's sinks stay.
   if {[llength $held_names] > 0 && $pass == 1} {
