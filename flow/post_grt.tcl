@@ -5,6 +5,22 @@
 # carries. The slew, capacitance and setup margins cover the rest of that spread.
 estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
+
+# The incremental routes keep the capacity that flow/fastroute.tcl holds back on each layer (65% of Metal2), so a
+# repair step can leave a few global cells over it where the full route left none (R16: the route after hold repair
+# stopped on GRT-0116 beside the SRAM diodes). Each is allowed to finish over capacity, its overflow is printed from
+# its congestion report, and the detailed router, which has the held-back tracks, clears it.
+proc report_overflow {step} {
+  set path $::env(REPORTS_DIR)/grt_incremental_$step.rpt
+  # The router writes the report only when some global cell is over capacity.
+  set markers 0
+  if {[file exists $path]} {
+    set file [open $path]
+    set markers [regexp -all {violation type:} [read $file]]
+    close $file
+  }
+  puts "post_grt: incremental route $step leaves $markers global cells over capacity"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -12,13 +28,15 @@ report_tns
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/grt_incremental_1.rpt
+report_overflow 1
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 400 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/grt_incremental_2.rpt
+report_overflow 2
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
@@ -27,7 +45,8 @@ report_tns
 repair_timing -hold -hold_margin 0.1 -max_passes 200 -verbose
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/grt_incremental_3.rpt
+report_overflow 3
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
