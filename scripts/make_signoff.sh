@@ -32,7 +32,8 @@ done
 
 # SIGN-OFF AND OWN CHECKS
 # Each check runs even when an earlier one fails, so that the record shows all of them.
-# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv (signoff --record), for a run that is to be the record.
+# SIGNOFF_RECORD=1 writes the run's figures of both parts to runs/signoff.csv (signoff --record), for a run that is to be
+# the record.
 # They run beside release 1.2's layout, which only reads the release's final database. Sign-off averaged about six
 # cores in R14, so the two together stay within the machine's 15.
 record=()
@@ -64,7 +65,7 @@ if [ $eco1_status -ne 0 ]; then
   cat "$times"
   exit 1
 fi
-run_stage eco1-signoff signoff run signoff/lowick_chip-eco1.toml -D work=$work -D eco=$eco_work --out $eco_out || failed=1
+run_stage eco1-signoff signoff run signoff/lowick_chip-eco1.toml -D work=$work -D eco=$eco_work --out $eco_out "${record[@]}" || failed=1
 # The checks read the ECO's results and write their reports beside the ECO's, never over the release's.
 mkdir -p "$eco_reports"
 export CLOCK_REPORT=$eco_reports/lowick_clock.rpt

@@ -105,7 +105,7 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model checks of release 1.0's and release 1.2's vectors, pin map check, `signoff run ... --only lock,design,bench,mutants,coverage`, release 1.2's `--only lock,design,bench`, the flow through placement with its floorplan check, the four-state reset check and `signoff run --early` on the placed database |
-| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt`; the release's sign-off and checks run beside release 1.2's `make eco1`, which is followed by its sign-off (`lowick_chip-eco1`) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the release's figures in `runs/signoff.csv`. About 4.7 hours on 8 threads on the machine of R13 and E8 (the release's layout 2.4 hours, `make eco1` 2.0 hours, the ECO's sign-off and checks 0.6 hours), estimated from their step times; on the 2.0 GHz machine of R15 each stage takes about twice as long, about 10 hours in all; not yet run to its end in this order |
+| `make signoff` | every stage from synthesis to GDS (the ECO on extracted wires included), the full sign-off run and the project's checks, with each stage's time in `build/flow/stage_times.txt`; the release's sign-off and checks run beside release 1.2's `make eco1`, which is followed by its sign-off (`lowick_chip-eco1`) and the same checks on its layout; `SIGNOFF_RECORD=1` also records the figures of both parts in `runs/signoff.csv`. About 4.7 hours on 8 threads on the machine of R13 and E8 (the release's layout 2.4 hours, `make eco1` 2.0 hours, the ECO's sign-off and checks 0.6 hours), estimated from their step times; on the 2.0 GHz machine of R15 each stage takes about twice as long, about 10 hours in all; not yet run to its end in this order |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `gds` | flow stages, each saving its database in `build/flow` |
 | `make eco-tree`, `eco-model-check`, `eco-bench` | release 1.2's patched copy in `build/eco1/src`, the model's checks with its vectors, and its bench |
 | `make eco1` | release 1.2's ECO on the release's final database (synthesis of the patched copy, patch, placement of new cells, routing of changed nets, repair, timing, finish), each step's time in `build/eco1/stage_times.txt` |
@@ -114,12 +114,13 @@ command, which is the project's sign-off. The kit is taken from `$PDK_ROOT`.
 | `make reset-xcheck` | four-state reset check of the synthesized netlist in Icarus |
 | `make scan-shift` | shifts a pattern through all four scan chains of the routed netlist |
 | `make check-keepout` | the keep-out corner is empty on every layer of the final GDS |
+| `make check-tm2-space` | the kit's TopMetal2 space beside wide lines (TM2.bR) on the final GDS, measured by the project's own script, since the kit's deck does not find it on a case that breaks it |
 | `make check-current` | DC current density of the drop analysis against the technology LEF |
 | `make clock-report` | insertion delay, skew, SRAM clock leads and utilization of the final database |
 | `make check-pinmap` | pad order and the pin map |
 | `make handoff` | the hand-off views of the final database (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode), each read back by its consumer |
 | `make pinmap-timing`, `power-report` | the pin map's I/O timing and the power note's figures from a sign-off run (`SIGNOFF_OUT`, `SIGNOFF_RUN`) |
-| `make drc-extra`, `antenna-strict`, `antenna-trace` | the kit's extra DRC rules and a stricter antenna deck on the final GDS (not part of sign-off), and the trace of each antenna marker to its pin, net and wires |
+| `make drc-extra`, `antenna-strict`, `antenna-trace` | the kit's extra DRC rules (`DRC_TABLES=topmetal2` runs only the tables named) and a stricter antenna deck on the final GDS (not part of sign-off), and the trace of each antenna marker to its pin, net and wires |
 | `make formal` | the proof that the one-hot history select equals the multiplexer it replaced |
 | `make model-check`, `vectors`, `constants` | the reference model's checks, the bench vectors and the constants package |
 
