@@ -7,19 +7,21 @@ estimate_parasitics -global_routing
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The incremental routes keep the capacity that flow/fastroute.tcl holds back on each layer (65% of Metal2), so a
-# repair step can leave a few global cells over it where the full route left none (R16: the route after hold repair
-# stopped on GRT-0116 beside the SRAM diodes). Each is allowed to finish over capacity, its overflow is printed from
-# its congestion report, and the detailed router, which has the held-back tracks, clears it.
+# repair step can leave a few global cells over it where the full route left none (the route after hold repair
+# stopped on GRT-0116 in R16's first try). Each is allowed to finish over capacity, its overflow is printed from
+# its congestion report where the router writes one, and the detailed router, which has the held-back tracks,
+# clears it. R16's incremental routes wrote no report, so their overflow is not known; its detailed route had to
+# clear whatever there was.
 proc report_overflow {step} {
   set path $::env(REPORTS_DIR)/grt_incremental_$step.rpt
-  # The router writes the report only when some global cell is over capacity.
-  set markers 0
-  if {[file exists $path]} {
-    set file [open $path]
-    set markers [regexp -all {violation type:} [read $file]]
-    close $file
+  if {![file exists $path]} {
+    puts "post_grt: incremental route $step wrote no congestion report, so its overflow is not known"
+    return
   }
-  puts "post_grt: incremental route $step leaves $markers global cells over capacity"
+  set file [open $path]
+  set markers [regexp -all {violation type:} [read $file]]
+  close $file
+  puts "post_grt: incremental route $step leaves $markers global cells over capacity ($path)"
 }
 report_worst_slack -max
 report_worst_slack -min
