@@ -216,7 +216,7 @@ technology LEF's DC limits (``DCCURRENTDENSITY``) and sheet resistances.
      - Limit per wire
    * - TopMetal2 (horizontal), TopMetal1 (vertical)
      - core ring, 8 um from the core
-     - 10, 4
+     - 10, 6
      - 160 mA, 150 mA
    * - TopMetal1 (vertical), TopMetal2 (horizontal)
      - core straps, ``VDD`` at offset 20, ``VSS`` 8 um further
@@ -235,7 +235,10 @@ The widths follow from the current and the drop:
 
 - Ring. Even the whole rail's 50.2 mA in one segment would use 31% of a 10 um ring. The width is set by its
   resistance instead (1.45 mOhm per um on TopMetal2), and the two rings with their spacing and offset take
-  32 um of the 60 um between the pad cells and the core.
+  34 um of the 60 um between the pad cells and the core. The gap between them is 6 um, since the kit's
+  recommended rule TM2.bR asks 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um,
+  and the two lines run side by side round the whole core (``make check-tm2-space``). R7's figures below were
+  taken with a 4 um gap, which broke that rule on the north and south sides.
 - Straps. With a 60 um pitch there are 31 straps of each rail in each direction across the 1,894 um core.
   Shared evenly, the rail's current gives each about 1.6 mA, or 2.7% of a 4 um strap's limit. A TopMetal1
   strap of 4 um has 5.3 mOhm per um, so one strap fed from both ends and loaded evenly over the core drops
