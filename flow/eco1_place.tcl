@@ -79,7 +79,18 @@ proc free_room {cells reach rows} {
 
 # LEGALIZATION
 # Where the legalizer finds no room, as for a flop in a row of logic, more decaps come out around every new cell and
-# it starts again from the same places.
+# it starts again from the same places. A legalization that takes a new cell more than 50 um from its start counts as
+# finding no room too: with the first, narrowest room the new flops of the lead's sum and the accumulator's first
+# add went up to 367 um from where the patch put them (R16 scratch), far from their logic and from their clock leaf.
+proc farthest_move {cells start} {
+  set farthest 0
+  foreach cell $cells {
+    lassign [lindex [dict get $start [$cell getName]] 0] x y
+    lassign [$cell getLocation] now_x now_y
+    set farthest [expr {max($farthest, abs($now_x - $x) + abs($now_y - $y))}]
+  }
+  return $farthest
+}
 set start [dict create]
 foreach cell $new_cells {
   dict set start [$cell getName] [list [$cell getLocation] [$cell getOrient]]
@@ -106,7 +117,14 @@ foreach {reach rows} {1 1 4 3 12 6} {
     [lindex $entry 0] setPlacementStatus [lindex $entry 1]
   }
   if {!$failed} {
-    break
+    set farthest [expr {[farthest_move $new_cells $start] / double([$block getDbUnitsPerMicron])}]
+    if {$farthest <= 50.0 || $reach == 12} {
+      puts [format "eco1_place: legal with decaps freed within %d cell widths and %d rows, farthest move %.1f um" \
+        $reach $rows $farthest]
+      break
+    }
+    puts [format "eco1_place: a new cell moved %.1f um, so more room is freed" $farthest]
+    continue
   }
   puts "eco1_place: detailed_placement failed ($message)"
 }
