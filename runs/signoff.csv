@@ -1,19 +1,19 @@
 name,figure,value
 lowick_chip,bench_frame_cycles,780
 lowick_chip,bench_hop_cycles,13094
-lowick_chip,cell_area_um2,1.14052e+06
+lowick_chip,cell_area_um2,1.15893e+06
 lowick_chip,core_area_um2,3.58606e+06
 lowick_chip,die_area_um2,7.06496e+06
-lowick_chip,excepted_endpoints,8356
+lowick_chip,excepted_endpoints,8352
 lowick_chip,exceptions,18
-lowick_chip,hold_slack_ns,0.01988
+lowick_chip,hold_slack_ns,0.035381
 lowick_chip,max_delays_ns,8
 lowick_chip,period_ns,8.333
-lowick_chip,power_mw,60.2072
-lowick_chip,setup_slack_ns,0.226848
+lowick_chip,power_mw,60.1851
+lowick_chip,setup_slack_ns,0.156839
 lowick_chip,synth_cells,99798
-lowick_chip,timed_endpoints,69229
-lowick_chip,wire_length_um,3.41206e+06
+lowick_chip,timed_endpoints,69227
+lowick_chip,wire_length_um,3.43515e+06
 lowick_chip-eco1,bench_frame_cycles,780
 lowick_chip-eco1,bench_hop_cycles,13094
 lowick_chip-eco1,cell_area_um2,1.14425e+06

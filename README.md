@@ -7,38 +7,35 @@ Audio enters and leaves on 4-lane TDM ports and configuration arrives on a
 daisy-chained register ring. The chip `lowick_chip` is one flat level in IHP
 SG13G2: a QFN-52 pad ring, nine SRAMs and the core, clocked at 120 MHz.
 
-![routed chip](runs/route_r7.png)
+![routed chip](runs/route_r16.png)
 
-The picture shows the routed chip of run R7 with its seal ring and fill (pad
-ring, five SRAM rows, the empty north-east keep-out). R7 is release 1.0's run:
-`make signoff` from a clean checkout of commit 956d7e6
-(`runs/route_r7.rst`), repeated from clean clones by R10 and R13 with the
-same final database.
+The picture shows the routed chip of run R16 with its seal ring and fill (pad
+ring, five SRAM rows, the empty north-east keep-out). R7 was release 1.0's run
+of record at commit 956d7e6 (`runs/route_r7.rst`), repeated from clean clones
+by R10 and R13 with the same final database.
+
+Release 1.0's layout now differs from R7's in two places, and the RTL not at
+all: the core ring's two TopMetal2 lines are 6 um apart, since the 4 um gap
+broke the kit's recommended rule TM2.bR on the north and south sides, and
+every SRAM input and every gate that an SRAM output drives has a diode beside
+it, since the strict antenna deck marked SRAM inputs on R7's and R10's GDS.
+Run R16 (`runs/release_r16.rst`) is that layout; its figures are below where
+the run column names it.
 
 Release 1.2 adds the floor rule and the pair rule, so that quiet bins carry
 no fixed-phase tones and a tone on or near a bin centre keeps its frequency.
-Its pair rule now gives a locked pair's lead to the bin with the larger sum,
-which keeps weak tones near a centre within 20 Hz from 60 LSB up, at the ports
-as in the model. That version of the release is **not yet laid out**: its
-layout runs stopped (E10a and E11 in the patch step, where the copy of
-the accumulator's read multiplexer went over the patch's size limit, E10b
-on a setup miss of 2.6 ns in the repair step, `runs/release_e10.rst`; and E12,
-whose patch step now takes the read multiplexer from the release, in the
-repair step, with setup at slow at -1.386 ns after its first pass and four
-upsized buffers that its second pass could not legalise; E14, whose place
-step also sizes the new cells, and E15, whose patch step also buffers the
-nets that it loads, were stopped in their repair and route steps, E15 with
-its placement at -0.04 ns at slow against E8's -0.91 ns on one estimate;
-`runs/release_e12.rst`; R15, `make signoff` from a clean clone of c197324 on
-a machine that runs the flow at half R13's speed, rebuilt the release and was
-in release 1.2's layout at the last record, `runs/release_r15.rst`).
-The last completed layout of
-release 1.2 is run E8 (`runs/release_e8.rst`), of the earlier pair rule
-(the upper bin leading from `fr = 768`): 647 cells added, 295 removed, 1,740
-nets rerouted, **SIGNOFF OPEN** with 30 checks passed and one item open, the
-routing check's count of the 28 bond pads as signal nets above Metal5 (a
-`tool:` row in `signoff/pending`). The project's clock report still misses
-two of its own targets, `clk` insertion and register skew. The chip is
+Its pair rule gives a locked pair's lead to the bin with the larger sum, which
+keeps weak tones near a centre within 20 Hz from 60 LSB up, at the ports as in
+the model. That version has **no signed-off layout**: its ECO at fb57a84
+missed setup at slow by 1.624 ns and the clock slew limit on 6 pins, and the
+ECO steps that answer those misses (buffering of release drivers in repair,
+clock leaves for far new flops, more room in the place step) have not yet
+been run to a final layout. The last completed layout of release 1.2 is run
+E8 (`runs/release_e8.rst`), of the earlier pair rule (the upper bin leading
+from `fr = 768`), on R7's layout of release 1.0: **SIGNOFF OPEN** with only
+the routing check's count of the 28 bond pads as signal nets above Metal5
+open (a `tool:` row in `signoff/pending`). The project's clock report still
+misses two of its own targets, `clk` insertion and register skew. The chip is
 therefore **not signed off**, and the open items below stand with their
 figures.
 
@@ -156,23 +153,25 @@ Closed in R7 (release 1.0), again in E3, E6 and R13 (release 1.1) and in E8
 
 Open, each with its figure in `signoff/pending` or below:
 
-- release 1.2 with the lead by the larger sum has no layout yet: E10a, E10b,
-  E11 and E12 to E15 stopped (`runs/release_e10.rst`,
-  `runs/release_e12.rst`), so its
-  sign-off, its size goals against the plan (cells
-  added 670, removed 300, moved 0, nets rerouted 1,650), the project's checks
-  on its layout, the hand-off views and the figures of the pin map, power and
-  integration notes are still to come; those notes carry E8's figures;
+- release 1.2 with the lead by the larger sum has no signed-off layout. Its
+  ECO at fb57a84 (`make signoff` from a clean checkout) missed setup at slow
+  by 1.624 ns (`u_core.u_remap.advance_bin_reg[1]` to
+  `syn_phase_mem_din[47]`, 37 of 17,228 endpoints in `func` and `bist`) and
+  the clock slew limit at typical on 6 of 7,790 clock pins (164.33 ps at
+  `u_core.u_remap.advance_sum_reg[8]`), and its `record` check failed against
+  E8's row (8,364 excepted endpoints against 8,362, which the lead's RTL sets;
+  a row in `signoff/pending` until the lead's first sign-off is recorded).
+  The ECO steps now buffer release drivers in setup repair, give far new
+  clock pins their own leaf buffer and give the place step more room
+  (`runs/release_r16.rst`); run E16, at these steps on R16's layout, had not
+  finished at the last record, so its sign-off, its size goals against the
+  plan (cells added 670, removed 300, moved 0, nets rerouted 1,650), the
+  project's checks on its layout, the hand-off views and the figures of the
+  pin map, power and integration notes are still to come; those notes carry
+  E8's figures;
 - `make signoff` from a clean checkout of one commit has not yet rebuilt
-  release 1.2; E8 ran step by step, and E9 repeated every E8 database from
-  one commit in `make eco1` alone (`runs/release_e8.rst`). R15, from a clean
-  clone of c197324, rebuilt release 1.0's final database byte for byte in 5.0
-  hours on a machine at half R13's speed and went on into release 1.2's
-  layout (`runs/release_r15.rst`); at that speed the whole run takes about 10
-  hours. c197324's ECO repair also holds the release's cells in hold repair,
-  which a scratch run showed to stop on `RSZ-3009`, so R15's ECO is not
-  expected to pass its repair step; the flow now holds them in setup repair
-  alone;
+  release 1.2 to its sign-off at the current steps; it takes about 5 hours on
+  a machine of R13's or R16's speed;
 - sign-off's `routing` check counts the 28 bond pads on TopMetal2 as signal
   nets above Metal5 (a `tool:` row, seen again with signoff 1.6d in R7, R10,
   E3, R13, R14 and E8); no signal wire lies above Metal5, which the project's floorplan
