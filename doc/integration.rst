@@ -440,10 +440,18 @@ which is a fault of the check. Setup and hold are met in every mode at every cor
 - The kit's extra DRC rules mark 7,168 Metal1 pin shapes off the 5 nm grid inside the kit's SRAM layouts, 1,329
   places against recommended pad rules (exit length, TopVia2 under the pad, pad to Activ space) and 4 Metal2 end-cap
   enclosures inside the kit's 2-port SRAM row decoder, on release 1.0's GDS (R7) and, with the same count for each
-  rule, on release 1.1's (E6). None is repaired. The
-  stricter antenna deck marks 10 gate points, 8 on SRAM inputs and 2 on one delay cell's input (R7's and R10's
-  GDS). Traced on R10's GDS, each comes from the chip's wire ahead of the driver (ratios 202.6 to 251.7, the
-  kit's own share 3.9 to 69.3), so a diode beside the pin repairs it. The ECO of releases 1.1 and 1.2 puts one
-  beside each of the five pins, and the stricter deck finds no marker on their GDS (runs E6 and E8).
+  rule, on release 1.1's (E6). None is repaired.
+- The core ring's two TopMetal2 lines are 6 um apart from R16 on. R7 to R15 laid them 4 um apart, which breaks the
+  kit's recommended rule TM2.bR (5.0 um beside a line wider than 5.0 um over a run of more than 50 um) along the
+  north and south sides. The kit's deck does not find this rule's markers even on a two-line case, so the project's
+  ``make check-tm2-space`` measures it; it finds none on R16's GDS.
+- Every SRAM input and every gate that an SRAM output drives has a diode beside it from R16 on, 3,176 in all. The
+  stricter antenna deck marks one delay cell's input on R16's GDS (``hold23895/A`` on ``u_core.stream_frame[0]``,
+  cumulative ratio 201.9 against 200, 107.8 um of Metal2 before its driver joins) and no SRAM input; on R7's and
+  R10's GDS it marked 10 gate points, 8 of them SRAM inputs. Sign-off's own antenna check passes on both. 63 of
+  the SRAM diodes no longer share a net with the pin they were placed beside, since the repairs after global
+  routing put a buffer between them.
+- On R16's layout one wire buffer (``wire27327``, ``sg13g2_buf_1``) drives 306.2 fF at the slow corner against the
+  Liberty limit of 300 fF, a miss listed in ``signoff/pending``.
 - Not available: scan patterns from ATPG and a fault coverage figure. Scan is checked only by shifting
   through the chains in simulation (R7).

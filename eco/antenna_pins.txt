@@ -1,5 +1,7 @@
-# The release has a diode beside every SRAM input and every gate that an SRAM output drives (flow/sram_diodes.tcl),
-# so the release's own markers of the strict deck are not repaired here.
+# The release has a diode beside every SRAM input and every gate that an SRAM output drives (flow/sram_diodes.tcl).
+# The strict deck's one gate left on R16's GDS, a hold delay cell (make antenna-trace):
+# u_core.stream_frame[0]: 107.8 um of Metal2 before the driver joins on Metal3; cumulative ratio 201.9 against 200
+hold23895 A
 # Release 1.2's route step (E7) left these six nets over the cumulative ratio, so they take their diodes in the patch.
 # net20759: Metal3 328.3 against 200
 place20759 A

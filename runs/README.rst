@@ -401,7 +401,28 @@ there only shows what the tree's repair must fix.
      - sign-off running
      - ``6_final.odb`` R10's bytes
 
+   * - R16
+     - stage by stage at 3c0a0f9 (to the clock tree) and f550c25 (route on), 6 um ring gap, 3,176 SRAM diodes, 8 threads
+     - release 1.0 laid out and signed off: SIGNOFF FAIL on one capacitance item (open with its pending row)
+       and the ``routing`` tool row
+     - +0.157 (sign-off)
+     - 0
+     - +0.035 (``shift``, fast)
+     - 0 (route)
+     - clean; strict antenna deck 2 gates of one delay cell at 201.9; TM2.bR 0
+     - ``6_final.odb`` new; 60.19 mW; wire 3.435e6 um
+
+   * - E16
+     - release 1.2's lead by the larger sum on R16, ``make eco1`` from the patch step at d8ba5a2, 8 threads
+     - in the route step at the last record
+     - -0.045 at placement after sizing (wire estimates)
+     -
+     -
+     - not finished
+     - not run
+     - 757 new cells placed, farthest 214.1 um from the patch's place
+
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8, E9), ``release_e10.rst`` (E10a, E10b, E11), ``release_e12.rst`` (E12 to E15), ``release_r15.rst`` (R15). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8, E9), ``release_e10.rst`` (E10a, E10b, E11), ``release_e12.rst`` (E12 to E15), ``release_r15.rst`` (R15), ``release_r16.rst`` (R16, E16). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

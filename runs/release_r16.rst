@@ -1,5 +1,5 @@
 R16: release 1.0's layout with the core ring's 6 um gap and the SRAM diodes, and release 1.2's ECO fixes
-=====================================================================================================
+========================================================================================================
 
 R16 rebuilds release 1.0's layout with two changes to the layout, none to the RTL, and carries three changes to
 release 1.2's ECO steps. It ran stage by stage in ``/work/main`` with ``build/`` a link to ``/var/cache``, on
@@ -36,6 +36,7 @@ route                          4,946        pass; 0 violations after 5 iteration
 ECO (release 1.0's)            4,143        pass; setup at slow -0.601 ns before, +0.158 ns after pass 1 (67
                                             cells added, 8 resized), +0.157 ns after pass 2 (8 added); hold
                                             +0.100 ns at slow and +0.062 ns at fast
+GDS                            994          pass; ``runs/route_r16.png`` drawn from it by ``make route-picture``
 =============================  ===========  ====================================================================
 
 Of the 3,176 SRAM diodes, 48 sit on a net without an SRAM pin in the routed database before the release's ECO
@@ -67,3 +68,80 @@ databases, none of them a layout of record, gave the reasons and the changes:
   patch's places (16.7 um on average), since the release's rows round the remap unit are full. The place step
   now frees more room and starts again when a new cell moves more than 50 um; on the same patch the farthest
   move is 214.1 um and the average 14.1 um, with the setup estimate unchanged at -0.045 ns.
+
+Sign-off and checks
+-------------------
+
+``signoff run signoff/lowick_chip.toml -D work=build/flow --out build/flow/signoff_full --record`` (06:16 to
+07:09 UTC, 3,157 s, beside the ECO's patch and route steps and the strict antenna deck) ended **SIGNOFF FAIL**:
+27 checks passed, ``routing`` open on the ``tool:`` row (the 28 bond pads counted above Metal5), and
+``electrical`` failed on one item at the slow corner in all three modes: ``wire27327/X`` (``sg13g2_buf_1``, a
+wire buffer of the repair after global routing) drives 306.2 fF against at most 300, on a net whose other loads
+are a buffer, a delay cell and three diodes of the router's antenna repair. The release's repair on extracted
+wires had reported one slow net it could buffer after its second pass, which is its last. A row for that item
+went into ``signoff/pending`` after the run had started; ``signoff run ... --only electrical --out
+build/signoff/r16_electrical`` then gave the item open under that row (SIGNOFF PARTIAL, ``electrical`` open). The
+full run was not repeated.
+
+=============================  ====================================================================
+Figure                         R16 (R7's record in brackets)
+=============================  ====================================================================
+setup at slow                  +0.157 ns in ``func`` and ``bist`` (+0.227 ns)
+setup at typical, fast         +3.386 ns, +5.066 ns
+hold at slow, typical, fast    +0.100, +0.093, +0.035 ns (``shift`` at fast) (+0.020 ns worst)
+clock slew at typical          78.8 ps, 0 of 7,749 clock pins over
+power                          60.19 mW (60.21 mW)
+static drop                    0.378% ``VDD``, 0.246% ``VSS``
+wire length                    3.435e6 um (3.412e6 um)
+cell area                      1.159e6 um2 (1.141e6 um2)
+DRC, LVS, antenna              pass (591 KLayout rules with density; 190,825 instances compared);
+                               sign-off's antenna check 0 nets
+=============================  ====================================================================
+
+``--record`` wrote these figures as release 1.0's row in ``runs/signoff.csv`` (the ``record`` check is not
+applicable in a recording run). Its excepted and timed endpoints are 8,352 and 69,227, against R7's recorded
+8,356 and 69,229; the early run on R16's placed database gives 8,352 and 69,227 too.
+
+The project's checks, after the sign-off (``build/flow/stage_times.txt``): floorplan (final) pass, four-state
+reset pass, scan shift pass (four chains), keep-out pass, ``check-tm2-space`` pass (the 4 um case fails with one
+marker at 4.000 um over 1,000 um, the 6 um case passes, R16's GDS has 259 TopMetal2 polygons, 186 wide parts and
+no marker), current density pass, pin map pass, and the clock report FAIL on its two own targets as in every
+run since R4: ``clk`` insertion 3.616 ns against 3.0 and register skew 1.490 ns against 1.0, with the SRAM leads
+0.326 to 0.655 ns, all inside their window.
+
+``make antenna-strict`` (the kit's antenna deck with a diode counted only in its own net's ratio, 06:16 to 07:17)
+gave 12 markers on 2 gate points, both the input of one hold delay cell: ``hold23895/A`` (``sg13g2_dlygate4sd3_1``)
+on ``u_core.stream_frame[0]``, cumulative ratio 201.9 against 200, from 107.8 um of Metal2 before the driver
+joins on Metal3 (``make antenna-trace``). No SRAM input is marked; on R7's and R10's GDS the same deck marked 44
+markers on 10 gates, 8 of them SRAM inputs, among them ``ola_mem1`` ``A_BIST_ADDR[5]`` at 251.7.
+``eco/antenna_pins.txt`` now gives that delay cell's input a diode in release 1.2's patch.
+
+Release 1.2's ECO on R16 (E16)
+------------------------------
+
+``ECO1_FROM=patch make eco1 THREADS=8`` at d8ba5a2 on R16's final database started at 06:16 UTC, after the ECO's synthesis
+(188 s, run at 02:46 with ``ECO1_TO=synth`` while the release was laid out); the patch step took 1,190 s and the
+place step 68 s (757 new cells, farthest move 214.1 um after the room was widened once, setup at slow -0.045 ns
+on the placement's estimate after sizing). At the last record the route step was in its fixed route.
+
+A scratch ECO from R16's routed database before the release's own ECO stage (``5_3_route_before_eco.odb``, the
+earlier place step, 4 threads), which is not a layout of record, reached the repair step: setup at slow -0.853 ns
+on its extraction before repair; the held setup repair took it to -0.148 ns on the repair's estimate (22 new
+cells upsized), and the repair by buffering alone then found 4 endpoints and changed nothing. Its clock leaf
+step put 21 new clock pins behind 17 buffers, and ``repair_design`` resized 5 release cells (``sg13g2_nand2_1``
+to ``_2`` and the like), which the repair step lists and which the ``frozen`` check and the goal
+``cells_resized`` (at most 40) judge.
+
+What failed or was not checked
+------------------------------
+
+- R16's sign-off is SIGNOFF FAIL as run; with the pending row for ``wire27327`` its electrical item is open.
+- The first route stage stopped on ``GRT-0116``; the incremental routes of the second wrote no congestion report,
+  so their overflow is not known; the detailed route ended with 0 violations.
+- R16 ran stage by stage in the working tree, not as one ``make signoff`` from a clean clone: synthesis to the
+  clock tree at 3c0a0f9, the route stage from f550c25 (d8ba10e, during it, changed only a message of
+  ``flow/post_grt.tcl``), the release's ECO stage and GDS at 50b3635, whose ``flow/eco.tcl`` differs from
+  3c0a0f9's only in what runs when the ECO names its new cells.
+- E16 has no final layout, sign-off or project checks yet; the ECO's size goals and its setup and clock slew at
+  these steps are not measured.
+- The kit's extra DRC rules were not run on R16's GDS.

@@ -42,17 +42,21 @@ figures.
 ## Targets and results
 
 Layout figures are from run E8 and its sign-off, the layout of release 1.2
-with the earlier pair rule; the rows of the release 1.2 bench are those of the
-current patches. The run column names the source.
+with the earlier pair rule, and from R16, release 1.0's current layout, where
+the run column names it; the rows of the release 1.2 bench are those of the
+current patches.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock | 120 MHz at slow, 1.08 V, 125 C with OCV | +0.154 ns WNS, 0 TNS in `func` and `bist`, routed and extracted (met); +3.326 ns at typical | E8 |
+| Core clock, release 1.0 | as above | +0.157 ns WNS in `func` and `bist` (met); +3.386 ns at typical | R16 |
 | Hold at slow, typical and fast | met | +0.083, +0.083 and +0.023 ns, worst mode at each corner (met) | E8 |
+| Hold, release 1.0 | met | +0.100, +0.093 and +0.035 ns (met) | R16 |
 | Scan shift at 25 MHz | met | setup +1.388 ns at slow (`rst_n`, the worst shift path); four chains shift in simulation | E8 |
 | Board budgets through the pads | TDM 55/60 ns, ring 40/50 ns, status 50 ns, scan 16 ns | met at slow and fast in `func` and `shift` (`doc/pinmap.rst`) | E8 |
 | Slew, capacitance, fanout | Liberty limits | 0 pins over at every corner in every mode (met) | E8 |
-| Clock slew | 150 ps at typical | 98.5 ps worst of 7,756 clock pins (met) | E8 |
+| Slew, capacitance, fanout, release 1.0 | Liberty limits | 1 pin over: `wire27327/X` drives 306.2 fF at slow against 300 (**open**, `signoff/pending`) | R16 |
+| Clock slew | 150 ps at typical | 98.5 ps worst of 7,756 clock pins (met); release 1.0: 78.8 ps of 7,749 | E8, R16 |
 | Clock tree | insertion at most 3.0 ns, register skew at most 1.0 ns, SRAM lead 0.3 to 0.7 ns | 3.601 ns and 1.462 ns (open); leads 0.411 to 0.676 ns (met) | E8 |
 | Stream frame | at most 1,024 cycles | 781 cycles | release 1.2 bench |
 | Busiest hop | at most 16,384 cycles | 13,110 cycles | release 1.2 bench |
@@ -65,13 +69,14 @@ current patches. The run column names the source.
 | North-east keep-out | 250 x 250 um empty on every layer | empty on every layer of the final GDS (`make check-keepout`) | E8 |
 | Pads | 52, TDM south, ring in west and out east | 52 in pin order, checked; pins unchanged by the ECO | E8 |
 | Standard cells | about 51,000 logic cells (corrected from 32,000) | 51,560 logic cells in the patched copy's synthesis (release 1.0: 51,028) | E8 |
-| Power | reported | 60.0 mW at typical with the workload's activity (release 1.0: 60.2 mW) | E8 |
-| Static IR drop | 3% per rail | 0.376% `VDD`, 0.246% `VSS` | E8 |
+| Power | reported | 60.0 mW at typical with the workload's activity (release 1.0: 60.2 mW in R7, 60.19 mW in R16) | E8, R16 |
+| Static IR drop | 3% per rail | 0.376% `VDD`, 0.246% `VSS`; release 1.0: 0.378% and 0.246% | E8, R16 |
 | DC current density | technology LEF limits | within limits (`make check-current`) | E8 |
 | Signals on Metal1 to Metal5 | met | met; sign-off counts the bond pads as nets on TopMetal2 (a `tool:` row) | E8 |
-| GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean | E8 |
+| GDS with seal ring and fill, DRC, LVS | clean | DRC clean with the kit's main and density decks; LVS clean (release 1.0 in R16 too) | E8, R16 |
 | ECO size (own goals) | cells added 670, removed 300, resized 40, moved 0, nets rerouted 1,650 (planned before E7 as 600, 300, 40, 0 and 1,500, with 70 cells and 150 nets for the lead by the larger sum planned before E10; reasons in `signoff/lowick_chip-eco1.toml`) | not measured for the current patches; E8, the earlier rule: 647, 295, 2, 2 and 1,740 (cells moved and nets rerouted over these goals); E15's patch step alone: 762 added, 349 removed and 1,233 nets with changed pins, so cells added, cells removed and nets rerouted stand in `signoff/pending` | E8, E15 |
-| Strict antenna deck | not part of sign-off | 0 markers (release 1.0: 44 markers on 10 gates) | E8's GDS |
+| Strict antenna deck | not part of sign-off | release 1.0: 12 markers on the 2 gates of one delay cell's input, `hold23895/A` on `u_core.stream_frame[0]`, cumulative ratio 201.9 against 200 (**open**; no SRAM input marked; R7 and R10: 44 markers on 10 gates, 8 of them SRAM inputs); E8: 0 markers | R16's GDS, E8's GDS |
+| TopMetal2 space beside wide lines (TM2.bR) | the kit's rules | 0 markers on release 1.0's GDS (`make check-tm2-space`; R7 to R15's 4 um ring gap broke it at (1327.92, 361.78) and (1327.92, 2295.56) um) | R16's GDS |
 | Extra DRC rules | not part of sign-off | 8,501 markers, 7,168 of them Metal1 pin shapes off grid, 1,329 recommended pad rules, 4 inside the kit's SRAM decoder (listed); the same count for each rule on R7's GDS; not run on E8's | E6's GDS |
 
 Runs are listed in `runs/README.rst`, each with its commit. R7's record is
@@ -172,6 +177,14 @@ Open, each with its figure in `signoff/pending` or below:
 - `make signoff` from a clean checkout of one commit has not yet rebuilt
   release 1.2 to its sign-off at the current steps; it takes about 5 hours on
   a machine of R13's or R16's speed;
+- release 1.0's layout in R16: one wire buffer, `wire27327`, drives
+  306.2 fF at slow against the Liberty limit of 300 fF (a row in
+  `signoff/pending`; the release's repair on extracted wires stops after two
+  passes), so R16's sign-off is SIGNOFF FAIL as run and OPEN with that row;
+  the stricter antenna deck (not part of sign-off) still marks one delay
+  cell's input, `hold23895/A`, at a cumulative ratio of 201.9 against 200,
+  and 63 of the 3,176 SRAM diodes were parted from their pins by the repair's
+  buffers;
 - sign-off's `routing` check counts the 28 bond pads on TopMetal2 as signal
   nets above Metal5 (a `tool:` row, seen again with signoff 1.6d in R7, R10,
   E3, R13, R14 and E8); no signal wire lies above Metal5, which the project's floorplan
