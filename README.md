@@ -301,12 +301,11 @@ What stands, and which run gave it:
 Release 1.0 holds the RTL, the testbench and model, the flow with its ECO
 stage, the sign-off configuration, the documents and the run records. The
 hand-off views are built by `make handoff` and are not committed. It is
-**not a signed-off release**: the open items above stand. Its release run is
-R7, made from a clean checkout of 956d7e6. The commits after it change only
-the report scripts (the drop map's labels, the strict antenna deck's paths,
-the extra DRC summary, the clock report's SRAM filter) and the documents and
-records. R9 repeated `make signoff` at 7544e3a and reproduced R7's final routed
-database byte for byte; its GDS and sign-off had not finished at stop (`runs/route_r7.rst`).
+**not a signed-off release**: the open items above stand. Its release run was
+R7, made from a clean checkout of 956d7e6, and R9, R10, R13 and R15 rebuilt
+R7's final routed database byte for byte. Its current layout is R16's
+(`runs/release_r16.rst`), which changes the core ring's gap and adds the SRAM
+diodes; the RTL, constraints and bench are R7's.
 
 Changes since RTL freeze, each with its reason:
 
@@ -332,6 +331,10 @@ Changes since RTL freeze, each with its reason:
   on fresh extraction (R6's two SRAM pins with 1.145 ns edges).
 - Own fill in the core for the density rules, and decaps before detailed
   routing.
+- Core ring gap of 6 um for the kit's TM2.bR, and a diode beside every SRAM
+  input and every gate that an SRAM output drives (R16), since R7's 4 um gap
+  broke TM2.bR and the strict antenna deck marked SRAM inputs on R7's and
+  R10's GDS.
 - Bench checks for BIST length, read-only fills and overrun, and the scripts
   for pin map timing, power figures, hand-off views, and the extra DRC and
   strict antenna decks.
