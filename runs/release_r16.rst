@@ -105,7 +105,8 @@ applicable in a recording run). Its excepted and timed endpoints are 8,352 and 6
 The project's checks, after the sign-off (``build/flow/stage_times.txt``): floorplan (final) pass, four-state
 reset pass, scan shift pass (four chains), keep-out pass, ``check-tm2-space`` pass (the 4 um case fails with one
 marker at 4.000 um over 1,000 um, the 6 um case passes, R16's GDS has 259 TopMetal2 polygons, 186 wide parts and
-no marker), current density pass, pin map pass, and the clock report FAIL on its two own targets as in every
+no marker; the kit's own table, ``make drc-extra DRC_TABLES=topmetal2``, gives 0 markers on R16's GDS in 89 s, as
+it does on the 4 um case), current density pass, pin map pass, and the clock report FAIL on its two own targets as in every
 run since R4: ``clk`` insertion 3.616 ns against 3.0 and register skew 1.490 ns against 1.0, with the SRAM leads
 0.326 to 0.655 ns, all inside their window.
 
