@@ -244,7 +244,7 @@ database, its own size goals). The layout change is `make eco1`
 (`scripts/eco1.sh`): synthesis of the patched copy, the patch into a copy of
 the release's final database (changed logic copied with register names kept
 and every new cone proved equal to the patched netlist, dead gates removed,
-the new flops put on the scan chains, eleven antenna diodes from
+the new flops put on the scan chains, the antenna diodes of
 `eco/antenna_pins.txt`, the router's diodes of removed nets kept in place),
 placement of the new cells only, routing of the changed nets only, the
 release's repair on extracted wires, a timing step that buffers the slowest
