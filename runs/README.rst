@@ -414,8 +414,8 @@ there only shows what the tree's repair must fix.
 
    * - E16
      - release 1.2's lead by the larger sum on R16, ``make eco1`` from the patch step at d8ba5a2, 8 threads
-     - in the route step at the last record
-     - -0.045 at placement after sizing (wire estimates)
+     - in the repair step at the last record
+     - -0.740 extracted before repair, +0.102 on the repair's estimate after held setup repair
      -
      -
      - not finished

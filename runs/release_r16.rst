@@ -123,7 +123,13 @@ Release 1.2's ECO on R16 (E16)
 ``ECO1_FROM=patch make eco1 THREADS=8`` at d8ba5a2 on R16's final database started at 06:16 UTC, after the ECO's synthesis
 (188 s, run at 02:46 with ``ECO1_TO=synth`` while the release was laid out); the patch step took 1,190 s and the
 place step 68 s (757 new cells, farthest move 214.1 um after the room was widened once, setup at slow -0.045 ns
-on the placement's estimate after sizing). At the last record the route step was in its fixed route.
+on the placement's estimate after sizing), the route step 4,158 s (1,228 nets in the fixed route, 0 violations
+after the router's own route). The repair step started at 07:38: on its extraction setup at slow was -0.740 ns
+(fb57a84's ECO ended at -1.624 ns), hold +0.065 ns at slow and +0.014 ns at fast; its clock leaf step put 18 far
+new clock pins behind 14 buffers; ``repair_design`` resized no release cell; the held setup repair took setup
+to +0.102 ns on the repair's estimate (24 new cells upsized, 19 pin swaps, no endpoint left), so the repair by
+buffering alone had nothing to do; hold repair added one cell. That is the last record of E16 in this file: its
+routed and extracted pass, its timing and finish steps, its sign-off and checks were still to come.
 
 A scratch ECO from R16's routed database before the release's own ECO stage (``5_3_route_before_eco.odb``, the
 earlier place step, 4 threads), which is not a layout of record, reached the repair step: setup at slow -0.853 ns

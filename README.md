@@ -168,8 +168,10 @@ Open, each with its figure in `signoff/pending` or below:
   a row in `signoff/pending` until the lead's first sign-off is recorded).
   The ECO steps now buffer release drivers in setup repair, give far new
   clock pins their own leaf buffer and give the place step more room
-  (`runs/release_r16.rst`); run E16, at these steps on R16's layout, had not
-  finished at the last record, so its sign-off, its size goals against the
+  (`runs/release_r16.rst`); run E16, at these steps on R16's layout, read
+  -0.740 ns at slow on its extraction before repair and +0.102 ns on the
+  repair's own estimate after it, and had not finished at the last record, so
+  its routed repair, its sign-off, its size goals against the
   plan (cells added 670, removed 300, moved 0, nets rerouted 1,650), the
   project's checks on its layout, the hand-off views and the figures of the
   pin map, power and integration notes are still to come; those notes carry
