@@ -5,6 +5,14 @@ set ::clock_tree_built 1
 read_sdc $::env(LOWICK_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+# SMALLEST BUFFERS
+# Repair here cannot see the wire of a net that it creates (see PASSES), and a routed wire runs well past what the
+# placement suggests: on R16's routed database, one in ten signal nets with a half-perimeter of 200 um or more had
+# over 1.6 times the wire capacitance of that half-perimeter at the kit's signal wire rate, and the longest ratio was
+# 6.0. There, repair_design split a long net with a sg13g2_buf_1 (0.3 pF limit at slow) in each pass, and after
+# routing wire27269 drove 0.31 pF after the first pass and wire27327, the buffer of the second pass behind it, 306 fF
+# on 1,115 um of half-perimeter. The buffers that repair adds here are therefore sg13g2_buf_4 or stronger (1.2 pF).
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco_start [clock seconds]
@@ -153,9 +161,11 @@ proc held {args} {
 # A pass repairs on extracted wires, routes the changed nets and extracts again. Nets that a pass creates have no
 # extracted wires while it repairs, and its antenna repair lengthens and loads others, so a net can come out of a
 # pass slower than repair saw it (R6: a repair_design fanout buffer, sg13g2_buf_1, drove table_mem0 A_DIN[12] and
-# [28] with 1.14 ns edges against 0.6 after the first pass). A second pass runs when the extraction after the first
-# still shows a miss that the ECO can repair.
-for {set pass 1} {$pass <= 2} {incr pass} {
+# [28] with 1.14 ns edges against 0.6 after the first pass). Another pass runs while the extraction after the last
+# still shows a miss that the ECO can repair, up to three: in R16, with two, the second pass's own new buffer was left
+# over its capacitance limit.
+set last_pass 3
+for {set pass 1} {$pass <= $last_pass} {incr pass} {
   puts "eco: pass $pass"
   # The plain fillers leave room for new cells and antenna diodes.
   set fillers 0
@@ -531,59 +541,95 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   puts "eco: $moved_off new cells moved off the SRAMs"
 
-  # Decaps fill every gap wider than four sites, so those within 10 um of a new or resized cell come out to make room.
-  # The untouched cells are locked, so that only the new and resized ones move.
+  # Decaps fill every gap wider than four sites, so those near a new or resized cell come out to make room, and the
+  # untouched cells are locked, so that only the new and resized ones move. Within 10 um, the legalizer took one
+  # of those cells 625 um from where repair put it in the ECO's first pass on R16 (run E16), and setup at slow read
+  # -2.113 ns on that pass's extraction against +0.102 ns on the repair's estimate; the release's own passes on R16
+  # moved a cell 253 um and 367 um. So where a cell moves more than 50 um, the cells go back to where repair put them,
+  # the decaps within 30 um and then 80 um come out too, and the legalizer runs again.
   set bucket_size [expr {50 * $dbu}]
-  set margin [expr {10 * $dbu}]
   set decaps [dict create]
-  set windows {}
+  set movable [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set box [$inst getBBox]
     if {[string match sg13g2_decap_* $master]} {
       dict lappend decaps "[expr {[$box xMin] / $bucket_size}],[expr {[$box yMin] / $bucket_size}]" $inst
     } elseif {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne $master} {
-      lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      dict set movable [$inst getName] [list $inst [$inst getLocation] [$inst getOrient] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
     }
   }
-
-  set freed 0
-  foreach window $windows {
-    lassign $window x1 y1 x2 y2
-    for {set bx [expr {$x1 / $bucket_size - 1}]} {$bx <= $x2 / $bucket_size} {incr bx} {
-      for {set by [expr {$y1 / $bucket_size - 1}]} {$by <= $y2 / $bucket_size} {incr by} {
-        if {![dict exists $decaps "$bx,$by"]} {
-          continue
-        }
-        set kept {}
-        foreach decap [dict get $decaps "$bx,$by"] {
-          set box [$decap getBBox]
-          if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-            odb::dbInst_destroy $decap
-            incr freed
-          } else {
-            lappend kept $decap
-          }
-        }
-        dict set decaps "$bx,$by" $kept
-      }
-    }
-  }
-  puts "eco: $freed decaps removed around [llength $windows] new or resized cells"
 
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  detailed_placement -max_displacement {1000 400}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+  set freed 0
+  foreach reach {10 30 80} {
+    set margin [expr {$reach * $dbu}]
+    dict for {name entry} $movable {
+      lassign [lindex $entry 3] x1 y1 x2 y2
+      set x1 [expr {$x1 - $margin}]
+      set y1 [expr {$y1 - $margin}]
+      set x2 [expr {$x2 + $margin}]
+      set y2 [expr {$y2 + $margin}]
+      for {set bx [expr {$x1 / $bucket_size - 1}]} {$bx <= $x2 / $bucket_size} {incr bx} {
+        for {set by [expr {$y1 / $bucket_size - 1}]} {$by <= $y2 / $bucket_size} {incr by} {
+          if {![dict exists $decaps "$bx,$by"]} {
+            continue
+          }
+          set kept {}
+          foreach decap [dict get $decaps "$bx,$by"] {
+            set box [$decap getBBox]
+            if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+              odb::dbInst_destroy $decap
+              incr freed
+            } else {
+              lappend kept $decap
+            }
+          }
+          dict set decaps "$bx,$by" $kept
+        }
+      }
+    }
+    puts "eco: $freed decaps removed within $reach um of [dict size $movable] new or resized cells"
+
+    dict for {name entry} $movable {
+      lassign $entry inst location orient
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $locked {
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement -max_displacement {1000 400}
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set farthest 0.0
+    set farthest_name ""
+    dict for {name entry} $movable {
+      lassign $entry inst location
+      lassign $location x0 y0
+      lassign [$inst getLocation] x y
+      set distance [expr {double(abs($x - $x0) + abs($y - $y0)) / $dbu}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_name $name
+      }
+    }
+    puts [format "eco: legalized with decaps freed within %d um, farthest move %.1f um (%s)" $reach $farthest \
+      $farthest_name]
+    if {$farthest <= 50.0} {
+      break
+    }
   }
 
   # CHANGED NETS
