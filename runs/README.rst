@@ -414,15 +414,26 @@ there only shows what the tree's repair must fix.
 
    * - E16
      - release 1.2's lead by the larger sum on R16, ``make eco1`` from the patch step at d8ba5a2, 8 threads
-     - in the repair step at the last record
-     - -0.740 extracted before repair, +0.102 on the repair's estimate after held setup repair
+     - repair step's first pass: legalization moved a cell 624.7 um; started again at 499b58f, no result on record
+     - -0.740 extracted before repair, +0.102 on the repair's estimate after held setup repair, -2.113 extracted
+       after the first pass
      -
      -
      - not finished
      - not run
      - 757 new cells placed, farthest 214.1 um from the patch's place
 
+   * - R17
+     - the release's repair stage at 499b58f on a copy of R16's routed database, then the GDS steps, 6 threads
+     - started; no result on record
+     -
+     -
+     -
+     -
+     -
+     -
+
 Records: ``flow_placed.rst`` (P1), ``place_p3.rst`` (P2 and P3),
-``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8, E9), ``release_e10.rst`` (E10a, E10b, E11), ``release_e12.rst`` (E12 to E15), ``release_r15.rst`` (R15), ``release_r16.rst`` (R16, E16). B2 and M2 come from a CI run on a
+``bench_yosys_partselect.rst`` (B1 and M1), ``route_r1.rst`` (R1), ``route_r4.rst`` (R3, R4 and M3), ``mutants_m4.rst`` (M4), ``route_r5.rst`` (R5), ``route_r6.rst`` (R6 and R6b), ``route_r7.rst`` (R7 and R9), ``clock_r8.rst`` (R8), ``release_r10.rst`` (R10 and E1), ``release_r11.rst`` (E2, E3 and R11), ``release_r12.rst`` (R12, H1 to H5, E4), ``release_e6.rst`` (E5, E6), ``release_r13.rst`` (R13), ``release_e7.rst`` (R14, E7), ``release_e8.rst`` (E8, E9), ``release_e10.rst`` (E10a, E10b, E11), ``release_e12.rst`` (E12 to E15), ``release_r15.rst`` (R15), ``release_r16.rst`` (R16, E16, R17). B2 and M2 come from a CI run on a
 clean checkout, after the test-mode run, the IFFT saturation stream, the BIST
 length check and the cut-command check were added to the bench.

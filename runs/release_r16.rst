@@ -128,8 +128,31 @@ after the router's own route). The repair step started at 07:38: on its extracti
 (fb57a84's ECO ended at -1.624 ns), hold +0.065 ns at slow and +0.014 ns at fast; its clock leaf step put 18 far
 new clock pins behind 14 buffers; ``repair_design`` resized no release cell; the held setup repair took setup
 to +0.102 ns on the repair's estimate (24 new cells upsized, 19 pin swaps, no endpoint left), so the repair by
-buffering alone had nothing to do; hold repair added one cell. That is the last record of E16 in this file: its
-routed and extracted pass, its timing and finish steps, its sign-off and checks were still to come.
+buffering alone had nothing to do; hold repair added one cell. The pass's legalization moved one of its 86 new or
+resized cells 624.7 um (3,227.9 um in all), and the pass's extraction after routing (2,175 s into the step) read
+setup at slow -2.113 ns (TNS -57.846 ns), hold +0.064 ns at slow and +0.048 ns at fast, with no repairable slow
+net. The step was stopped in its second pass, and started again at 499b58f on the same routed database
+(``ECO1_FROM=repair``, 8 threads, 14:16 UTC), whose repair passes put the cells back and free more room when a
+cell moves over 50 um and add no buffer weaker than ``sg13g2_buf_4``. That second repair step, the timing and
+finish steps, E16's sign-off and its checks have no result on record.
+
+Release 1.0's repair on R16's routed database (R17)
+---------------------------------------------------
+
+R16's capacitance miss was traced on R16's final database: in the second pass of the release's repair on extracted
+wires, ``repair_design`` split a long net with ``wire27327`` (``sg13g2_buf_1``, 0.3 pF limit at slow), the
+slow-net step then put a ``sg13g2_buf_8`` ahead of it, and the buffer was left driving five loads over 1,115 um of
+half-perimeter, 0.299 pF of wire at slow. The first pass had done the same with ``wire27269`` (0.31 pF after
+routing). Repair sees no wire on a net that it creates (``EST-0027``), and on R16's database one in ten signal nets
+with a half-perimeter of 200 um or more carried over 1.6 times that half-perimeter's wire capacitance at the kit's
+signal wire rate (2,379 nets; the largest ratio 6.0), so no estimate margin covers a weak buffer there. Between
+R16's clock tree (``4_cts.odb``) and its global route (``5_1_grt.odb``), the SRAM diodes' legalization and the
+repair after global routing moved 12 tree buffers by up to 11.5 um and 38 of 7,747 registers; R7's databases are
+not on this machine, so the clock report's growth (3.600 to 3.616 ns insertion) was not traced pin by pin.
+
+R17 is the release's repair stage (``flow/eco.tcl`` at 499b58f, 6 threads) on a copy of R16's routed database
+before that stage, followed by the GDS steps, started at 14:16 UTC. It has no result on record.
+
 
 A scratch ECO from R16's routed database before the release's own ECO stage (``5_3_route_before_eco.odb``, the
 earlier place step, 4 threads), which is not a layout of record, reached the repair step: setup at slow -0.853 ns
@@ -151,4 +174,5 @@ What failed or was not checked
   3c0a0f9's only in what runs when the ECO names its new cells.
 - E16 has no final layout, sign-off or project checks yet; the ECO's size goals and its setup and clock slew at
   these steps are not measured.
+- R17 has no result yet; the capacitance mend is not measured on a finished layout.
 - The kit's extra DRC rules were not run on R16's GDS.

@@ -149,8 +149,9 @@ Closed in R7 (release 1.0), again in E3, E6 and R13 (release 1.1) and in E8
   control logic in every release (release 1.0's six equivalent survivors are
   argued in `runs/mutants_m4.rst`), and coverage in CI;
 - setup and hold in every mode at every corner on sign-off's extraction, slew,
-  capacitance, fanout and clock slew; the ECO steps route clean and their
-  extraction equals sign-off's (E8: +0.154 ns at slow in both);
+  capacitance, fanout and clock slew, in E8 (release 1.0's current layout,
+  R16, misses capacitance on one pin, below); the ECO steps route clean and
+  their extraction equals sign-off's (E8: +0.154 ns at slow in both);
 - the SRAM clock leads, IR drop, current density, DRC with density, LVS,
   antennas (the strict deck too, in E3, E6 and E8), the keep-out, floorplan,
   four-state reset, scan shift on four chains, the pin map, and the hand-off
@@ -168,9 +169,13 @@ Open, each with its figure in `signoff/pending` or below:
   a row in `signoff/pending` until the lead's first sign-off is recorded).
   The ECO steps now buffer release drivers in setup repair, give far new
   clock pins their own leaf buffer and give the place step more room
-  (`runs/release_r16.rst`); run E16, at these steps on R16's layout, read
+  (`runs/release_r16.rst`). Run E16, at these steps on R16's layout, read
   -0.740 ns at slow on its extraction before repair and +0.102 ns on the
-  repair's own estimate after it, and had not finished at the last record, so
+  repair's own estimate after it, but -2.113 ns on the extraction after its
+  first repair pass, whose legalization had moved one of 86 new or resized
+  cells 624.7 um. The repair on extracted wires (`flow/eco.tcl`) now puts the
+  cells back and frees more room when a cell moves over 50 um; E16's repair
+  step was started again with it and has no result on record, so
   its routed repair, its sign-off, its size goals against the
   plan (cells added 670, removed 300, moved 0, nets rerouted 1,650), the
   project's checks on its layout, the hand-off views and the figures of the
@@ -181,8 +186,13 @@ Open, each with its figure in `signoff/pending` or below:
   a machine of R13's or R16's speed;
 - release 1.0's layout in R16: one wire buffer, `wire27327`, drives
   306.2 fF at slow against the Liberty limit of 300 fF (a row in
-  `signoff/pending`; the release's repair on extracted wires stops after two
-  passes), so R16's sign-off is SIGNOFF FAIL as run and OPEN with that row;
+  `signoff/pending`), so R16's sign-off is SIGNOFF FAIL as run and OPEN with
+  that row. The repair on extracted wires had split a long net with a
+  `sg13g2_buf_1` in its second pass, from an estimate that cannot see the new
+  net's wire; its passes now add no buffer weaker than `sg13g2_buf_4` and run
+  a third pass when the second leaves a repairable miss. That change has no
+  finished layout yet (R17, the release's repair on R16's routed database,
+  was started with it);
   the stricter antenna deck (not part of sign-off) still marks one delay
   cell's input, `hold23895/A`, at a cumulative ratio of 201.9 against 200,
   and 63 of the 3,176 SRAM diodes were parted from their pins by the repair's
@@ -192,7 +202,11 @@ Open, each with its figure in `signoff/pending` or below:
   E3, R13, R14 and E8); no signal wire lies above Metal5, which the project's floorplan
   check (`routing_layers`) shows on the final database;
 - the clock report's targets: `clk` insertion 3.601 ns against 3.0 and
-  register skew 1.462 ns against 1.0 (E8; R7 3.600 and 1.463 ns), from the
+  register skew 1.462 ns against 1.0 (E8; R7 3.600 and 1.463 ns; R16 3.616
+  and 1.490 ns: between the tree and global routing, the SRAM diodes'
+  legalization and the repair after global routing moved 12 tree buffers by
+  up to 11.5 um and 38 registers; no run has yet tried to bring R16's figures
+  back to R7's), from the
   tree's depth and the separate trees behind the clock gates. Four attempts
   missed them: a buffer every 100 um (R4, 4.05 ns), every 200 um with far
   sinks regrouped (R6, R7), every 400 um (tree stage only), and a trunk with
