@@ -414,9 +414,10 @@ there only shows what the tree's repair must fix.
 
    * - E16
      - release 1.2's lead by the larger sum on R16, ``make eco1`` from the patch step at d8ba5a2, 8 threads
-     - repair step's first pass: legalization moved a cell 624.7 um; started again at 499b58f, no result on record
+     - repair step's first pass: legalization moved a cell 624.7 um; started again at 499b58f, in its second pass
+       at the last record
      - -0.740 extracted before repair, +0.102 on the repair's estimate after held setup repair, -2.113 extracted
-       after the first pass
+       after the first pass; -1.394 after the first pass of the second try
      -
      -
      - not finished

@@ -175,7 +175,8 @@ Open, each with its figure in `signoff/pending` or below:
   first repair pass, whose legalization had moved one of 86 new or resized
   cells 624.7 um. The repair on extracted wires (`flow/eco.tcl`) now puts the
   cells back and frees more room when a cell moves over 50 um; E16's repair
-  step was started again with it and has no result on record, so
+  step, started again with it, read -1.394 ns after its first pass (no cell
+  moved over 80.4 um), so the far move is only part of the cause, and
   its routed repair, its sign-off, its size goals against the
   plan (cells added 670, removed 300, moved 0, nets rerouted 1,650), the
   project's checks on its layout, the hand-off views and the figures of the
