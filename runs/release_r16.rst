@@ -133,13 +133,18 @@ resized cells 624.7 um (3,227.9 um in all), and the pass's extraction after rout
 setup at slow -2.113 ns (TNS -57.846 ns), hold +0.064 ns at slow and +0.048 ns at fast, with no repairable slow
 net. The step was stopped in its second pass, and started again at 499b58f on the same routed database
 (``ECO1_FROM=repair``, 8 threads, 14:16 UTC), whose repair passes put the cells back and free more room when a
-cell moves over 50 um and add no buffer weaker than ``sg13g2_buf_4``. In its first pass, the legalization took a
+cell moves over 50 um and add no buffer weaker than ``sg13g2_buf_4``. In its first pass, ``repair_design``
+inserted 51 buffers and the held setup repair took setup at slow to +0.113 ns on its estimate (72 new cells
+upsized); the legalization took a
 clock leaf buffer of the new flops (``eco_clock_leaf_127334``) 220.7 um with the decaps freed within 10 um, and no
 cell farther than 80.4 um (``eco1_186``, a new cell) with those within 30 and 80 um; the pass routed (detailed
 route 810 s) and its extraction read setup at slow -1.394 ns (TNS -29.332 ns), hold +0.063 ns at slow and
 +0.062 ns at fast, no repairable slow net. So the far move explains only part of the gap between the repair's
-estimate and the extraction; the paths of that extraction were not read before this record. The second pass,
-the timing and finish steps, E16's sign-off and its checks have no result on record.
+estimate and the extraction; the paths of that extraction were not read before this record. In the second pass
+the held setup repair took the estimate from -1.394 to -0.152 ns (33 new cells upsized) with 9 endpoints left,
+the worst ``u_core.u_remap.syn_phase_mem_din[47]``, the same path family as fb57a84's miss, and the repair by
+buffering alone added one cell. The rest of that pass, the timing and finish steps, E16's sign-off and its
+checks have no result on record.
 
 Release 1.0's repair on R16's routed database (R17)
 ---------------------------------------------------
